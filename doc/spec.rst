@@ -1,0 +1,446 @@
+.. ============================================================================
+.. spec.rst                     Ukmerge-BEV specification
+.. ============================================================================
+
+==============================================
+Ukmerge-BEV bird's-eye-view fusion engine
+==============================================
+
+1 Overview
+==========
+
+Ukmerge-BEV (``bev_fusion``) fuses the per-pixel detection maps of four
+roadside cameras into one ground-plane occupancy grid and reports the objects
+found in it. Every pixel is moved to the fusion epoch along its image flow,
+projected onto the ground by its camera's homography, and merged into a
+128 x 96 grid of 0.5 m cells that keeps the highest confidence seen in each
+cell. When an epoch closes, the grid is scanned in raster order, connected
+cells of one class are labeled, and one 64-bit record per object leaves on an
+AXI4-Stream port. Calibration and status registers sit behind an AXI4-Lite
+slave.
+
+The block is one flat macro on IHP SG13G2. It runs at 115 MHz (8.70 ns) at the
+slow corner (1.08 V, 125 C) and holds about 33,000 standard cells and eight
+single-port SRAM macros.
+
+The main figures are listed in the table below.
+
+================================  ==================================  =========
+Parameter                         Value                               Note
+================================  ==================================  =========
+Core clock                        115 MHz (8.70 ns)                   slow corner
+Fabric clock                      57.5 MHz (17.40 ns), same source    synchronous
+Lane rate                         1 pixel per core cycle
+Grid rate, worst address order    1 update per 2 core cycles
+Lift latency, no contention       17 core cycles                      limit 24
+Grid                              128 x 96 cells of 16 bits           six banks
+Objects per epoch                 254 at most
+Camera buffer depth               ``CAM_FIFO_DEPTH`` beats            4 to 12
+================================  ==================================  =========
+
+2 Number formats
+================
+
+Every arithmetic step is defined on integers so that the RTL and the
+reference model agree bit for bit. ``>>>`` is an arithmetic shift right, which
+rounds toward minus infinity. The only rounding to nearest in the datapath is
+the half-up rounding at the end of the divide (section 4.5).
+
+The formats are listed in the table below.
+
+=======================  ============  ===================================================
+Quantity                 Format        Meaning
+=======================  ============  ===================================================
+Time base                u32           1 us per LSB, compared modulo 2^32
+Column ``u``             u10           pixel column, counted from 0 in each line
+Line ``v``               u9            line index, counted from 0 after a header
+Class                    u4            detector class code
+Confidence               u8            0 means no detection
+Flow ``fu``, ``fv``      s10           2^-16 pixel per us
+LATENCY                  s20           us, added to the frame timestamp
+LINE_PERIOD              u16           2^-8 us (Q8.8)
+``dt``                   s18           us, saturated
+``u'``, ``v'``           s20           2^-6 pixel (Q6)
+H00, H01, H10, H11,      s16           homography, columns 0 and 1
+H20, H21
+H02, H12, H22            s20           homography, column 2
+X, Y, W                  s22           projected coordinates, common scale
+Quotient ``z``           s17           2^-8 cell (Q8), divider accumulator
+Rounded quotient ``q``   s11           2^-2 cell (Q2)
+Cell index               u7            column ``cx`` 0 to 127, row ``cy`` 0 to 95
+=======================  ============  ===================================================
+
+3 Function
+==========
+
+3.1 Camera ports and frames
+---------------------------
+
+Each camera port is an AXI4-Stream sink. A frame starts with one header beat
+(``camN_tuser`` = 1), whose ``tdata`` is the frame's timestamp in the time base.
+Pixel beats follow in raster order, and ``camN_tlast`` ends each line. The
+frame ends with the beat that carries ``tlast`` on line LAST_LINE. That beat is
+the frame's last pixel and also carries the frame-end mark. Beats after it,
+and pixel beats before the first header, are dropped until the next header. A
+header always starts a new frame, also in the middle of a frame. ``tlast`` on a
+header is ignored.
+
+The fields of a pixel beat are given in the table below.
+
+=============  =====  ===================================
+Bits           Field  Format
+=============  =====  ===================================
+``[3:0]``      class  u4
+``[11:4]``     conf   u8
+``[21:12]``    fu     s10, flow along columns
+``[31:22]``    fv     s10, flow along lines
+=============  =====  ===================================
+
+The column ``u`` counts pixel beats from 0 in each line and saturates at 1023.
+The line ``v`` counts ``tlast`` beats from 0 after the header.
+
+Each camera has a buffer of ``CAM_FIFO_DEPTH`` beats (parameter, 8 by default,
+4 to 12 allowed). ``camN_tready`` is high when the buffer has room, the grid
+has been cleared after reset, and the core is out of reset. A disabled camera
+keeps ``tready`` high under the same conditions and its beats are dropped
+without being counted.
+
+3.2 Epochs and frame assignment
+-------------------------------
+
+Epoch ``k`` has the time ``E(k) = EPOCH_BASE + k x EPOCH_PERIOD`` (modulo
+2^32). ``k`` is 0 after a core reset and is readable in EPOCH_INDEX. With
+``P`` = EPOCH_PERIOD and ``h = P >>> 1``, a header with timestamp ``ts`` is
+classified against the open epoch by the signed 32-bit difference
+``d = ts - E(k)``:
+
+* current, when ``-h <= d < P - h``;
+* late (for an epoch already closed), when ``d < -h``;
+* later, when ``d >= P - h``.
+
+A camera becomes active at the first header that it presents while its enable
+bit is set, and inactive at once when the bit is cleared. The lane serves at
+most one frame of each camera in each epoch. A current header of a camera that
+has no frame in the epoch yet is taken, and the frame's pixels are served. A
+late frame, and a second current frame of a camera in the same epoch, are
+discarded up to the next header and counted in DISCARDSn. A later header is not
+taken. It waits at the head of its buffer, and the camera counts as finished
+for the open epoch.
+
+An active camera is finished when its frame-end mark has retired at the grid,
+or when the head of its buffer is a later header. The epoch closes when every
+active camera is finished, or when the timeout expires. The timeout counter
+starts at the first finished event of the epoch and runs for TIMEOUT core
+cycles (0 disables it). The timeout plus the scan time (section 3.7) must be
+shorter than the epoch period. At a timeout the rest of every open frame is
+discarded up to its next header and counted, and the header record of the
+epoch carries the timeout flag.
+
+Clearing an enable bit stops the camera's grants at once. The rest of its
+frame is discarded up to the next header and counted, and the camera no longer
+takes part in the close condition. Setting the bit takes effect at the
+camera's next header.
+
+3.3 Epoch close and scan
+------------------------
+
+From the close until the scan has cleared the grid, the lane grants nothing.
+The pipeline and the bank slices drain first, and the scan starts once they
+are empty and the label unit has sent every record of the previous epoch. When
+the scan has cleared the grid, ``k`` increments and the lane serves the new
+epoch. The camera buffers keep filling while the lane is held, so ``tready``
+falls once a buffer is full.
+
+3.4 Time alignment
+------------------
+
+The lane keeps the timestamp ``ts`` of each camera's open frame. For a pixel
+at column ``u`` and line ``v`` of camera ``c``:
+
+* ``line_time = ts + LATENCY[c] + ((v x LINE_PERIOD[c]) >>> 8)``, modulo 2^32;
+* ``dt = E(k) - line_time`` as a signed 32-bit difference, saturated to the
+  range -131,072 to 131,071;
+* ``u' = (u << 6) + ((fu x dt) >>> 10)`` and ``v' = (v << 6) + ((fv x dt) >>> 10)``.
+
+3.5 Projection and divide
+-------------------------
+
+The projection uses camera ``c``'s homography ``H``:
+
+* ``X = (H00 x u' + H01 x v' + (H02 << 6)) >>> 16``;
+* ``Y = (H10 x u' + H11 x v' + (H12 << 6)) >>> 16``;
+* ``W = (H20 x u' + H21 x v' + (H22 << 6)) >>> 16``.
+
+The sums are exact. A pixel whose X, Y or W does not fit in 22 signed bits is
+dropped. A pixel with ``W <= 0`` is dropped. A pixel with ``|X| >= W x 2^8`` or
+``|Y| >= W x 2^8`` is dropped as a divider overflow.
+
+Each quotient X / W and Y / W is computed by the linear CORDIC iteration in
+vectoring mode, in which the residual is driven to zero by shift-and-add steps
+and the accumulated steps give the quotient (基于FPGA的求模运算器, sections 3.2
+and 3.4). The iteration starts at negative shift counts to extend its range,
+as in the CORDIC logarithm module in Chisel, section 3.1. The iteration is
+fixed at 16 steps, ``i = -7, -6, ..., 8``. For the dividend ``N`` (X or Y),
+starting from ``y = N`` and ``z = 0``:
+
+* ``s = W << -i`` for ``i < 0``, and ``s = W >>> i`` for ``i >= 0``;
+* if ``y >= 0``: ``y = y - s`` and ``z = z + 2^(8-i)``;
+* else: ``y = y + s`` and ``z = z - 2^(8-i)``.
+
+The result ``z`` has 8 fraction bits, six of them guard bits. It is rounded
+once, half up, to a quarter cell, ``q = (z + 32) >>> 6``, and the cell index
+is ``q >>> 2``. The divider holds at most three steps in one pipeline stage
+(section 6).
+
+3.6 Grid merge
+--------------
+
+A pixel that reaches the grid with ``0 <= cx <= 127`` and ``0 <= cy <= 95``
+updates cell (``cx``, ``cy``); others are dropped and counted in DROPS. A
+cell is 16 bits: confidence in ``[7:0]``, class in ``[11:8]`` and the camera
+mask in ``[15:12]`` (bit 12 + ``c`` for camera ``c``). The merge takes the new
+confidence and class when the new confidence is higher than the stored one,
+or equal to it with a higher class code. The result therefore does not depend
+on the order in which pixels arrive. The camera bit is always set.
+
+The grid is held in six banks. Row ``cy`` lies in bank ``cy mod 6``, and word
+``(cy div 6) x 32 + (cx div 4)`` of that bank holds columns ``cx`` rounded
+down to a multiple of 4 through the next three. Column ``cx`` occupies bits
+``16 (cx mod 4)`` to ``16 (cx mod 4) + 15``.
+
+3.7 Labeling and object records
+-------------------------------
+
+A cell is occupied when its confidence is not zero and is at least THRESHOLD.
+Occupied cells of one class that touch along an edge or a corner belong to one
+object. The scan visits rows 0 to 95 and, in each row, columns 0 to 127. A cell
+whose already-visited neighbours (west, north-west, north, north-east) hold no
+occupied cell of its class starts a new provisional label. The labels 1 to 254
+are given in that order. From the 255th such start on, the overflow label 255
+is given. Every object that holds a cell labeled 255 is absorbed into the
+overflow label, is not sent, and sets the overflow flag in the header. Each
+grid word is cleared after it is read, so the grid is empty when the scan
+ends.
+
+The scan handles one cell per cycle and stalls where it has to find and link
+two label trees in the equivalence memory, or write back one label's
+statistics and fetch another's. With no stall a scan takes 12,288 cycles plus
+a fixed overhead. The worst case, a grid built to force a stall at every cell,
+is bounded at 12 cycles a cell, 147,456 cycles (1.3 ms), which keeps the scan
+well inside the 33.3 ms epoch.
+
+After the scan the records leave in one packet. The header record comes first,
+then one record for each object in the order of the object's first cell in
+the scan. ``obj_tlast`` marks the last record, which is the header when there
+is no object.
+
+The header record is laid out as in the table below.
+
+=============  ======================================================
+Bits           Field
+=============  ======================================================
+``[31:0]``     epoch time ``E(k)``
+``[39:32]``    object count, 0 to 254
+``[40]``       overflow, at least one object was absorbed
+``[41]``       timeout, the epoch closed on its timeout
+``[42]``       discard, a frame was discarded while the epoch was open
+``[62:43]``    0
+``[63]``       1, header
+=============  ======================================================
+
+The object record is laid out as in the table below.
+
+=============  ======================================================
+Bits           Field
+=============  ======================================================
+``[6:0]``      smallest column
+``[13:7]``     largest column
+``[20:14]``    smallest row
+``[27:21]``    largest row
+``[41:28]``    area in cells
+``[49:42]``    peak confidence
+``[53:50]``    class
+``[57:54]``    camera mask, the OR over the object's cells
+``[62:58]``    0
+``[63]``       0, object
+=============  ======================================================
+
+4 Calibration
+=============
+
+A camera's calibration (LATENCY, LINE_PERIOD, LAST_LINE and the nine
+coefficients) can be written only while the camera is disabled. EPOCH_BASE,
+EPOCH_PERIOD, TIMEOUT and THRESHOLD can be written only while every camera is
+disabled. A write that breaks the rule returns SLVERR and changes nothing. An
+allowed write completes only after every pixel of the affected cameras has
+left the pipeline and, for the epoch registers, after the label unit has sent
+its records, so a pixel never sees two coefficient sets. The register map is
+in the interface document.
+
+5 Clocks, resets and modes
+==========================
+
+5.1 Clocks
+----------
+
+``core_clk`` (8.70 ns) runs the datapath, the calibration registers and the
+object stream. ``fabric_clk`` (17.40 ns) runs the AXI4-Lite slave. Both come
+from one source with aligned rising edges and are timed as synchronous
+clocks. A register access crosses between them by a four-phase handshake. The
+fabric side raises a request level with the address and data held stable, the
+core performs the access and raises an acknowledge level with the response
+and read data, the fabric side drops the request, and the core then drops the
+acknowledge. A write takes effect at the core edge that raises the
+acknowledge.
+
+5.2 Resets
+----------
+
+Each reset is active low and is released through a two-stage synchronizer in
+its own domain. ``core_rst_n`` asserts asynchronously for the datapath.
+``fabric_rst_n`` is synchronized on assertion too, and the AXI4-Lite slave and
+every register that feeds the crossing are reset synchronously, so no
+register at the crossing changes except on a clock edge. Each domain sees the
+other reset through a two-stage synchronizer of its own.
+
+The effect of each reset alone is listed in the table below.
+
+=================  ==============================================================
+Reset              Effect
+=================  ==============================================================
+``core_rst_n``     Clears the datapath, the calibration registers and the
+                   counters. Camera ports hold ``tready`` low and the object
+                   stream holds ``tvalid`` low. The AXI4-Lite slave accepts no
+                   address or data and ends a transfer in progress with
+                   SLVERR. After release the grid is written to zero (512
+                   cycles) before any ``tready`` rises.
+``fabric_rst_n``   Clears the AXI4-Lite slave alone. The core keeps running with
+                   its calibration. A request not yet acknowledged is dropped
+                   with no register changed, and the core accepts no new request
+                   until the fabric side is out of reset.
+=================  ==============================================================
+
+SRAM contents are not reset. The pass-through stages have no reset. Each reset
+must stay low for at least 8 ``fabric_clk`` cycles (139.2 ns), which covers
+both synchronizers and one handshake phase at the slower clock.
+
+5.3 Modes
+---------
+
+The block has two modes. In ``func`` both clocks run at their rates. In
+``shift``, ``test_mode`` and ``scan_en`` are 1, both clock ports carry the
+25 MHz tester clock, and the resets are held inactive. Eight scan chains run
+from ``scan_in[7:0]`` to ``scan_out[7:0]``. Every register group is clocked
+through a clock gate (``sg13g2_slgcp_1``) whose test enable is ``scan_en``.
+Setup uncertainty is 0.26 ns and hold uncertainty 0.05 ns in both modes.
+Timing is signed off at slow (1.08 V, 125 C) and fast (1.32 V, -40 C) with 5%
+on-chip variation.
+
+6 Pipeline
+==========
+
+The lift path runs from the lane to the grid write under one advance enable.
+The stages are listed in the table below. Edge A is the core edge that
+accepts a beat at its camera port.
+
+=====  ===================  =============================================
+Edge   Stage                Work
+=====  ===================  =============================================
+A      buffer write         beat enters its camera buffer
+A+1    lane                 round-robin grant, counters, frame timestamp,
+                            ``v x LINE_PERIOD``
+A+2    align 1              line time
+A+3    align 2              ``dt`` with saturation, flow products
+A+4    align 3              ``u'``, ``v'``
+A+5    project 1            six products, first half
+A+6    project 2            six products, second half
+A+7    project 3            sums, X, Y, W, range checks
+A+8    divide 1             pre-checks, steps -7 to -5
+A+9    divide 2             steps -4 to -2
+A+10   divide 3             steps -1 to 1
+A+11   divide 4             steps 2 to 4
+A+12   divide 5             steps 5 and 6
+A+13   divide 6             steps 7 and 8, rounding
+A+14   grid issue           quantize, range check, bank, word and lane
+A+15   SRAM read            bank samples the read
+A+16   capture              read data captured beside the macro, merge
+A+17   SRAM write           bank samples the masked write
+=====  ===================  =============================================
+
+The lift latency is the number of core cycles from edge A to the edge at which
+the bank samples the write, 17 cycles when the lane and the bank are free.
+The frame-end mark travels with its pixel, so it retires at the same edge.
+Dropped pixels travel the same stages and write nothing. LIFT_LATENCY holds the
+latency of the most recent frame-end mark, counted from the edge that accepted
+it at its port.
+
+A two-entry queue ahead of the grid issue stage absorbs bank conflicts. A bank
+accepts a new update in any cycle in which it is not writing, so one bank
+runs read, read, write, write and takes one update every two cycles. An update
+of a cell that is still in flight is forwarded from the merge register. The
+advance enable is registered and computed from the queue's occupancy one
+cycle ahead, so it never depends on the bank compare of the same cycle.
+Without contention the queue is bypassed.
+
+Each stage holds between 5.2 ns (60% of the period) and about 7.3 ns of
+Liberty delay at the slow corner. One divider step is a sign-driven add of
+about 30 bits, about 2.0 ns at slow, so three steps fill a stage.
+
+7 Memories
+==========
+
+The macros are listed in the table below. Each is a single-port IHP macro with
+a one-cycle read.
+
+==========================  ================================  =======================
+Instance                    Macro                             Use
+==========================  ================================  =======================
+``u_grid`` banks 0 to 5     RM_IHPSG13_1P_512x64_c2_bm_bist   grid rows, 4 cells a word
+``u_label`` equivalence     RM_IHPSG13_1P_256x16_c2_bm_bist   parent label per label
+``u_label`` statistics      RM_IHPSG13_1P_256x64_c2_bm_bist   box, area, peak, class, mask
+==========================  ================================  =======================
+
+Read data leaves a 512x64 macro about 6.9 ns after the edge once the 5%
+derate is applied, which leaves about 1.3 ns for the wire and the capture
+register's setup. The capture registers sit at the DOUT pins, and the SRAM
+clock pins are clocked no later than their slice registers. The BIST inputs
+are tied inactive, and A_DLY is tied to 1.
+
+8 Floorplan and sizes
+=====================
+
+The core is a rectangle of about 1.6:1, long east-west, sized so that the
+standard cells of the floorplan netlist (after scan replacement, without taps
+or fill) fill 52% of the core area less the macros and their 10 um halos. The
+macros take 1.022 mm2 and their halos 0.145 mm2. At the planned 33,000 cells
+(about 0.72 mm2) the core is 2,020 x 1,262.5 um. The outline is fixed at RTL
+freeze.
+
+The macros lie in four rows with their pins facing logic bands. The rows and
+bands are listed from north to south in the table below, for the planned core.
+
+================  ===================  =====================  ==========================================
+Row or band       x (um)               y (um)                 Content
+================  ===================  =====================  ==========================================
+North row         967.7 to 2,009.0     1,133.7 to 1,252.5     equivalence, statistics (R0, pins south)
+North band        380 to 2,009         944.0 to 1,123.7       label unit, slices of banks 4 and 5,
+                                                              pass-through second stage
+Spine, upper      380.0 to 2,009.0     742.7 to 934.0         banks 4 and 5 (MX, pins north)
+Spine, lower      380.0 to 2,009.0     551.3 to 742.7         banks 2 and 3 (R0, pins south)
+South band        380 to 2,009         211.3 to 541.3         project, divider, grid issue,
+                                                              slices of banks 0 to 3
+South row         380.0 to 2,009.0     10.0 to 201.3          banks 0 and 1 (MX, pins north)
+West block        0 to 370             0 to 1,262.5           camera buffers, lane, registers,
+                                                              AXI4-Lite slave, align, pass-through
+                                                              first stage
+================  ===================  =====================  ==========================================
+
+In each row the two banks lie 60 um apart (x 1,164.5 to 1,224.5), which gives
+about 250 vertical tracks through the spine. Camera ports and ``pt_in`` are on
+the west edge, ``pt_out`` on the east edge in the north band's opening, and the
+object stream and AXI4-Lite on the north edge west of x = 960. Clocks, resets
+and test ports are on the south edge. Signals route on Metal2 to Metal5. The
+power grid uses Metal1 rails, horizontal Metal5 straps that also cross the
+macros' Metal4 supply pins, and vertical TopMetal1 straps that are the block's
+supply pins. TopMetal2 is left to the chip. The static IR drop limit is 3% of
+the supply on each rail.
