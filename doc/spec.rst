@@ -224,10 +224,15 @@ ends.
 
 The scan handles one cell per cycle and stalls where it has to find and link
 two label trees in the equivalence memory, or write back one label's
-statistics and fetch another's. With no stall a scan takes 12,288 cycles plus
-a fixed overhead. The worst case, a grid built to force a stall at every cell,
-is bounded at 12 cycles a cell, 147,456 cycles (1.3 ms), which keeps the scan
-well inside the 33.3 ms epoch.
+statistics and fetch another's. For an empty grid the header record is valid
+12,297 cycles after ``scan_start``, and for a grid with one occupied cell
+12,300 cycles after it. The worst case is bounded at 173,459 cycles from
+``scan_start`` to the last cell and 175,497 cycles to the header record
+(1.53 ms). The bound counts at most 11,970 cells that can link two trees, each
+costing 9 cycles plus 2 for every compression write of a parent, and at most
+32,385 such writes in a scan, because every write lowers a label's parent and
+label ``v`` can be lowered at most ``v`` times. It keeps the scan well inside
+the 33.3 ms epoch.
 
 After the scan the records leave in one packet. The header record comes first,
 then one record for each object in the order of the object's first cell in

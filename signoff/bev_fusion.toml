@@ -1,0 +1,66 @@
+# ==============================================================================
+# bev_fusion.toml                        Sign-off configuration for bev_fusion
+# ==============================================================================
+
+include = "signoff/bev_fusion.limits.toml"
+design  = "design.json"
+
+# ------------------------------------------------------------------------------
+# Flow results
+# ------------------------------------------------------------------------------
+
+[files]
+synth = "build/flow/results/ihp-sg13g2/bev_fusion/base/1_2_yosys.v"
+odb   = "build/flow/results/ihp-sg13g2/bev_fusion/base/6_final.odb"
+gds   = "build/flow/results/ihp-sg13g2/bev_fusion/base/6_final.gds"
+
+# ------------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/bev_fusion_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/bev_fusion_shift.sdc"]
+
+# ------------------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------------------
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan chains are stitched after placement; the RTL ties scan_out low"
+
+# ------------------------------------------------------------------------------
+# Reset crossings
+# ------------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n"]
+modes  = ["func"]
+reason = "outside reset, released through rst_sync and seen by the fabric side through sync2"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["fabric_rst_n"]
+modes  = ["func"]
+reason = "outside reset, synchronized on assertion and release in both domains"

@@ -1,0 +1,1603 @@
+// ============================================================================
+// bev_fusion_tb.sv             Self-checking top-level testbench of bev_fusion
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module bev_fusion_tb;
+
+  // ==========================================================================
+  // Constants
+  // ==========================================================================
+
+  localparam int STIM_WORDS   = 1 << 21;
+  localparam int EXPECT_WORDS = 1 << 16;
+
+  localparam logic [11:0] REG_ID           = 12'h000;
+  localparam logic [11:0] REG_CAM_ENABLE   = 12'h004;
+  localparam logic [11:0] REG_STATUS       = 12'h008;
+  localparam logic [11:0] REG_EPOCH_BASE   = 12'h00C;
+  localparam logic [11:0] REG_EPOCH_PERIOD = 12'h010;
+  localparam logic [11:0] REG_TIMEOUT      = 12'h014;
+  localparam logic [11:0] REG_THRESHOLD    = 12'h018;
+  localparam logic [11:0] REG_EPOCH_INDEX  = 12'h01C;
+  localparam logic [11:0] REG_UPDATES      = 12'h020;
+  localparam logic [11:0] REG_LIFT_LATENCY = 12'h024;
+  localparam logic [11:0] REG_DROPS        = 12'h028;
+  localparam logic [11:0] REG_DISCARDS0    = 12'h030;
+
+  localparam logic [11:0] CAL_LATENCY      = 12'h00;
+  localparam logic [11:0] CAL_LINE_PERIOD  = 12'h04;
+  localparam logic [11:0] CAL_LAST_LINE    = 12'h08;
+  localparam logic [11:0] CAL_H00          = 12'h0C;
+  localparam logic [11:0] CAL_H01          = 12'h10;
+  localparam logic [11:0] CAL_H02          = 12'h14;
+  localparam logic [11:0] CAL_H10          = 12'h18;
+  localparam logic [11:0] CAL_H11          = 12'h1C;
+  localparam logic [11:0] CAL_H12          = 12'h20;
+  localparam logic [11:0] CAL_H22          = 12'h2C;
+
+  localparam logic [31:0] ID_VALUE         = 32'h4256_0100;
+  localparam logic [1:0]  OKAY             = 2'd0;
+  localparam logic [1:0]  SLVERR           = 2'd2;
+
+  localparam int RESET_FABRIC_CYCLES = 8;
+  localparam int GRID_CLEAR_CYCLES   = 512;
+  localparam int READY_RISE_LIMIT    = 600;
+  localparam int LIFT_LATENCY_SPEC   = 17;
+  localparam int LIFT_LATENCY_LIMIT  = 24;
+  localparam int STALL_LIMIT         = 200000;
+
+  // transfer outcome
+  localparam int XFER_DONE     = 0;
+  localparam int XFER_DROPPED  = 1;
+  localparam int XFER_TIMEOUT  = 2;
+
+  // ==========================================================================
+  // Run settings
+  // ==========================================================================
+
+  real         period_ns       = 8.70;
+  real         skew_ns         = 1.0;
+  string       test_name       = "cases";
+  string       case_list       = "";
+  string       case_dir        = "tests/cases";
+  int unsigned seed            = 1;
+  int unsigned window_cycles   = 40000;
+  int unsigned watchdog_cycles = 1500000;
+  bit          ready_random    = 1'b0;
+  bit          gaps_random     = 1'b0;
+  bit          axi_random      = 1'b0;
+  bit          verbose         = 1'b0;
+
+  // ==========================================================================
+  // Clocks, resets and ports
+  // ==========================================================================
+
+  logic         core_clk     = 1'b0;
+  logic         fabric_clk   = 1'b0;
+  logic         core_rst_n   = 1'b1;
+  logic         fabric_rst_n = 1'b1;
+
+  logic [31:0]  cam_tdata  [4];
+  logic         cam_tuser  [4];
+  logic         cam_tlast  [4];
+  logic         cam_tvalid [4];
+  logic         cam_tready [4];
+
+  logic [143:0] pt_in = '0;
+  logic [143:0] pt_out;
+
+  logic [63:0]  obj_tdata;
+  logic         obj_tlast;
+  logic         obj_tvalid;
+  logic         obj_tready = 1'b1;
+
+  logic [11:0]  csr_awaddr  = '0;
+  logic         csr_awvalid = 1'b0;
+  logic         csr_awready;
+  logic [31:0]  csr_wdata   = '0;
+  logic [3:0]   csr_wstrb   = '0;
+  logic         csr_wvalid  = 1'b0;
+  logic         csr_wready;
+  logic [1:0]   csr_bresp;
+  logic         csr_bvalid;
+  logic         csr_bready  = 1'b0;
+  logic [11:0]  csr_araddr  = '0;
+  logic         csr_arvalid = 1'b0;
+  logic         csr_arready;
+  logic [31:0]  csr_rdata;
+  logic [1:0]   csr_rresp;
+  logic         csr_rvalid;
+  logic         csr_rready  = 1'b0;
+
+  logic [7:0]   scan_out;
+
+  initial begin
+    for (int c = 0; c < 4; c++) begin
+      cam_tdata[c]  = '0;
+      cam_tuser[c]  = 1'b0;
+      cam_tlast[c]  = 1'b0;
+      cam_tvalid[c] = 1'b0;
+    end
+  end
+
+  bev_fusion dut (
+    .core_clk     (core_clk),
+    .fabric_clk   (fabric_clk),
+    .core_rst_n   (core_rst_n),
+    .fabric_rst_n (fabric_rst_n),
+    .cam0_tdata   (cam_tdata[0]),
+    .cam0_tuser   (cam_tuser[0]),
+    .cam0_tlast   (cam_tlast[0]),
+    .cam0_tvalid  (cam_tvalid[0]),
+    .cam0_tready  (cam_tready[0]),
+    .cam1_tdata   (cam_tdata[1]),
+    .cam1_tuser   (cam_tuser[1]),
+    .cam1_tlast   (cam_tlast[1]),
+    .cam1_tvalid  (cam_tvalid[1]),
+    .cam1_tready  (cam_tready[1]),
+    .cam2_tdata   (cam_tdata[2]),
+    .cam2_tuser   (cam_tuser[2]),
+    .cam2_tlast   (cam_tlast[2]),
+    .cam2_tvalid  (cam_tvalid[2]),
+    .cam2_tready  (cam_tready[2]),
+    .cam3_tdata   (cam_tdata[3]),
+    .cam3_tuser   (cam_tuser[3]),
+    .cam3_tlast   (cam_tlast[3]),
+    .cam3_tvalid  (cam_tvalid[3]),
+    .cam3_tready  (cam_tready[3]),
+    .pt_in        (pt_in),
+    .pt_out       (pt_out),
+    .obj_tdata    (obj_tdata),
+    .obj_tlast    (obj_tlast),
+    .obj_tvalid   (obj_tvalid),
+    .obj_tready   (obj_tready),
+    .csr_awaddr   (csr_awaddr),
+    .csr_awvalid  (csr_awvalid),
+    .csr_awready  (csr_awready),
+    .csr_wdata    (csr_wdata),
+    .csr_wstrb    (csr_wstrb),
+    .csr_wvalid   (csr_wvalid),
+    .csr_wready   (csr_wready),
+    .csr_bresp    (csr_bresp),
+    .csr_bvalid   (csr_bvalid),
+    .csr_bready   (csr_bready),
+    .csr_araddr   (csr_araddr),
+    .csr_arvalid  (csr_arvalid),
+    .csr_arready  (csr_arready),
+    .csr_rdata    (csr_rdata),
+    .csr_rresp    (csr_rresp),
+    .csr_rvalid   (csr_rvalid),
+    .csr_rready   (csr_rready),
+    .scan_en      (1'b0),
+    .test_mode    (1'b0),
+    .scan_in      (8'h00),
+    .scan_out     (scan_out)
+  );
+
+  // ==========================================================================
+  // Failure reporting
+  // ==========================================================================
+
+  int unsigned cycle      = 0;
+  int unsigned fail_count = 0;
+  string       context_name = "start";
+
+  task automatic fail(input string reason);
+    fail_count++;
+    $display("BENCH FAIL [%s] cycle %0d: %s", context_name, cycle, reason);
+    $error("%s", reason);
+    if (fail_count >= 20) begin
+      $display("BENCH FAIL too many failed checks");
+      $finish;
+    end
+  endtask
+
+  task automatic finish_run();
+    $display("FIGURE cycles %0d", cycle);
+    if (fail_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %0d checks failed", fail_count);
+    end
+    $finish;
+  endtask
+
+  // ==========================================================================
+  // Clock generation
+  // ==========================================================================
+
+  // Both clocks rise together, fabric_clk on every second core_clk edge.
+  initial begin : clock_generator
+    real half_ns;
+    if ($value$plusargs("period_ns=%f", period_ns)) begin
+    end
+    half_ns = period_ns / 2.0;
+    skew_ns = period_ns / 8.0;
+    #(half_ns);
+    forever begin
+      core_clk   = 1'b1;
+      fabric_clk = 1'b1;
+      #(half_ns);
+      core_clk   = 1'b0;
+      #(half_ns);
+      core_clk   = 1'b1;
+      fabric_clk = 1'b0;
+      #(half_ns);
+      core_clk   = 1'b0;
+      #(half_ns);
+    end
+  end
+
+  always @(posedge core_clk) begin
+    cycle <= cycle + 1;
+  end
+
+  always @(posedge core_clk) begin
+    if (cycle == watchdog_cycles) begin
+      fail($sformatf("watchdog expired after %0d core cycles, %0d pixels accepted, %0d records received",
+                     watchdog_cycles, pixels_total(), records_received));
+      finish_run();
+    end
+  end
+
+  // Inputs change one eighth of a period after a core edge, resets a quarter
+  // period after it, and every output is sampled at the falling core edge.
+  // No bench event then coincides with a clock edge, also in a netlist whose
+  // clock tree has zero-delay buffers.
+  task automatic core_step();
+    @(posedge core_clk);
+    #(skew_ns);
+  endtask
+
+  task automatic fabric_step();
+    @(posedge fabric_clk);
+    #(skew_ns);
+  endtask
+
+  task automatic reset_step();
+    @(posedge core_clk);
+    #(2.0 * skew_ns);
+  endtask
+
+  // ==========================================================================
+  // Resets
+  // ==========================================================================
+
+  bit checks_armed = 1'b0;
+
+  // Each reset is held for exactly the given number of fabric cycles,
+  // counted in core cycles from a core edge of either phase.
+  task automatic pulse_reset(input bit core, input bit fabric, input int fabric_cycles);
+    reset_step();
+    if (core) core_rst_n = 1'b0;
+    if (fabric) fabric_rst_n = 1'b0;
+    repeat (2 * fabric_cycles) @(posedge core_clk);
+    #(2.0 * skew_ns);
+    core_rst_n   = 1'b1;
+    fabric_rst_n = 1'b1;
+  endtask
+
+  // Reset both domains at the minimum length and wait for the grid clear.
+  // Beats left from earlier traffic are dropped while tready is still low.
+  task automatic restart();
+    pulse_reset(1'b1, 1'b1, RESET_FABRIC_CYCLES);
+    flush_cameras();
+    checks_armed = 1'b1;
+    clear_counts();
+    wait_grid_ready();
+  endtask
+
+  task automatic wait_grid_ready();
+    int waited = 0;
+    while (!(cam_tready[0] && cam_tready[1] && cam_tready[2] && cam_tready[3])) begin
+      core_step();
+      waited++;
+      if (waited > 4 * READY_RISE_LIMIT) begin
+        fail("camera ports never became ready after reset");
+        return;
+      end
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Reset monitor, core domain
+  // --------------------------------------------------------------------------
+
+  int unsigned edges_after_release = 0;
+  bit          ready_rise_pending  = 1'b0;
+
+  initial begin : core_reset_monitor
+    forever begin
+      @(negedge core_clk);
+      if (!core_rst_n) begin
+        if (checks_armed) begin
+          for (int c = 0; c < 4; c++) begin
+            if (cam_tready[c]) begin
+              fail($sformatf("cam%0d_tready high during core reset", c));
+            end
+          end
+          if (obj_tvalid) begin
+            fail("obj_tvalid high during core reset");
+          end
+        end
+        edges_after_release = 0;
+        ready_rise_pending  = 1'b1;
+      end else if (ready_rise_pending) begin
+        edges_after_release++;
+        if (cam_tready[0] || cam_tready[1] || cam_tready[2] || cam_tready[3]) begin
+          ready_rise_pending = 1'b0;
+          if (edges_after_release <= GRID_CLEAR_CYCLES) begin
+            fail($sformatf("camera tready rose %0d cycles after core reset, before the grid clear",
+                           edges_after_release));
+          end
+        end else if (edges_after_release > READY_RISE_LIMIT) begin
+          ready_rise_pending = 1'b0;
+          fail($sformatf("camera tready still low %0d cycles after core reset", READY_RISE_LIMIT));
+        end
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Reset monitor, register port
+  // --------------------------------------------------------------------------
+
+  // The slave sees the core reset through two fabric stages and may register
+  // its ready, so handshakes at the first three fabric edges after the
+  // assertion are allowed and every later one fails.
+  int unsigned fabric_edges_in_core_reset = 0;
+
+  initial begin : axi_reset_monitor
+    forever begin
+      @(negedge core_clk);
+      if (!fabric_clk) begin
+        if (checks_armed && !core_rst_n && fabric_edges_in_core_reset >= 3) begin
+          if (csr_awvalid && csr_awready) fail("write address accepted during core reset");
+          if (csr_wvalid && csr_wready) fail("write data accepted during core reset");
+          if (csr_arvalid && csr_arready) fail("read address accepted during core reset");
+        end
+        @(posedge fabric_clk);
+        fabric_edges_in_core_reset = core_rst_n ? 0 : fabric_edges_in_core_reset + 1;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Pass-through check
+  // ==========================================================================
+
+  // pt_in changes in every cycle and pt_out is compared with the value that
+  // was presented two core edges earlier, resets or not.
+  int unsigned pt_checks = 0;
+
+  initial begin : passthrough_check
+    logic [143:0] older;
+    logic [143:0] old;
+    int           samples;
+    older   = '0;
+    old     = '0;
+    samples = 0;
+    forever begin
+      @(negedge core_clk);
+      if (samples >= 2) begin
+        pt_checks++;
+        if (pt_out !== older) begin
+          fail($sformatf("pt_out %h, expected pt_in of two cycles before %h", pt_out, older));
+        end
+      end
+      older = old;
+      old   = pt_in;
+      if (samples < 2) samples++;
+      core_step();
+      pt_in = {$urandom(), $urandom(), $urandom(), $urandom(), 16'($urandom())};
+    end
+  end
+
+  // ==========================================================================
+  // Camera drivers
+  // ==========================================================================
+
+  logic [33:0] cam_queue [4][$];
+  int unsigned beats_accepted [4];
+  int unsigned pixels_accepted [4];
+  int unsigned last_accept_cycle [4];
+  bit          cam_flush = 1'b0;
+
+  initial begin
+    for (int c = 0; c < 4; c++) begin
+      beats_accepted[c]    = 0;
+      pixels_accepted[c]   = 0;
+      last_accept_cycle[c] = 0;
+    end
+  end
+
+  function automatic void clear_counts();
+    for (int c = 0; c < 4; c++) begin
+      beats_accepted[c]  = 0;
+      pixels_accepted[c] = 0;
+    end
+    records_received = 0;
+  endfunction
+
+  function automatic bit cameras_idle();
+    for (int c = 0; c < 4; c++) begin
+      if (cam_queue[c].size() != 0 || cam_tvalid[c]) return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic int unsigned pixels_total();
+    return pixels_accepted[0] + pixels_accepted[1] + pixels_accepted[2] + pixels_accepted[3];
+  endfunction
+
+  // A queued beat stays on the port until tready takes it.
+  initial begin : camera_drivers
+    bit fire [4];
+    forever begin
+      @(negedge core_clk);
+      for (int c = 0; c < 4; c++) begin
+        fire[c] = cam_tvalid[c] && cam_tready[c];
+      end
+      core_step();
+      for (int c = 0; c < 4; c++) begin
+        if (fire[c]) begin
+          if (!cam_tuser[c]) pixels_accepted[c]++;
+          beats_accepted[c]++;
+          last_accept_cycle[c] = cycle;
+          void'(cam_queue[c].pop_front());
+        end
+        if (cam_flush) begin
+          cam_queue[c].delete();
+        end
+        if (cam_queue[c].size() != 0 && (cam_tvalid[c] || !gaps_random || $urandom_range(3) != 0)) begin
+          {cam_tuser[c], cam_tlast[c], cam_tdata[c]} = cam_queue[c][0];
+          cam_tvalid[c] = 1'b1;
+        end else begin
+          cam_tvalid[c] = 1'b0;
+        end
+      end
+      cam_flush = 1'b0;
+    end
+  end
+
+  task automatic flush_cameras();
+    cam_flush = 1'b1;
+    while (cam_flush) @(posedge core_clk);
+  endtask
+
+  function automatic logic [33:0] pixel_beat(input logic [3:0] cls, input logic [7:0] conf,
+                                             input logic [9:0] fu, input logic [9:0] fv,
+                                             input logic last);
+    return {1'b0, last, fv, fu, conf, cls};
+  endfunction
+
+  // ==========================================================================
+  // Object stream monitor
+  // ==========================================================================
+
+  logic [63:0] expect_q [$];
+  bit          compare_on       = 1'b0;
+  int unsigned records_received = 0;
+  int unsigned objects_left     = 0;
+  bit          in_packet        = 1'b0;
+
+  task automatic take_record(input logic [63:0] data, input logic last);
+    bit          expected_last;
+    logic [63:0] expected;
+    records_received++;
+    if (data[63]) begin
+      if (in_packet) begin
+        fail($sformatf("header %h while %0d objects of the previous epoch are missing", data, objects_left));
+      end
+      if (data[62:43] != '0) fail($sformatf("header %h has reserved bits set", data));
+      if (data[39:32] > 8'd254) fail($sformatf("header %h counts more than 254 objects", data));
+      objects_left = 32'(data[39:32]);
+    end else begin
+      if (!in_packet) begin
+        fail($sformatf("object record %h outside an epoch packet", data));
+      end else begin
+        objects_left--;
+      end
+      if (data[62:58] != '0) fail($sformatf("object %h has reserved bits set", data));
+    end
+    in_packet     = (objects_left != 0);
+    expected_last = !in_packet;
+    if (last !== expected_last) begin
+      fail($sformatf("record %0d (%h) has obj_tlast %b, expected %b", records_received, data, last, expected_last));
+    end
+    if (compare_on) begin
+      if (expect_q.size() == 0) begin
+        fail($sformatf("unexpected record %0d: %h", records_received, data));
+      end else begin
+        expected = expect_q.pop_front();
+        if (data !== expected) begin
+          fail($sformatf("record %0d: got %h, expected %h", records_received, data, expected));
+        end
+      end
+    end
+  endtask
+
+  initial begin : object_monitor
+    bit          stalled;
+    logic [63:0] stalled_data;
+    logic        stalled_last;
+    stalled      = 1'b0;
+    stalled_data = '0;
+    stalled_last = 1'b0;
+    forever begin
+      @(negedge core_clk);
+      if (!core_rst_n) begin
+        stalled      = 1'b0;
+        in_packet    = 1'b0;
+        objects_left = 0;
+      end else if (checks_armed) begin
+        if (stalled) begin
+          if (!obj_tvalid) begin
+            fail("obj_tvalid fell before obj_tready took the record");
+          end else if (obj_tdata !== stalled_data || obj_tlast !== stalled_last) begin
+            fail($sformatf("record changed under back-pressure: %h to %h", stalled_data, obj_tdata));
+          end
+        end
+        stalled = obj_tvalid && !obj_tready;
+        stalled_data = obj_tdata;
+        stalled_last = obj_tlast;
+        if (obj_tvalid && obj_tready) begin
+          if (verbose) $display("%0d: record %h last %b", cycle, obj_tdata, obj_tlast);
+          take_record(obj_tdata, obj_tlast);
+        end
+      end
+      core_step();
+      obj_tready = ready_random ? ($urandom_range(3) != 0) : 1'b1;
+    end
+  end
+
+  // ==========================================================================
+  // AXI4-Lite master
+  // ==========================================================================
+
+  int          xfer_status        = XFER_DONE;
+  logic [1:0]  xfer_resp          = OKAY;
+  logic [31:0] xfer_rdata         = '0;
+  realtime     xfer_accept_time   = -1.0;
+  realtime     xfer_response_time = -1.0;
+  int unsigned xfer_issue_cycle   = 0;
+  int unsigned xfer_response_cycle = 0;
+  bit          bus_busy           = 1'b0;
+
+  task automatic bus_acquire();
+    while (bus_busy) @(posedge fabric_clk);
+    bus_busy = 1'b1;
+  endtask
+
+  task automatic bus_release();
+    bus_busy = 1'b0;
+  endtask
+
+  function automatic logic response_ready();
+    return axi_random ? logic'($urandom_range(1)) : 1'b1;
+  endfunction
+
+  // The transfer starts at the time of the call, which must lie between
+  // clock edges. A fabric reset drops it at once, as it would a real master.
+  task automatic axi_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe);
+    bit         address_done  = 1'b0;
+    bit         data_done     = 1'b0;
+    bit         fire_address;
+    bit         fire_data;
+    bit         fire_response;
+    bit         response_held = 1'b0;
+    logic [1:0] held_resp     = OKAY;
+    logic [1:0] sampled_resp;
+    int         waited        = 0;
+    xfer_accept_time   = -1.0;
+    xfer_response_time = -1.0;
+    xfer_issue_cycle   = cycle;
+    if (!fabric_rst_n) begin
+      xfer_status = XFER_DROPPED;
+      return;
+    end
+    csr_awaddr  = address;
+    csr_awvalid = 1'b1;
+    csr_wdata   = data;
+    csr_wstrb   = strobe;
+    csr_wvalid  = 1'b1;
+    csr_bready  = response_ready();
+    forever begin
+      @(negedge core_clk or negedge fabric_rst_n);
+      if (!fabric_rst_n) begin
+        csr_awvalid = 1'b0;
+        csr_wvalid  = 1'b0;
+        csr_bready  = 1'b0;
+        xfer_status = XFER_DROPPED;
+        return;
+      end
+      if (!fabric_clk) begin
+        fire_address  = csr_awvalid && csr_awready;
+        fire_data     = csr_wvalid && csr_wready;
+        fire_response = csr_bvalid && csr_bready;
+        sampled_resp  = csr_bresp;
+        if (csr_bvalid && !(address_done && data_done)) begin
+          fail($sformatf("bvalid before the write to %h was accepted", address));
+        end
+        if (response_held && (!csr_bvalid || csr_bresp !== held_resp)) begin
+          fail("write response changed before bready");
+        end
+        response_held = csr_bvalid && !csr_bready;
+        held_resp     = csr_bresp;
+        @(posedge fabric_clk);
+        if (fire_address) address_done = 1'b1;
+        if (fire_data) data_done = 1'b1;
+        if (address_done && data_done && xfer_accept_time < 0.0) begin
+          xfer_accept_time = $realtime;
+        end
+        if (fire_response) begin
+          xfer_resp          = sampled_resp;
+          xfer_response_time = $realtime;
+        end
+        #(skew_ns);
+        csr_awvalid = !address_done;
+        csr_wvalid  = !data_done;
+        if (fire_response) begin
+          xfer_response_cycle = cycle;
+          csr_bready  = 1'b0;
+          xfer_status = XFER_DONE;
+          return;
+        end
+        csr_bready = response_ready();
+        waited++;
+        if (waited > 4000) begin
+          csr_awvalid = 1'b0;
+          csr_wvalid  = 1'b0;
+          csr_bready  = 1'b0;
+          xfer_status = XFER_TIMEOUT;
+          return;
+        end
+      end
+    end
+  endtask
+
+  task automatic axi_read(input logic [11:0] address);
+    bit          address_done  = 1'b0;
+    bit          fire_address;
+    bit          fire_response;
+    bit          response_held = 1'b0;
+    logic [33:0] held          = '0;
+    logic [1:0]  sampled_resp;
+    logic [31:0] sampled_data;
+    int          waited        = 0;
+    xfer_accept_time   = -1.0;
+    xfer_response_time = -1.0;
+    xfer_issue_cycle   = cycle;
+    if (!fabric_rst_n) begin
+      xfer_status = XFER_DROPPED;
+      return;
+    end
+    csr_araddr  = address;
+    csr_arvalid = 1'b1;
+    csr_rready  = response_ready();
+    forever begin
+      @(negedge core_clk or negedge fabric_rst_n);
+      if (!fabric_rst_n) begin
+        csr_arvalid = 1'b0;
+        csr_rready  = 1'b0;
+        xfer_status = XFER_DROPPED;
+        return;
+      end
+      if (!fabric_clk) begin
+        fire_address  = csr_arvalid && csr_arready;
+        fire_response = csr_rvalid && csr_rready;
+        sampled_resp  = csr_rresp;
+        sampled_data  = csr_rdata;
+        if (csr_rvalid && !address_done) begin
+          fail($sformatf("rvalid before the read of %h was accepted", address));
+        end
+        if (response_held && (!csr_rvalid || {csr_rresp, csr_rdata} !== held)) begin
+          fail("read response changed before rready");
+        end
+        response_held = csr_rvalid && !csr_rready;
+        held          = {csr_rresp, csr_rdata};
+        @(posedge fabric_clk);
+        if (fire_address) begin
+          address_done     = 1'b1;
+          xfer_accept_time = $realtime;
+        end
+        if (fire_response) begin
+          xfer_resp          = sampled_resp;
+          xfer_rdata         = sampled_data;
+          xfer_response_time = $realtime;
+        end
+        #(skew_ns);
+        csr_arvalid = !address_done;
+        if (fire_response) begin
+          xfer_response_cycle = cycle;
+          csr_rready  = 1'b0;
+          xfer_status = XFER_DONE;
+          return;
+        end
+        csr_rready = response_ready();
+        waited++;
+        if (waited > 4000) begin
+          csr_arvalid = 1'b0;
+          csr_rready  = 1'b0;
+          xfer_status = XFER_TIMEOUT;
+          return;
+        end
+      end
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Checked register accesses
+  // --------------------------------------------------------------------------
+
+  bit case_abort = 1'b0;
+
+  task automatic reg_write(input logic [11:0] address, input logic [31:0] data, input logic [1:0] expected_resp);
+    bus_acquire();
+    fabric_step();
+    axi_write(address, data, 4'hF);
+    bus_release();
+    if (verbose) $display("%0d: write %h to %h, response %0d", cycle, data, address, xfer_resp);
+    if (case_abort) return;
+    if (xfer_status != XFER_DONE) begin
+      fail($sformatf("write %h to %h got no response", data, address));
+    end else if (xfer_resp !== expected_resp) begin
+      fail($sformatf("write %h to %h: response %0d, expected %0d", data, address, xfer_resp, expected_resp));
+    end
+  endtask
+
+  task automatic reg_read(input logic [11:0] address, output logic [31:0] data, output logic [1:0] resp);
+    bus_acquire();
+    fabric_step();
+    axi_read(address);
+    bus_release();
+    if (verbose) $display("%0d: read %h from %h, response %0d", cycle, xfer_rdata, address, xfer_resp);
+    data = xfer_rdata;
+    resp = xfer_resp;
+    if (case_abort) return;
+    if (xfer_status != XFER_DONE) begin
+      fail($sformatf("read of %h got no response", address));
+      resp = 2'bxx;
+    end
+  endtask
+
+  task automatic reg_check(input logic [11:0] address, input logic [31:0] expected_data,
+                           input logic [1:0] expected_resp);
+    logic [31:0] data;
+    logic [1:0]  resp;
+    reg_read(address, data, resp);
+    if (case_abort) return;
+    if (resp !== expected_resp || data !== expected_data) begin
+      fail($sformatf("read of %h: %h response %0d, expected %h response %0d",
+                     address, data, resp, expected_data, expected_resp));
+    end
+  endtask
+
+  function automatic logic [11:0] camera_reg(input int camera, input logic [11:0] offset);
+    return 12'h100 + 12'(camera) * 12'h40 + offset;
+  endfunction
+
+  // ==========================================================================
+  // Case driver
+  // ==========================================================================
+
+  logic [63:0] stim_mem   [STIM_WORDS];
+  logic [63:0] expect_mem [EXPECT_WORDS];
+  int unsigned case_pixels   = 0;
+  int unsigned case_expected = 0;
+  int unsigned case_start_cycle = 0;
+  bit          case_running  = 1'b0;
+
+  function automatic bit file_exists(input string path);
+    int fd;
+    fd = $fopen(path, "r");
+    if (fd == 0) return 1'b0;
+    $fclose(fd);
+    return 1'b1;
+  endfunction
+
+  // Returns 0 when a file is missing or malformed.
+  task automatic load_case(input string name, output bit ok);
+    string       stim_path;
+    string       expect_path;
+    int unsigned index;
+    bit          ended;
+    ok          = 1'b0;
+    stim_path   = {case_dir, "/", name, "/stim.hex"};
+    expect_path = {case_dir, "/", name, "/expect.hex"};
+    if (!file_exists(stim_path)) begin
+      fail($sformatf("case file %s is missing", stim_path));
+      return;
+    end
+    if (!file_exists(expect_path)) begin
+      fail($sformatf("case file %s is missing", expect_path));
+      return;
+    end
+    for (int i = 0; i < STIM_WORDS; i++) stim_mem[i] = '0;
+    for (int i = 0; i < EXPECT_WORDS; i++) expect_mem[i] = '0;
+    $readmemh(stim_path, stim_mem);
+    $readmemh(expect_path, expect_mem);
+
+    // stimulus ends with command F
+    ended       = 1'b0;
+    case_pixels = 0;
+    for (int i = 0; i < STIM_WORDS; i++) begin
+      if (stim_mem[i][63:60] == 4'hF) begin
+        ended = 1'b1;
+        break;
+      end
+      if (stim_mem[i][63:60] == 4'h2 && !stim_mem[i][49]) case_pixels++;
+    end
+    if (!ended) begin
+      fail($sformatf("%s has no end command", stim_path));
+      return;
+    end
+
+    // every epoch packet is a header and its count of objects
+    index = 0;
+    while (index < EXPECT_WORDS && expect_mem[index][63]) begin
+      index += 1 + int'(expect_mem[index][39:32]);
+    end
+    if (index >= EXPECT_WORDS) begin
+      fail($sformatf("%s does not fit the bench", expect_path));
+      return;
+    end
+    case_expected = index;
+    ok = 1'b1;
+  endtask
+
+  task automatic wait_until_idle(input string what);
+    int unsigned progress;
+    int unsigned still;
+    progress = beats_accepted[0] + beats_accepted[1] + beats_accepted[2] + beats_accepted[3];
+    still    = 0;
+    while (!cameras_idle() && !case_abort) begin
+      core_step();
+      if (beats_accepted[0] + beats_accepted[1] + beats_accepted[2] + beats_accepted[3] != progress) begin
+        progress = beats_accepted[0] + beats_accepted[1] + beats_accepted[2] + beats_accepted[3];
+        still    = 0;
+      end else begin
+        still++;
+      end
+      if (still > STALL_LIMIT) begin
+        fail($sformatf("%s: camera queues stalled with %0d, %0d, %0d, %0d beats left", what,
+                       cam_queue[0].size(), cam_queue[1].size(), cam_queue[2].size(), cam_queue[3].size()));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_records(input int unsigned count, input string what);
+    int unsigned progress;
+    int unsigned still;
+    progress = records_received;
+    still    = 0;
+    while (records_received < count && !case_abort) begin
+      core_step();
+      if (records_received != progress) begin
+        progress = records_received;
+        still    = 0;
+      end else begin
+        still++;
+      end
+      if (still > STALL_LIMIT) begin
+        fail($sformatf("%s: %0d of %0d records received, %0d pixels accepted", what,
+                       records_received, count, pixels_total()));
+        return;
+      end
+    end
+  endtask
+
+  // Commands of stim.hex, executed in order until command F.
+  task automatic run_case(input string name);
+    bit          ok;
+    logic [63:0] command;
+    logic [31:0] data;
+    logic [1:0]  resp;
+    context_name = name;
+    load_case(name, ok);
+    if (!ok) return;
+    expect_q.delete();
+    for (int i = 0; i < case_expected; i++) expect_q.push_back(expect_mem[i]);
+    clear_counts();
+    compare_on       = 1'b1;
+    case_start_cycle = cycle;
+    case_running     = 1'b1;
+    for (int unsigned pc = 0; pc < STIM_WORDS && !case_abort; pc++) begin
+      command = stim_mem[pc];
+      case (command[63:60])
+        4'h1: reg_write(command[43:32], command[31:0], command[45:44]);
+        4'h2: cam_queue[command[57:56]].push_back({command[49], command[48], command[31:0]});
+        4'h3: begin
+          for (int unsigned i = 0; i < command[31:0] && !case_abort; i++) core_step();
+        end
+        4'h4: wait_until_idle($sformatf("command %0d", pc));
+        4'h5: wait_records(command[31:0], $sformatf("command %0d", pc));
+        4'h6: begin
+          reg_read(command[43:32], data, resp);
+          if (!case_abort && (data !== command[31:0] || resp !== command[45:44])) begin
+            fail($sformatf("command %0d, read of %h: %h response %0d, expected %h response %0d",
+                           pc, command[43:32], data, resp, command[31:0], command[45:44]));
+          end
+        end
+        4'hF: break;
+        default: begin
+          fail($sformatf("command %0d: unknown code %h", pc, command[63:60]));
+          break;
+        end
+      endcase
+    end
+    if (!case_abort) begin
+      wait_until_idle("end of case");
+      wait_records(case_expected, "end of case");
+      repeat (200) core_step();
+      if (expect_q.size() != 0) begin
+        fail($sformatf("%0d expected records never arrived", expect_q.size()));
+      end
+      $display("CASE %s done: %0d records, %0d pixels, cycles %0d", name, records_received,
+               case_pixels, cycle - case_start_cycle);
+    end
+    case_running = 1'b0;
+  endtask
+
+  // A comma-separated list of cases runs back to back with a reset between.
+  task automatic run_case_list(input string list);
+    string name;
+    name = "";
+    for (int i = 0; i <= list.len(); i++) begin
+      if (i == list.len() || list[i] == ",") begin
+        if (name.len() != 0) begin
+          context_name = name;
+          restart();
+          run_case(name);
+        end
+        name = "";
+      end else begin
+        name = {name, list.substr(i, i)};
+      end
+    end
+  endtask
+
+  // ==========================================================================
+  // Throughput window
+  // ==========================================================================
+
+  bit          window_done    = 1'b0;
+  int unsigned window_updates = 0;
+
+  // UPDATES is read at the window start and again exactly window_cycles core
+  // cycles later. Both reads meet an idle slave at the same fabric phase, so
+  // the core samples the counter window_cycles apart too. EPOCH_INDEX read
+  // around the window proves that no epoch closed inside it.
+  task automatic measure_window(input int unsigned cameras, input string figure);
+    logic [31:0] epoch_before;
+    logic [31:0] epoch_after;
+    logic [31:0] updates_before;
+    logic [31:0] updates_after;
+    logic [1:0]  resp;
+    int unsigned start;
+    bit          started;
+    window_done = 1'b0;
+
+    // every camera of the set is streaming, or any camera for an empty set
+    started = 1'b0;
+    while (!started) begin
+      core_step();
+      started = (cameras != 0 || pixels_total() != 0);
+      for (int c = 0; c < 4; c++) begin
+        if (cameras[c] && pixels_accepted[c] == 0) started = 1'b0;
+      end
+      if (!case_running) begin
+        fail("the case ended before every camera streamed");
+        return;
+      end
+    end
+    repeat (200) core_step();
+    reg_read(REG_EPOCH_INDEX, epoch_before, resp);
+
+    bus_acquire();
+    fabric_step();
+    start = cycle;
+    axi_read(REG_UPDATES);
+    updates_before = xfer_rdata;
+    if (xfer_status != XFER_DONE || xfer_resp != OKAY) fail("UPDATES read at the window start failed");
+    bus_release();
+
+    while (cycle != start + window_cycles) core_step();
+    if (bus_busy) begin
+      fail("register port busy at the window end");
+      return;
+    end
+    bus_busy = 1'b1;
+    axi_read(REG_UPDATES);
+    updates_after = xfer_rdata;
+    if (xfer_status != XFER_DONE || xfer_resp != OKAY) fail("UPDATES read at the window end failed");
+    bus_release();
+    reg_read(REG_EPOCH_INDEX, epoch_after, resp);
+
+    window_updates = updates_after - updates_before;
+    $display("FIGURE %s %0d", figure, window_updates);
+    if (epoch_after != epoch_before) begin
+      fail($sformatf("epoch index moved from %0d to %0d inside the window", epoch_before, epoch_after));
+    end
+    for (int c = 0; c < 4; c++) begin
+      if (cameras[c] && last_accept_cycle[c] + 1000 < start + window_cycles) begin
+        fail($sformatf("camera %0d stopped streaming at cycle %0d, before the window end %0d",
+                       c, last_accept_cycle[c], start + window_cycles));
+      end
+    end
+    if (cameras == 0 && last_accept_cycle[0] + 1000 < start + window_cycles &&
+        last_accept_cycle[1] + 1000 < start + window_cycles &&
+        last_accept_cycle[2] + 1000 < start + window_cycles &&
+        last_accept_cycle[3] + 1000 < start + window_cycles) begin
+      fail($sformatf("streaming stopped before the window end %0d", start + window_cycles));
+    end
+
+    // The grid retires one update every two cycles. A bank's read, read,
+    // write, write schedule can put one update on the wrong side of each
+    // window end, so two updates are allowed for the phase.
+    if (window_updates + 2 < window_cycles / 2) begin
+      fail($sformatf("%0d updates in %0d cycles, below one every two cycles", window_updates, window_cycles));
+    end
+    window_done = 1'b1;
+  endtask
+
+  task automatic run_window_case(input string name, input int unsigned cameras, input string figure);
+    context_name = name;
+    restart();
+    window_done = 1'b0;
+    fork
+      run_case(name);
+    join_none
+    wait (case_running);
+    measure_window(cameras, figure);
+    wait (!case_running);
+    if (!window_done) fail("throughput window not measured");
+  endtask
+
+  // ==========================================================================
+  // Lift latency
+  // ==========================================================================
+
+  // All four cameras take one single-pixel frame each, one at a time. Every
+  // pixel maps through X = 10, Y = 20 and W = 1 (H02, H12 and H22 alone) to
+  // cell (10, 20), where the cells merge into one object.
+  task automatic lift_latency_test();
+    logic [31:0] latency;
+    logic [1:0]  resp;
+    logic [7:0]  conf [4];
+    logic [3:0]  cls  [4];
+    logic [63:0] record;
+    context_name = "lift_latency";
+    conf = '{8'd50, 8'd90, 8'd90, 8'd70};
+    cls  = '{4'd2, 4'd1, 4'd3, 4'd5};
+    restart();
+    records_received = 0;
+    compare_on       = 1'b1;
+    expect_q.delete();
+    expect_q.push_back(64'h8000_0001_0000_0000);
+    record = '0;
+    record[6:0]   = 7'd10;
+    record[13:7]  = 7'd10;
+    record[20:14] = 7'd20;
+    record[27:21] = 7'd20;
+    record[41:28] = 14'd1;
+    record[49:42] = 8'd90;
+    record[53:50] = 4'd3;
+    record[57:54] = 4'hF;
+    expect_q.push_back(record);
+
+    for (int c = 0; c < 4; c++) begin
+      reg_write(camera_reg(c, CAL_LAST_LINE), 32'd0, OKAY);
+      reg_write(camera_reg(c, CAL_H02), 32'd10 << 10, OKAY);
+      reg_write(camera_reg(c, CAL_H12), 32'd20 << 10, OKAY);
+      reg_write(camera_reg(c, CAL_H22), 32'd1 << 10, OKAY);
+    end
+    reg_write(REG_CAM_ENABLE, 32'hF, OKAY);
+    for (int c = 0; c < 4; c++) cam_queue[c].push_back({1'b1, 1'b0, 32'd0});
+    wait_until_idle("lift latency headers");
+    repeat (32) core_step();
+
+    for (int c = 0; c < 4; c++) begin
+      cam_queue[c].push_back(pixel_beat(cls[c], conf[c], 10'd0, 10'd0, 1'b1));
+      wait_until_idle("lift latency pixel");
+      repeat (2 * LIFT_LATENCY_LIMIT) core_step();
+      reg_read(REG_LIFT_LATENCY, latency, resp);
+      if (c == 0) $display("FIGURE lift_latency_cycles %0d", latency[7:0]);
+      $display("camera %0d frame-end mark latency %0d cycles", c, latency);
+      if (resp !== OKAY || 32'(latency[7:0]) > LIFT_LATENCY_LIMIT) begin
+        fail($sformatf("camera %0d: LIFT_LATENCY %0d, limit %0d", c, latency, LIFT_LATENCY_LIMIT));
+      end else if (latency !== LIFT_LATENCY_SPEC) begin
+        fail($sformatf("camera %0d: LIFT_LATENCY %0d, expected %0d without contention",
+                       c, latency, LIFT_LATENCY_SPEC));
+      end
+    end
+    wait_records(2, "lift latency records");
+    repeat (100) core_step();
+    if (expect_q.size() != 0) fail("lift latency epoch records missing");
+    reg_check(REG_EPOCH_INDEX, 32'd1, OKAY);
+    reg_check(REG_UPDATES, 32'd4, OKAY);
+    reg_check(REG_DROPS, 32'd0, OKAY);
+  endtask
+
+  // ==========================================================================
+  // Register map
+  // ==========================================================================
+
+  // Reset values, field widths, read-only registers, holes, strobes and the
+  // write rules of the register map, with no traffic.
+  task automatic register_map_test();
+    logic [11:0] holes [6];
+    context_name = "register_map";
+    restart();
+    reg_check(REG_ID, ID_VALUE, OKAY);
+    reg_check(REG_CAM_ENABLE, 32'h0, OKAY);
+    reg_check(REG_STATUS, 32'h1, OKAY);
+    reg_check(REG_EPOCH_BASE, 32'h0, OKAY);
+    reg_check(REG_EPOCH_PERIOD, 32'd33333, OKAY);
+    reg_check(REG_TIMEOUT, 32'h0, OKAY);
+    reg_check(REG_THRESHOLD, 32'h1, OKAY);
+    reg_check(REG_EPOCH_INDEX, 32'h0, OKAY);
+    reg_check(REG_UPDATES, 32'h0, OKAY);
+    reg_check(REG_LIFT_LATENCY, 32'h0, OKAY);
+    reg_check(REG_DROPS, 32'h0, OKAY);
+    for (int c = 0; c < 4; c++) begin
+      reg_check(REG_DISCARDS0 + 12'(4 * c), 32'h0, OKAY);
+      reg_check(camera_reg(c, CAL_LATENCY), 32'h0, OKAY);
+      reg_check(camera_reg(c, CAL_LINE_PERIOD), 32'h5C80, OKAY);
+      reg_check(camera_reg(c, CAL_LAST_LINE), 32'd359, OKAY);
+      for (int h = 0; h < 9; h++) reg_check(camera_reg(c, CAL_H00 + 12'(4 * h)), 32'h0, OKAY);
+    end
+
+    // field widths and sign extension
+    reg_write(REG_EPOCH_BASE, 32'hFFFF_FFFF, OKAY);
+    reg_check(REG_EPOCH_BASE, 32'hFFFF_FFFF, OKAY);
+    reg_write(REG_TIMEOUT, 32'hFFFF_FFFF, OKAY);
+    reg_check(REG_TIMEOUT, 32'h00FF_FFFF, OKAY);
+    reg_write(REG_THRESHOLD, 32'hFFFF_FF5A, OKAY);
+    reg_check(REG_THRESHOLD, 32'h0000_005A, OKAY);
+    reg_write(REG_CAM_ENABLE, 32'hFFFF_FFF0, OKAY);
+    reg_check(REG_CAM_ENABLE, 32'h0, OKAY);
+    for (int c = 0; c < 4; c++) begin
+      reg_write(camera_reg(c, CAL_LATENCY), 32'h0008_0000 | 32'(c), OKAY);
+      reg_check(camera_reg(c, CAL_LATENCY), 32'hFFF8_0000 | 32'(c), OKAY);
+      reg_write(camera_reg(c, CAL_LINE_PERIOD), 32'hABCD_1234 + 32'(c), OKAY);
+      reg_check(camera_reg(c, CAL_LINE_PERIOD), 32'h0000_1234 + 32'(c), OKAY);
+      reg_write(camera_reg(c, CAL_LAST_LINE), 32'hFFFF_FE00 | 32'(c), OKAY);
+      reg_check(camera_reg(c, CAL_LAST_LINE), 32'(c), OKAY);
+      reg_write(camera_reg(c, CAL_H00), 32'h0001_8000 + 32'(c), OKAY);
+      reg_check(camera_reg(c, CAL_H00), 32'hFFFF_8000 + 32'(c), OKAY);
+      reg_write(camera_reg(c, CAL_H02), 32'h00F7_FFFF - 32'(c), OKAY);
+      reg_check(camera_reg(c, CAL_H02), 32'h0007_FFFF - 32'(c), OKAY);
+      reg_write(camera_reg(c, CAL_H22), 32'h0008_0001 + 32'(c), OKAY);
+      reg_check(camera_reg(c, CAL_H22), 32'hFFF8_0001 + 32'(c), OKAY);
+    end
+
+    // read-only registers keep their values
+    reg_write(REG_ID, 32'h0, SLVERR);
+    reg_write(REG_STATUS, 32'hFFFF_FFFF, SLVERR);
+    reg_write(REG_EPOCH_INDEX, 32'h5, SLVERR);
+    reg_write(REG_UPDATES, 32'h5, SLVERR);
+    reg_write(REG_LIFT_LATENCY, 32'h5, SLVERR);
+    reg_write(REG_DROPS, 32'h5, SLVERR);
+    reg_write(REG_DISCARDS0 + 12'h8, 32'h5, SLVERR);
+    reg_check(REG_ID, ID_VALUE, OKAY);
+    reg_check(REG_UPDATES, 32'h0, OKAY);
+    reg_check(REG_DISCARDS0 + 12'h8, 32'h0, OKAY);
+
+    // holes
+    holes = '{12'h02C, 12'h040, 12'h0FC, 12'h130, 12'h200, 12'hFFC};
+    for (int i = 0; i < 6; i++) begin
+      reg_check(holes[i], 32'h0, SLVERR);
+      reg_write(holes[i], 32'h1234_5678, SLVERR);
+    end
+
+    // partial strobes change nothing
+    bus_acquire();
+    fabric_step();
+    axi_write(REG_THRESHOLD, 32'h0000_0033, 4'h1);
+    bus_release();
+    if (xfer_status != XFER_DONE || xfer_resp !== SLVERR) fail("write with strobes 1 not answered with SLVERR");
+    reg_check(REG_THRESHOLD, 32'h0000_005A, OKAY);
+
+    // write rules against enabled cameras
+    reg_write(REG_CAM_ENABLE, 32'h2, OKAY);
+    reg_check(REG_CAM_ENABLE, 32'h2, OKAY);
+    reg_write(camera_reg(1, CAL_H01), 32'h0000_1111, SLVERR);
+    reg_check(camera_reg(1, CAL_H01), 32'h0, OKAY);
+    reg_write(camera_reg(1, CAL_LAST_LINE), 32'd7, SLVERR);
+    reg_check(camera_reg(1, CAL_LAST_LINE), 32'd1, OKAY);
+    reg_write(camera_reg(0, CAL_H01), 32'h0000_2222, OKAY);
+    reg_check(camera_reg(0, CAL_H01), 32'h0000_2222, OKAY);
+    reg_write(REG_EPOCH_PERIOD, 32'd1000, SLVERR);
+    reg_write(REG_EPOCH_BASE, 32'd5, SLVERR);
+    reg_write(REG_TIMEOUT, 32'd5, SLVERR);
+    reg_write(REG_THRESHOLD, 32'd5, SLVERR);
+    reg_check(REG_EPOCH_PERIOD, 32'd33333, OKAY);
+    reg_check(REG_EPOCH_BASE, 32'hFFFF_FFFF, OKAY);
+    reg_check(REG_TIMEOUT, 32'h00FF_FFFF, OKAY);
+    reg_check(REG_THRESHOLD, 32'h0000_005A, OKAY);
+    reg_write(REG_CAM_ENABLE, 32'h0, OKAY);
+    reg_write(REG_EPOCH_PERIOD, 32'd1000, OKAY);
+    reg_check(REG_EPOCH_PERIOD, 32'd1000, OKAY);
+    reg_write(camera_reg(1, CAL_H01), 32'h0000_1111, OKAY);
+    reg_check(camera_reg(1, CAL_H01), 32'h0000_1111, OKAY);
+  endtask
+
+  // ==========================================================================
+  // Register crossing under resets
+  // ==========================================================================
+
+  // Resets of each kind are asserted in every core cycle of a write and of a
+  // read, after an odd and an even number of transfers. The interrupted
+  // transfer must end as the reset rules say, no register may change behind
+  // it, and an access issued in the first cycle after the reset works.
+  localparam logic [31:0] OLD_VALUE   = 32'h0000_1357;
+  localparam logic [31:0] NEW_VALUE   = 32'h0000_2468;
+  localparam logic [31:0] OTHER_VALUE = 32'h0000_0ACE;
+  localparam logic [31:0] PROBE_VALUE = 32'h0000_0555;
+
+  int unsigned write_latency = 0;
+  int unsigned read_latency  = 0;
+
+  bit          xfer_running = 1'b0;
+  int          held_status;
+  logic [1:0]  held_resp;
+  logic [31:0] held_rdata;
+  realtime     held_accept_time;
+  realtime     held_response_time;
+
+  task automatic measure_crossing();
+    fabric_step();
+    axi_write(camera_reg(3, CAL_H02), OLD_VALUE, 4'hF);
+    write_latency = xfer_response_cycle - xfer_issue_cycle;
+    fabric_step();
+    axi_read(camera_reg(3, CAL_H02));
+    read_latency = xfer_response_cycle - xfer_issue_cycle;
+    $display("register write takes %0d core cycles, read %0d", write_latency, read_latency);
+    if (xfer_rdata !== OLD_VALUE) fail("crossing read back failed");
+  endtask
+
+  task automatic crossing_step(input int kind, input bit is_write, input bit odd, input int offset);
+    bit          core;
+    bit          fabric;
+    realtime     assert_time;
+    realtime     release_time;
+    logic [31:0] expected_target;
+    logic [31:0] expected_other;
+    logic [31:0] target;
+    string       label;
+    bit          accepted_before;
+    bit          accepted_after;
+    bit          answered_before;
+    int          waited;
+
+    core   = (kind != 1);
+    fabric = (kind != 0);
+    label  = $sformatf("%s reset, %s, %s count, offset %0d", core && fabric ? "both" : (core ? "core" : "fabric"),
+                       is_write ? "write" : "read", odd ? "odd" : "even", offset);
+
+    // transfers before
+    if (!odd) reg_write(camera_reg(3, CAL_H01), OTHER_VALUE, OKAY);
+    reg_write(camera_reg(3, CAL_H02), OLD_VALUE, OKAY);
+
+    // interrupted transfer
+    bus_acquire();
+    fabric_step();
+    xfer_running = 1'b1;
+    fork
+      begin
+        if (is_write) axi_write(camera_reg(3, CAL_H02), NEW_VALUE, 4'hF);
+        else axi_read(camera_reg(3, CAL_H02));
+        held_status        = xfer_status;
+        held_resp          = xfer_resp;
+        held_rdata         = xfer_rdata;
+        held_accept_time   = xfer_accept_time;
+        held_response_time = xfer_response_time;
+        xfer_running       = 1'b0;
+      end
+    join_none
+    #(skew_ns);
+    repeat (offset) @(posedge core_clk);
+    if (offset != 0) #(2.0 * skew_ns);
+    if (core) core_rst_n = 1'b0;
+    if (fabric) fabric_rst_n = 1'b0;
+    assert_time = $realtime;
+    repeat (2 * RESET_FABRIC_CYCLES) @(posedge core_clk);
+    #(2.0 * skew_ns);
+    core_rst_n   = 1'b1;
+    fabric_rst_n = 1'b1;
+    release_time = $realtime;
+
+    // the interrupted transfer ends
+    waited = 0;
+    while (xfer_running) begin
+      core_step();
+      waited++;
+      if (waited > 2000) begin
+        fail({label, ": interrupted transfer never ended"});
+        bus_release();
+        return;
+      end
+    end
+
+    accepted_before = held_accept_time >= 0.0 && held_accept_time < assert_time;
+    accepted_after  = held_accept_time > release_time;
+    answered_before = held_response_time >= 0.0 && held_response_time < assert_time;
+
+    if (fabric && !answered_before) begin
+      if (held_status != XFER_DROPPED) begin
+        fail({label, ": a transfer ended while the fabric side was in reset"});
+      end
+    end else if (held_status != XFER_DONE) begin
+      fail({label, ": interrupted transfer got no response"});
+    end else if (answered_before) begin
+      if (held_resp !== OKAY) fail({label, ": response before the reset was not OKAY"});
+      if (!is_write && held_rdata !== OLD_VALUE) fail({label, ": read before the reset returned the wrong value"});
+    end else if (accepted_after) begin
+      if (held_resp !== OKAY) fail({label, ": transfer accepted after the reset was not OKAY"});
+      if (!is_write && held_rdata !== 32'h0) fail({label, ": read after the reset did not return the reset value"});
+    end else if (!accepted_before) begin
+      if (held_resp !== SLVERR) fail({label, ": transfer accepted during the core reset did not end with SLVERR"});
+    end else if (held_resp === OKAY) begin
+      if (!is_write && held_rdata !== OLD_VALUE) fail({label, ": OKAY read returned the wrong value"});
+    end else if (held_resp !== SLVERR) begin
+      fail({label, ": interrupted transfer ended with a reserved response"});
+    end
+
+    // access in the first cycle after the reset
+    if (release_time == $realtime) begin
+      axi_write(camera_reg(3, CAL_H10), PROBE_VALUE, 4'hF);
+    end else begin
+      fabric_step();
+      axi_write(camera_reg(3, CAL_H10), PROBE_VALUE, 4'hF);
+    end
+    if (xfer_status != XFER_DONE || xfer_resp !== OKAY) begin
+      fail({label, ": first write after the reset failed"});
+    end
+    bus_release();
+    reg_check(camera_reg(3, CAL_H10), PROBE_VALUE, OKAY);
+
+    // nothing changed behind the interrupted transfer
+    if (core) begin
+      expected_target = accepted_after && is_write ? NEW_VALUE : 32'h0;
+      expected_other  = 32'h0;
+    end else begin
+      expected_target = OLD_VALUE;
+      expected_other  = odd ? 32'h0 : OTHER_VALUE;
+    end
+    reg_read(camera_reg(3, CAL_H02), target, held_resp);
+    if (!core && is_write && (answered_before || (accepted_before && target === NEW_VALUE))) begin
+      expected_target = NEW_VALUE;
+    end
+    if (target !== expected_target || held_resp !== OKAY) begin
+      fail($sformatf("%s: H02 reads %h, expected %h", label, target, expected_target));
+    end
+    if (core) begin
+      reg_check(camera_reg(3, CAL_H01), 32'h0, OKAY);
+      reg_check(REG_THRESHOLD, 32'h1, OKAY);
+    end else begin
+      reg_check(camera_reg(3, CAL_H01), expected_other, OKAY);
+      reg_check(REG_THRESHOLD, 32'h0000_0077, OKAY);
+    end
+    reg_check(REG_ID, ID_VALUE, OKAY);
+
+    // a later change of THRESHOLD shows a missed core reset
+    reg_write(REG_THRESHOLD, 32'h0000_0077, OKAY);
+    reg_write(camera_reg(3, CAL_H01), 32'h0, OKAY);
+  endtask
+
+  task automatic crossing_test();
+    int span;
+    context_name = "crossing";
+    restart();
+    measure_crossing();
+    reg_write(REG_THRESHOLD, 32'h0000_0077, OKAY);
+    for (int kind = 0; kind < 3; kind++) begin
+      for (int op = 0; op < 2; op++) begin
+        span = (op == 0 ? write_latency : read_latency) + 2;
+        for (int odd = 0; odd < 2; odd++) begin
+          for (int offset = 0; offset <= span; offset++) begin
+            crossing_step(kind, op == 0, odd[0], offset);
+          end
+        end
+      end
+    end
+  endtask
+
+  // ==========================================================================
+  // Resets in traffic
+  // ==========================================================================
+
+  // Starts a case, lets the cameras stream for a random number of pixels,
+  // and resets the core, the fabric side or both in mid-traffic.
+  task automatic reset_in_traffic(input string name, input bit core, input bit fabric);
+    int unsigned trigger;
+    bit          ok;
+    logic [1:0]  resp;
+    logic [31:0] data;
+    string       label;
+    label = $sformatf("%s, %s reset in traffic", name, core && fabric ? "both" : (core ? "core" : "fabric"));
+    context_name = label;
+    restart();
+    load_case(name, ok);
+    if (!ok) return;
+    trigger = 1 + $urandom_range(case_pixels / 2);
+    case_abort = 1'b0;
+    fork
+      run_case(name);
+    join_none
+    wait (case_running);
+    while (pixels_total() < trigger && case_running) core_step();
+    if (!case_running) begin
+      fail("case ended before the reset point");
+      return;
+    end
+    $display("%s at cycle %0d: %0d pixels in, %0d records out", label, cycle,
+             pixels_total(), records_received);
+
+    if (!core) begin
+      // fabric reset alone: the case carries on and must stay exact
+      bus_acquire();
+      pulse_reset(1'b0, 1'b1, RESET_FABRIC_CYCLES);
+      axi_read(REG_ID);
+      if (xfer_status != XFER_DONE || xfer_resp !== OKAY || xfer_rdata !== ID_VALUE) begin
+        fail("ID read in the first cycle after the fabric reset failed");
+      end
+      bus_release();
+      wait (!case_running);
+      return;
+    end
+
+    // core reset: the case is abandoned, the beats left stay on the ports
+    case_abort = 1'b1;
+    compare_on = 1'b0;
+    pulse_reset(1'b1, fabric, RESET_FABRIC_CYCLES);
+    bus_acquire();
+    axi_read(REG_ID);
+    if (xfer_status != XFER_DONE || xfer_resp !== OKAY || xfer_rdata !== ID_VALUE) begin
+      fail("ID read in the first cycle after the reset failed");
+    end
+    bus_release();
+    wait (!case_running);
+    flush_cameras();
+    case_abort = 1'b0;
+    reg_read(REG_CAM_ENABLE, data, resp);
+    if (data !== 32'h0) fail("CAM_ENABLE survived the core reset");
+
+    // the same case again from the cleared state
+    wait_grid_ready();
+    run_case(name);
+  endtask
+
+  // Random calibration, traffic and register reads for a random time, then a
+  // reset of minimum length. The cameras map u / 2 and 4 v to the grid, end
+  // their frames after a few lines and close epochs on a short timeout, so
+  // the reset can meet a merge, a scan or a record in flight.
+  task automatic reset_from_random_state(input string name, input bit core, input bit fabric);
+    int unsigned stop;
+    logic [31:0] enable;
+    logic [31:0] data;
+    logic [1:0]  resp;
+    context_name = $sformatf("%s, %s reset from a random state", name,
+                             core && fabric ? "both" : (core ? "core" : "fabric"));
+    restart();
+    compare_on = 1'b0;
+    reg_write(REG_TIMEOUT, 32'd200 + 32'($urandom_range(2000)), OKAY);
+    for (int c = 0; c < 4; c++) begin
+      reg_write(camera_reg(c, CAL_LAST_LINE), 32'($urandom_range(7)), OKAY);
+      reg_write(camera_reg(c, CAL_H00), 32'd512, OKAY);
+      reg_write(camera_reg(c, CAL_H11), 32'd4096, OKAY);
+      reg_write(camera_reg(c, CAL_H22), 32'd1024, OKAY);
+    end
+    enable = 32'($urandom_range(1, 15));
+    reg_write(REG_CAM_ENABLE, enable, OKAY);
+    for (int c = 0; c < 4; c++) begin
+      cam_queue[c].push_back({1'b1, 1'b0, 32'($urandom_range(20000))});
+      for (int i = 0; i < 300; i++) begin
+        cam_queue[c].push_back({1'b0, logic'($urandom_range(15) == 0), $urandom() & 32'h0060_0FFF});
+      end
+    end
+    stop = cycle + 50 + $urandom_range(16000);
+    while (cycle < stop) begin
+      reg_read(12'($urandom_range(15) * 4), data, resp);
+    end
+    reg_read(REG_STATUS, data, resp);
+    $display("%s at cycle %0d: %0d pixels in, %0d records out, STATUS %h", context_name, cycle,
+             pixels_total(), records_received, data);
+    pulse_reset(core, fabric, RESET_FABRIC_CYCLES);
+    if (!core) begin
+      // the core keeps its calibration
+      bus_acquire();
+      axi_read(REG_CAM_ENABLE);
+      if (xfer_status != XFER_DONE || xfer_resp !== OKAY || xfer_rdata !== enable) begin
+        fail("CAM_ENABLE read in the first cycle after the fabric reset failed");
+      end
+      bus_release();
+      reg_check(camera_reg(0, CAL_H11), 32'd4096, OKAY);
+      restart();
+    end else begin
+      bus_acquire();
+      axi_read(REG_CAM_ENABLE);
+      if (xfer_status != XFER_DONE || xfer_resp !== OKAY || xfer_rdata !== 32'h0) begin
+        fail("CAM_ENABLE read in the first cycle after the core reset failed");
+      end
+      bus_release();
+      flush_cameras();
+      wait_grid_ready();
+    end
+    flush_cameras();
+    run_case(name);
+  endtask
+
+  task automatic resets_test(input string name);
+    reset_in_traffic(name, 1'b1, 1'b0);
+    reset_in_traffic(name, 1'b0, 1'b1);
+    reset_in_traffic(name, 1'b1, 1'b1);
+    reset_from_random_state(name, 1'b1, 1'b0);
+    reset_from_random_state(name, 1'b0, 1'b1);
+    reset_from_random_state(name, 1'b1, 1'b1);
+
+    // long resets in the middle of a pass-through burst
+    context_name = "long resets";
+    pulse_reset(1'b1, 1'b0, 40);
+    pulse_reset(1'b0, 1'b1, 40);
+    pulse_reset(1'b1, 1'b1, 40);
+    wait_grid_ready();
+  endtask
+
+  // ==========================================================================
+  // Main sequence
+  // ==========================================================================
+
+  initial begin : main
+    if ($value$plusargs("test=%s", test_name)) begin
+    end
+    if ($value$plusargs("case=%s", case_list)) begin
+    end
+    if ($value$plusargs("case_dir=%s", case_dir)) begin
+    end
+    if ($value$plusargs("seed=%d", seed)) begin
+    end
+    if ($value$plusargs("window=%d", window_cycles)) begin
+    end
+    if ($value$plusargs("watchdog=%d", watchdog_cycles)) begin
+    end
+    ready_random = $test$plusargs("ready=random");
+    gaps_random  = $test$plusargs("gaps=random");
+    axi_random   = $test$plusargs("axi=random");
+    verbose      = $test$plusargs("verbose");
+    void'($urandom(seed));
+    $display("test %s, cases %s, seed %0d, period %0.3f ns", test_name, case_list, seed, period_ns);
+
+    case (test_name)
+      "workload": begin
+        run_window_case(case_list, 32'hF, "sustained_updates");
+        lift_latency_test();
+      end
+      "single_bank": begin
+        run_window_case(case_list, 32'h0, "single_bank_updates");
+      end
+      "cases": begin
+        run_case_list(case_list);
+      end
+      "crossing": begin
+        register_map_test();
+        crossing_test();
+      end
+      "resets": begin
+        resets_test(case_list);
+      end
+      default: begin
+        fail($sformatf("unknown test %s", test_name));
+      end
+    endcase
+    context_name = "end";
+    repeat (10) core_step();
+    $display("pass-through compared in %0d cycles", pt_checks);
+    finish_run();
+  end
+
+endmodule
