@@ -48,8 +48,9 @@ R7    high      Macro rows did not fit their x ranges, and the  Row coordinates 
                 spine gap was 31 um.                            10 um halos, 60 um gap (spec 8).                ``flow/check_floorplan.tcl``
 R8    high      The west block was packed at about 80%.         ``project`` moved to the south band (spec 8).   placement run record in
                                                                                                                 ``runs/``, density by region
-R9    medium    Sixteen divider steps in five stages need       Six stages of at most three steps (spec 6).     placed timing at slow, stage
-                four steps, 8.0 ns, in one stage.                                                               balance script
+R9    medium    Sixteen divider steps in five stages need       Six stages of two steps. Steps 5 to 8 cannot    placed timing at slow, stage
+                four steps, 8.0 ns, in one stage.               change the rounded quotient and are left out    balance script
+                                                                (spec 3.5, 6).                                  
 R10   medium    The lane stage used 29% of the period.          Coefficient select and ``v x LINE_PERIOD``      stage balance script
                                                                 moved into the lane stage (spec 6).
 ====  ========  ==============================================  ==============================================  ==============================

@@ -167,12 +167,15 @@ at column ``u`` and line ``v`` of camera ``c``:
 
 The projection uses camera ``c``'s homography ``H``:
 
-* ``X = (H00 x u' + H01 x v' + (H02 << 6)) >>> 16``;
-* ``Y = (H10 x u' + H11 x v' + (H12 << 6)) >>> 16``;
-* ``W = (H20 x u' + H21 x v' + (H22 << 6)) >>> 16``.
+* ``X = (H00 x u' + H01 x v' + (H02 << 6)) >>> 6``;
+* ``Y = (H10 x u' + H11 x v' + (H12 << 6)) >>> 6``;
+* ``W = (H20 x u' + H21 x v' + (H22 << 6)) >>> 6``.
 
 The sums are exact. A pixel whose X, Y or W does not fit in 22 signed bits is
-dropped. A pixel with ``W <= 0`` is dropped. A pixel with ``|X| >= W x 2^8`` or
+dropped. W is the common scale of the three sums and equals H22 on the
+optical axis, so a homography should be scaled to give W between about 2^11
+and 2^13 over the frame. A smaller W leaves the last divider steps with
+nothing to subtract and costs quotient precision. A pixel with ``W <= 0`` is dropped. A pixel with ``|X| >= W x 2^8`` or
 ``|Y| >= W x 2^8`` is dropped as a divider overflow.
 
 Each quotient X / W and Y / W is computed by the linear CORDIC iteration in
@@ -189,8 +192,11 @@ starting from ``y = N`` and ``z = 0``:
 
 The result ``z`` has 8 fraction bits, six of them guard bits. It is rounded
 once, half up, to a quarter cell, ``q = (z + 32) >>> 6``, and the cell index
-is ``q >>> 2``. The divider holds at most three steps in one pipeline stage
-(section 6).
+is ``q >>> 2``. Every step moves ``z`` by an odd multiple of its weight, so
+``z`` is odd, and ``q`` depends only on the decisions of steps -7 to 4. The
+divider therefore carries the residual through step 3, takes the decision of
+step 4 from its sign, and leaves out steps 5 to 8, which cannot change ``q``.
+A quotient of 1,024 quarter cells is held at 1,023. Both lie outside the grid.
 
 3.6 Grid merge
 --------------
@@ -354,18 +360,18 @@ Edge   Stage                Work
 A      buffer write         beat enters its camera buffer
 A+1    lane                 round-robin grant, counters, frame timestamp,
                             ``v x LINE_PERIOD``
-A+2    align 1              line time
-A+3    align 2              ``dt`` with saturation, flow products
-A+4    align 3              ``u'``, ``v'``
+A+2    align 1              line time, ``dt`` with saturation
+A+3    align 2              flow products, low part of ``dt``
+A+4    align 3              flow products, high part, ``u'``, ``v'``
 A+5    project 1            six products, first half
 A+6    project 2            six products, second half
 A+7    project 3            sums, X, Y, W, range checks
-A+8    divide 1             pre-checks, steps -7 to -5
-A+9    divide 2             steps -4 to -2
-A+10   divide 3             steps -1 to 1
-A+11   divide 4             steps 2 to 4
-A+12   divide 5             steps 5 and 6
-A+13   divide 6             steps 7 and 8, rounding
+A+8    divide 1             pre-checks, steps -7 and -6
+A+9    divide 2             steps -5 and -4
+A+10   divide 3             steps -3 and -2
+A+11   divide 4             steps -1 and 0
+A+12   divide 5             steps 1 and 2
+A+13   divide 6             step 3, decision of step 4, rounding
 A+14   grid issue           quantize, range check, bank, word and lane
 A+15   SRAM read            bank samples the read
 A+16   capture              read data captured beside the macro, merge
@@ -389,7 +395,8 @@ Without contention the queue is bypassed.
 
 Each stage holds between 5.2 ns (60% of the period) and about 7.3 ns of
 Liberty delay at the slow corner. One divider step is a sign-driven add of
-about 30 bits, about 2.0 ns at slow, so three steps fill a stage.
+up to 29 bits whose sign decides the next step, about 3.3 ns at slow with
+its wires, so a stage holds two steps.
 
 7 Memories
 ==========

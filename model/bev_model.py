@@ -120,9 +120,9 @@ def align(cal, epoch, ts, u, v, fu, fv):
 
 def project(cal, up, vp):
     h = cal.h
-    x = (h[0] * up + h[1] * vp + (h[2] << 6)) >> 16
-    y = (h[3] * up + h[4] * vp + (h[5] << 6)) >> 16
-    w = (h[6] * up + h[7] * vp + (h[8] << 6)) >> 16
+    x = (h[0] * up + h[1] * vp + (h[2] << 6)) >> 6
+    y = (h[3] * up + h[4] * vp + (h[5] << 6)) >> 6
+    w = (h[6] * up + h[7] * vp + (h[8] << 6)) >> 6
     return x, y, w
 
 

@@ -43,7 +43,7 @@ def homography(width, lines, quad):
 
     quad gives the ground point of (0, 0), (width-1, 0), (0, lines-1) and
     (width-1, lines-1). The float solution is scaled as far as the s16 and
-    s20 coefficient formats allow.
+    s20 coefficient formats and the 22-bit sums allow.
     """
     corners = ((0, 0), (width - 1, 0), (0, lines - 1), (width - 1, lines - 1))
     matrix = []
@@ -56,17 +56,22 @@ def homography(width, lines, quad):
     g = solve(matrix, vector) + [1.0]
     column_uv = [g[0], g[1], g[3], g[4], g[6], g[7]]
     column_c = [g[2], g[5], g[8]]
-    scale = min(32767 / (1024 * max(abs(value) for value in column_uv)),
-                524287 / (1024 * max(abs(value) for value in column_c)))
+    scale = min(32767 / max(abs(value) for value in column_uv),
+                524287 / max(abs(value) for value in column_c))
+    # X, Y and W are H x (u, v, 1) at this scale, and must stay well inside
+    # 22 signed bits over the whole frame.
+    peak = max(abs(g[3 * row] * u + g[3 * row + 1] * v + g[3 * row + 2])
+               for row in range(3) for u, v in corners)
+    scale = min(scale, 0.9 * (1 << 21) / peak)
     scale *= 0.995
-    return [round(scale * 1024 * value) for value in g]
+    return [round(scale * value) for value in g]
 
 
-def affine(column_scale, column_offset, row_scale, row_offset, w=4):
+def affine(column_scale, column_offset, row_scale, row_offset, w=2048):
     """H for cx = column_scale u + column_offset, cy = row_scale v + row_offset."""
-    return [round(w * 1024 * column_scale), 0, round(w * 1024 * column_offset),
-            0, round(w * 1024 * row_scale), round(w * 1024 * row_offset),
-            0, 0, w * 1024]
+    return [round(w * column_scale), 0, round(w * column_offset),
+            0, round(w * row_scale), round(w * row_offset),
+            0, 0, w]
 
 
 # ----------------------------------------------------------------------------

@@ -38,7 +38,12 @@ def lift_checks():
     check("align dt", dt, 1000)
     check("align u'", up, 382)
     check("align v'", vp, 192)
-    check("project", bm.project(cal, up, vp), (27, 20, 4))
+    check("project", bm.project(cal, up, vp), (28544, 20480, 4096))
+
+    # 28544 / 4096 is exactly 1784 in Q8. z is always odd, so it ends one
+    # LSB away, and 20480 / 4096 = 5 ends at 1281.
+    check("divide 28544/4096 z", bm.cordic_divide(28544, 4096), 1785)
+    check("divide 20480/4096 z", bm.cordic_divide(20480, 4096), 1281)
 
     # 27 / 4 leaves residual 0 at step 2, and W >>> i is 0 from step 3 on,
     # so every later step adds and z ends at 1791 instead of 1728.

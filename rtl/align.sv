@@ -96,7 +96,8 @@ module align (
   // Latency select
   assign latency_camera = latency[l_tag*20 +: 20];
 
-  // Epoch time less line time, in one sum
+  // The epoch time changes only while the pipeline is empty, so dt is formed
+  // here in one sum with the line time.
   assign time_difference = epoch_time
                          - l_ts
                          - {{12{latency_camera[19]}}, latency_camera}

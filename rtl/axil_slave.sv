@@ -93,7 +93,9 @@ module axil_slave (
         end
 
         WRITE_ACCEPT: begin
-          if (core_in_reset) begin
+          // A master reset may withdraw valid before the handshake, so a
+          // transfer starts only on an edge that completes it.
+          if (core_in_reset | ~awvalid | ~wvalid) begin
             state <= IDLE;
           end else begin
             x_we      <= 1'b1;
@@ -112,7 +114,7 @@ module axil_slave (
         end
 
         READ_ACCEPT: begin
-          if (core_in_reset) begin
+          if (core_in_reset | ~arvalid) begin
             state <= IDLE;
           end else begin
             x_we   <= 1'b0;

@@ -272,28 +272,47 @@ module csr (
   // Camera calibration
   // ==========================================================================
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      latency     <= 80'd0;
-      line_period <= {4{LINE_PERIOD_RESET}};
-      last_line   <= {4{LAST_LINE_RESET}};
-      h_uv        <= 384'd0;
-      h_c         <= 240'd0;
-    end else if (commit & camera_hit) begin
-      if (index == CAL_LATENCY) begin
-        latency[camera * 20 +: 20] <= x_wdata[19:0];
+  // One register set for each camera, written with constant indices
+  for (genvar c = 0; c < 4; c++) begin : g_camera
+    logic select;
+
+    assign select = commit & camera_hit & (camera == c);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        latency[c*20 +: 20]     <= 20'd0;
+        line_period[c*16 +: 16] <= LINE_PERIOD_RESET;
+        last_line[c*9 +: 9]     <= LAST_LINE_RESET;
+      end else if (select) begin
+        if (index == CAL_LATENCY) begin
+          latency[c*20 +: 20] <= x_wdata[19:0];
+        end
+        if (index == CAL_LINE_PERIOD) begin
+          line_period[c*16 +: 16] <= x_wdata[15:0];
+        end
+        if (index == CAL_LAST_LINE) begin
+          last_line[c*9 +: 9] <= x_wdata[8:0];
+        end
       end
-      if (index == CAL_LINE_PERIOD) begin
-        line_period[camera * 16 +: 16] <= x_wdata[15:0];
+    end
+
+    for (genvar k = 0; k < 6; k++) begin : g_uv
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          h_uv[c*96 + k*16 +: 16] <= 16'd0;
+        end else if (select & coefficient_uv & (slot_uv == k)) begin
+          h_uv[c*96 + k*16 +: 16] <= x_wdata[15:0];
+        end
       end
-      if (index == CAL_LAST_LINE) begin
-        last_line[camera * 9 +: 9] <= x_wdata[8:0];
-      end
-      if (coefficient_uv) begin
-        h_uv[camera * 96 + slot_uv * 16 +: 16] <= x_wdata[15:0];
-      end
-      if (coefficient_c) begin
-        h_c[camera * 60 + slot_c * 20 +: 20] <= x_wdata[19:0];
+    end
+
+    for (genvar k = 0; k < 3; k++) begin : g_c
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          h_c[c*60 + k*20 +: 20] <= 20'd0;
+        end else if (select & coefficient_c & (slot_c == k)) begin
+          h_c[c*60 + k*20 +: 20] <= x_wdata[19:0];
+        end
       end
     end
   end

@@ -30,9 +30,9 @@ module divide (
   // Divider step
   // ==========================================================================
 
-  // Every step is a sign-driven add on a 29-bit frame. Callers keep only the
-  // bits that the residue bound of the next step needs, so the adds shrink
-  // with the residue.
+  // Every step is a sign-driven add on a 29-bit frame. For a kept pixel the
+  // residue after step i stays within W x 2^-i + 3, so callers keep only the
+  // bits that bound needs and the adds shrink with the residue.
   function automatic logic signed [28:0] cordic_step(
     input logic signed [28:0] residue,
     input logic signed [28:0] divisor
@@ -135,6 +135,10 @@ module divide (
   // Stage 1: pre-checks, steps -7 and -6
   // ==========================================================================
 
+  // Steps 5 to 8 never reach the rounded quotient (stage 6), so they are not
+  // built. The eleven adds of steps -7 to 3 go two to a stage, because three
+  // dependent adds do not fit in one period at the slow corner.
+
   logic signed [21:0] divisor_0;
   logic        [13:0] magnitude_x;
   logic        [13:0] magnitude_y;
@@ -153,14 +157,14 @@ module divide (
   assign overflow_y   = ({8'd0, magnitude_y} >= p_w);
   assign keep_checked = p_keep && divisor_positive && !overflow_x && !overflow_y;
 
-  // Dividends enter as residues; index 0 is X, 1 is Y
+  // Dividends enter as residues, index 0 for X and 1 for Y
   logic signed [21:0] dividend [2];
   logic signed [28:0] residue_after_m7 [2];
   logic signed [27:0] residue_after_m6 [2];
 
-  logic signed [21:0] s1_divisor;
-  logic signed [27:0] s1_residue [2];
-  logic        [15:14] s1_digit [2];
+  logic signed [21:0]      s1_divisor;
+  logic [1:0]  [27:0]      s1_residue;
+  logic [1:0]  [15:14]     s1_digit;
 
   assign dividend[0] = p_x;
   assign dividend[1] = p_y;
@@ -187,11 +191,11 @@ module divide (
   logic signed [25:0]  residue_after_m4 [2];
 
   logic signed [21:0]  s2_divisor;
-  logic signed [25:0]  s2_residue [2];
-  logic        [15:12] s2_digit [2];
+  logic [1:0]  [25:0]  s2_residue;
+  logic [1:0]  [15:12] s2_digit;
 
   for (genvar d = 0; d < 2; d++) begin : g_stage_2
-    assign residue_after_m5[d] = 27'(cordic_step(29'(s1_residue[d]), 29'(s1_divisor) <<< 5));
+    assign residue_after_m5[d] = 27'(cordic_step(29'($signed(s1_residue[d])), 29'(s1_divisor) <<< 5));
     assign residue_after_m4[d] = 26'(cordic_step(29'(residue_after_m5[d]), 29'(s1_divisor) <<< 4));
 
     always_ff @(posedge clk_stage[2]) begin
@@ -212,11 +216,11 @@ module divide (
   logic signed [23:0]  residue_after_m2 [2];
 
   logic signed [21:0]  s3_divisor;
-  logic signed [23:0]  s3_residue [2];
-  logic        [15:10] s3_digit [2];
+  logic [1:0]  [23:0]  s3_residue;
+  logic [1:0]  [15:10] s3_digit;
 
   for (genvar d = 0; d < 2; d++) begin : g_stage_3
-    assign residue_after_m3[d] = 25'(cordic_step(29'(s2_residue[d]), 29'(s2_divisor) <<< 3));
+    assign residue_after_m3[d] = 25'(cordic_step(29'($signed(s2_residue[d])), 29'(s2_divisor) <<< 3));
     assign residue_after_m2[d] = 24'(cordic_step(29'(residue_after_m3[d]), 29'(s2_divisor) <<< 2));
 
     always_ff @(posedge clk_stage[3]) begin
@@ -237,11 +241,11 @@ module divide (
   logic signed [21:0] residue_after_0 [2];
 
   logic signed [21:0] s4_divisor;
-  logic signed [21:0] s4_residue [2];
-  logic        [15:8] s4_digit [2];
+  logic [1:0]  [21:0] s4_residue;
+  logic [1:0]  [15:8] s4_digit;
 
   for (genvar d = 0; d < 2; d++) begin : g_stage_4
-    assign residue_after_m1[d] = 23'(cordic_step(29'(s3_residue[d]), 29'(s3_divisor) <<< 1));
+    assign residue_after_m1[d] = 23'(cordic_step(29'($signed(s3_residue[d])), 29'(s3_divisor) <<< 1));
     assign residue_after_0[d]  = 22'(cordic_step(29'(residue_after_m1[d]), 29'(s3_divisor)));
 
     always_ff @(posedge clk_stage[4]) begin
@@ -262,11 +266,11 @@ module divide (
   logic signed [20:0] residue_after_2 [2];
 
   logic signed [21:3] s5_divisor;
-  logic signed [20:0] s5_residue [2];
-  logic        [15:6] s5_digit [2];
+  logic [1:0]  [20:0] s5_residue;
+  logic [1:0]  [15:6] s5_digit;
 
   for (genvar d = 0; d < 2; d++) begin : g_stage_5
-    assign residue_after_1[d] = 21'(cordic_step(29'(s4_residue[d]), 29'(s4_divisor) >>> 1));
+    assign residue_after_1[d] = 21'(cordic_step(29'($signed(s4_residue[d])), 29'(s4_divisor) >>> 1));
     assign residue_after_2[d] = 21'(cordic_step(29'(residue_after_1[d]), 29'(s4_divisor) >>> 2));
 
     always_ff @(posedge clk_stage[5]) begin
@@ -290,10 +294,10 @@ module divide (
   logic        [10:0] quotient_base [2];
   logic               round_up [2];
 
-  logic        [10:0] s6_quotient [2];
+  logic [1:0]  [10:0] s6_quotient;
 
   for (genvar d = 0; d < 2; d++) begin : g_stage_6
-    assign residue_after_3[d] = 20'(cordic_step(29'(s5_residue[d]), 29'(s5_divisor)));
+    assign residue_after_3[d] = 20'(cordic_step(29'($signed(s5_residue[d])), 29'(s5_divisor)));
     assign quotient_base[d]   = {!s5_digit[d][15], s5_digit[d][14:6], !s5_residue[d][20]};
 
     // A quotient of 1024 does not fit in 11 bits and is held at 1023.

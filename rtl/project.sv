@@ -77,7 +77,7 @@ module project (
   // Stage 1: low products
   // ==========================================================================
 
-  // Coefficient k is H00, H01, H10, H11, H20, H21; even k multiply u', odd k v'
+  // Coefficient k runs H00, H01, H10, H11, H20, H21, and even k multiply u'
   logic        [19:0]       operand [6];
   logic signed [15:0]       coefficient_1 [6];
   logic signed [LOW_W-1:0]  low_product [6];
@@ -91,8 +91,10 @@ module project (
   logic        [7:0]        s1_conf;
   logic        [19:LOW]     s1_up;
   logic        [19:LOW]     s1_vp;
-  logic signed [LOW_W-1:0]  s1_low [6];
+  logic [5:0]  [LOW_W-1:0]  s1_low;
 
+  // The incoming tag has one register upstream, so this select loads it with
+  // all 96 coefficient bits.
   for (genvar k = 0; k < 6; k++) begin : g_low
     assign operand[k]       = (k % 2 == 0) ? a_up : a_vp;
     assign coefficient_1[k] = h_uv[a_tag*96 + k*16 +: 16];
@@ -153,7 +155,7 @@ module project (
   logic        [7:0]         s2_conf;
   logic signed [TOP-1:0]     s2_up;
   logic signed [TOP-1:0]     s2_vp;
-  logic signed [PART_W-1:0]  s2_partial [6];
+  logic [5:0]  [PART_W-1:0]  s2_partial;
 
   // Middle product with its own low product, H x (u' mod 2^18)
   for (genvar k = 0; k < 6; k++) begin : g_middle
@@ -161,7 +163,7 @@ module project (
     assign coefficient_2[k] = {h_uv[s1_tag_copy[2*k+1]*96 + k*16 + 8 +: 8],
                                h_uv[s1_tag_copy[2*k]*96 + k*16 +: 8]};
     assign partial[k]       = ((coefficient_2[k] * $signed({1'b0, operand_2[k][LOW+MID-1:LOW]})) <<< LOW)
-                            + PART_W'(s1_low[k]);
+                            + PART_W'($signed(s1_low[k]));
 
     always_ff @(posedge clk_stage[2]) begin
       s2_partial[k] <= partial[k];
@@ -205,8 +207,8 @@ module project (
   // Stage 3: top products and sums
   // ==========================================================================
 
-  // The exact sums span 37 bits, so X, Y and W always fit in 22 signed bits
-  // and no pixel is dropped for range.
+  // The exact sums span 37 bits. After the shift by 6 a sum that does not
+  // fit in 22 signed bits drops its pixel.
   logic signed [15:0] coefficient_3 [6];
   logic signed [19:0] offset [3];
   logic signed [36:0] total [3];
@@ -217,7 +219,8 @@ module project (
   logic        [1:0]  s3_tag;
   logic        [3:0]  s3_cls;
   logic        [7:0]  s3_conf;
-  logic signed [20:0] s3_result [3];
+  logic [2:0]  [21:0] s3_result;
+  logic [2:0]         fits;
 
   for (genvar k = 0; k < 6; k++) begin : g_select_3
     assign coefficient_3[k] = {h_uv[s2_tag_copy[2*k+1]*96 + k*16 + 8 +: 8],
@@ -228,12 +231,14 @@ module project (
     assign offset[r] = {h_c[s2_tag_copy[13+2*r]*60 + r*20 + 10 +: 10],
                         h_c[s2_tag_copy[12+2*r]*60 + r*20 +: 10]};
     assign total[r]  = ((coefficient_3[2*r] * s2_up + coefficient_3[2*r+1] * s2_vp) <<< (LOW + MID))
-                     + 37'(s2_partial[2*r])
-                     + 37'(s2_partial[2*r+1])
+                     + 37'($signed(s2_partial[2*r]))
+                     + 37'($signed(s2_partial[2*r+1]))
                      + (37'(offset[r]) <<< 6);
 
+    assign fits[r] = (total[r][36:27] == {10{total[r][27]}});
+
     always_ff @(posedge clk_stage[3]) begin
-      s3_result[r] <= total[r][36:16];
+      s3_result[r] <= total[r][27:6];
     end
   end
 
@@ -244,7 +249,7 @@ module project (
       s3_mark  <= 1'b0;
     end else begin
       s3_valid <= s2_valid;
-      s3_keep  <= s2_keep;
+      s3_keep  <= s2_keep & (&fits);
       s3_mark  <= s2_mark;
     end
   end
@@ -265,8 +270,8 @@ module project (
   assign p_tag   = s3_tag;
   assign p_cls   = s3_cls;
   assign p_conf  = s3_conf;
-  assign p_x     = {s3_result[0][20], s3_result[0]};
-  assign p_y     = {s3_result[1][20], s3_result[1]};
-  assign p_w     = {s3_result[2][20], s3_result[2]};
+  assign p_x     = s3_result[0];
+  assign p_y     = s3_result[1];
+  assign p_w     = s3_result[2];
 
 endmodule
