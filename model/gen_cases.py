@@ -177,6 +177,7 @@ class Case:
         self.write(bm.REG_EPOCH_PERIOD, period)
         self.write(bm.REG_TIMEOUT, timeout)
         self.write(bm.REG_THRESHOLD, threshold)
+        self.read(bm.REG_EPOCH_BASE)
 
     def calibrate(self, camera, cal, response=None):
         self.write(bm.camera_register(camera, bm.CAL_LATENCY), cal.latency & 0xFFFFF, response)

@@ -3,7 +3,7 @@
 // ============================================================================
 
 module bev_fusion #(
-  parameter int CAM_FIFO_DEPTH = 8
+  parameter int CAM_FIFO_DEPTH = 4
 ) (
   input  logic         core_clk,
   input  logic         fabric_clk,
