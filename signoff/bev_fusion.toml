@@ -64,3 +64,33 @@ scheme = "synchroniser"
 from   = ["fabric_rst_n"]
 modes  = ["func"]
 reason = "outside reset, synchronized on assertion and release in both domains"
+
+# ------------------------------------------------------------------------------
+# Ports that the locked budgets leave out
+# ------------------------------------------------------------------------------
+
+[[timing.port]]
+name     = "core_clk"
+modes    = ["func"]
+driver   = "sg13g2_buf_2"
+load_ff  = 10
+
+[[timing.port]]
+name     = "fabric_clk"
+modes    = ["func"]
+driver   = "sg13g2_buf_2"
+load_ff  = 10
+
+[[timing.port]]
+name     = "*_rst_n"
+modes    = ["func"]
+driver   = "sg13g2_buf_2"
+load_ff  = 10
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 3.5]
+output_ns = [0.0, 3.5]
+driver    = "sg13g2_buf_2"
+load_ff   = 10

@@ -1,0 +1,63 @@
+# ============================================================================
+# Makefile                     Build, test and sign-off of bev_fusion
+# ============================================================================
+
+PYTHON  ?= python3
+SIGNOFF ?= signoff
+CONFIG   = signoff/bev_fusion.toml
+RESULTS  = build/flow/results/ihp-sg13g2/bev_fusion/base
+
+.PHONY: all cases model-check bench mutants coverage synth floorplan place \
+        route final flow-checks early check ci signoff clean
+
+all: ci
+
+# ----------------------------------------------------------------------------
+# Reference model and cases
+# ----------------------------------------------------------------------------
+
+cases:
+	$(PYTHON) model/gen_cases.py
+
+model-check:
+	$(PYTHON) -m model.selftest
+	$(PYTHON) model/gen_cases.py --out build/cases
+	diff -r -q tests/cases build/cases
+
+# ----------------------------------------------------------------------------
+# Function
+# ----------------------------------------------------------------------------
+
+bench:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench
+
+mutants:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants
+
+# ----------------------------------------------------------------------------
+# Implementation
+# ----------------------------------------------------------------------------
+
+synth floorplan place:
+	$(MAKE) -C flow $@
+
+flow-checks: place
+	openroad -exit -no_init -threads 4 flow/check_placed.tcl
+
+early: place
+	$(SIGNOFF) run $(CONFIG) --early $(RESULTS)/3_place.odb
+
+# ----------------------------------------------------------------------------
+# CI and sign-off
+# ----------------------------------------------------------------------------
+
+check: model-check mutants flow-checks early
+
+ci: check
+
+signoff:
+	$(MAKE) -C flow final
+	$(SIGNOFF) run $(CONFIG)
+
+clean:
+	rm -rf build/flow build/signoff build/cases

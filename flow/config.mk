@@ -1,0 +1,108 @@
+# ============================================================================
+# config.mk                    ORFS settings for bev_fusion
+# ============================================================================
+
+export DESIGN_NAME     = bev_fusion
+export DESIGN_NICKNAME = bev_fusion
+export PLATFORM        = ihp-sg13g2
+
+export PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+export FLOW_SCRIPTS  = $(PROJECT_ROOT)/flow
+
+export NUM_CORES = 4
+
+# ----------------------------------------------------------------------------
+# Sources and constraints
+# ----------------------------------------------------------------------------
+
+export VERILOG_FILES      ?= $(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv))
+export SYNTH_HDL_FRONTEND  = slang
+export SDC_FILE            = $(PROJECT_ROOT)/constraints/bev_fusion_func.sdc
+
+# The flow unsets SDC_FILE before the clock tree hook, which reads the
+# constraints again under this name.
+export TIMING_SDC          = $(SDC_FILE)
+
+# Leaves scan_en and test_mode free in the functional constraints, so that the
+# enable is buffered and shift paths get hold repair.
+export FLOW_TEST_FREE      = 1
+
+# ----------------------------------------------------------------------------
+# Libraries and corners
+# ----------------------------------------------------------------------------
+
+SRAM_DIR    = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_MACROS = RM_IHPSG13_1P_512x64_c2_bm_bist \
+              RM_IHPSG13_1P_256x16_c2_bm_bist \
+              RM_IHPSG13_1P_256x64_c2_bm_bist
+
+export ADDITIONAL_LEFS      = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(m).lef)
+export ADDITIONAL_GDS       = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(m).gds)
+export ADDITIONAL_SLOW_LIBS = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
+export ADDITIONAL_TYP_LIBS  = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
+
+# The kit has no -40 C view of these macros. The fast corner pairs the cells'
+# 1.32 V, -40 C view with the macros' 1.32 V, -55 C view, which is the
+# closest one shipped.
+export ADDITIONAL_FAST_LIBS = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
+export ADDITIONAL_LIBS      = $(ADDITIONAL_SLOW_LIBS)
+
+export CORNERS   = slow fast
+export LIB_FILES = $(SLOW_LIB_FILES)
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+export SYNTH_SCRIPT              = $(FLOW_SCRIPTS)/synth.tcl
+export ABC_AREA                  = 1
+export ABC_CLOCK_PERIOD_IN_PS    = 8700
+export CLOCK_GATE_MIN_REGISTERS  = 4
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# Standard-cell area that sizes the core, in um2. Empty means the floorplan
+# netlist's own area after buffer removal and scan replacement.
+export SIZING_CELL_AREA ?=
+
+export REMOVE_ABC_BUFFERS  = 1
+export PRE_FLOORPLAN_TCL   = $(FLOW_SCRIPTS)/floorplan_size.tcl
+export MAKE_TRACKS         = $(FLOW_SCRIPTS)/tracks.tcl
+export FASTROUTE_TCL       = $(FLOW_SCRIPTS)/fastroute.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macros.tcl
+export MACRO_PLACE_HALO    = 10 10
+export TAPCELL_TCL         = $(FLOW_SCRIPTS)/tapcell.tcl
+export PDN_TCL             = $(FLOW_SCRIPTS)/pdn.tcl
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+export PLACE_DENSITY                = 0.60
+export GPL_TIMING_DRIVEN            = 1
+export GPL_ROUTABILITY_DRIVEN       = 1
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/place_blockages.tcl
+export PRE_IO_PLACEMENT_TCL         = $(FLOW_SCRIPTS)/pins.tcl
+export POST_RESIZE_TCL              = $(FLOW_SCRIPTS)/place_repair.tcl
+export SETUP_SLACK_MARGIN           = 0.05
+export HOLD_SLACK_MARGIN            = 0.05
+export TNS_END_PERCENT              = 100
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# The Liberty fanout limit of 8 binds the tree too.
+export CTS_CLUSTER_SIZE       = 8
+export CTS_BUF_DISTANCE       = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(FLOW_SCRIPTS)/cts_repair.tcl
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5

@@ -1,0 +1,99 @@
+# ============================================================================
+# floorplan_size.tcl           Scan replacement and core size from the netlist
+# ============================================================================
+
+# The core is sized from the netlist that the floorplan keeps, so the ABC
+# buffers go and the scan flops come in before the outline is made. Scan
+# replacement must also precede the power grid, which it cannot run after.
+remove_buffers
+scan_replace
+
+# Every scan flop takes its shift enable now. The scan data inputs stay open
+# until the chains are stitched by placement.
+set block    [ord::get_db_block]
+set scan_net [$block findNet scan_en]
+foreach inst [$block getInsts] {
+    set enable [$inst findITerm SCE]
+    if {$enable ne "NULL" && [$enable getNet] eq "NULL"} {
+        $enable connect $scan_net
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Areas
+# ----------------------------------------------------------------------------
+
+set dbu   [$block getDbUnitsPerMicron]
+set halo  10.0
+
+# The floorplan gives every load of a tie cell a tie cell of its own (each
+# flop without a reset ties its reset pin), so a tie counts once per load.
+set tie_cells [list [lindex $::env(TIEHI_CELL_AND_PORT) 0] [lindex $::env(TIELO_CELL_AND_PORT) 0]]
+
+set cell_area  0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set width  [expr {[$master getWidth] / double($dbu)}]
+    set height [expr {[$master getHeight] / double($dbu)}]
+    set copies 1
+    if {[$master getName] in $tie_cells} {
+        set copies 0
+        foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                foreach load [[$output getNet] getITerms] {
+                    incr copies [$load isInputSignal]
+                }
+            }
+        }
+    }
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + ($width + 2 * $halo) * ($height + 2 * $halo)}]
+    } else {
+        set cell_area [expr {$cell_area + $copies * $width * $height}]
+    }
+}
+
+set sizing_area $cell_area
+if {$::env(SIZING_CELL_AREA) ne ""} {
+    set sizing_area $::env(SIZING_CELL_AREA)
+}
+
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+
+# The height and the macro rows are fixed, and the west block takes up any
+# change in width. Sizes and the core's offset in the die snap to the site
+# (0.48 um) and the row (3.78 um).
+set utilization   0.52
+set site_width    0.48
+set row_height    3.78
+set core_height   [expr {334 * $row_height}]
+set plan_width    2020.0
+set plan_west     370.0
+set margin_x      10.08
+set margin_y      11.34
+
+set free_area  [expr {$sizing_area / $utilization}]
+set core_width [expr {ceil(($free_area + $macro_area) / $core_height / $site_width) * $site_width}]
+set west_width [expr {$plan_west + $core_width - $plan_width}]
+if {$west_width < 150.0} {
+    utl::error FLW 901 "West block of [format %.1f $west_width] um is too narrow for the input side"
+}
+
+set die_width  [expr {$core_width + 2 * $margin_x}]
+set die_height [expr {$core_height + 2 * $margin_y}]
+set ::env(DIE_AREA)  [list 0 0 $die_width $die_height]
+set ::env(CORE_AREA) [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
+
+set report [open $::env(REPORTS_DIR)/2_floorplan_size.txt w]
+puts $report [format "%-22s %12.0f um2" "standard cells" $cell_area]
+puts $report [format "%-22s %12.0f um2" "sizing area" $sizing_area]
+puts $report [format "%-22s %12.0f um2" "macros and halos" $macro_area]
+puts $report [format "%-22s %12.2f x %.2f um" "core" $core_width $core_height]
+puts $report [format "%-22s %12.2f x %.2f um" "die" $die_width $die_height]
+puts $report [format "%-22s %12.2f um" "west block" $west_width]
+puts $report [format "%-22s %12.1f %%" "utilization" [expr {100.0 * $cell_area / ($core_width * $core_height - $macro_area)}]]
+close $report
+utl::info FLW 902 "Core [format %.2f $core_width] x [format %.2f $core_height] um for [format %.0f $sizing_area] um2 of cells"
