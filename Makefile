@@ -21,8 +21,7 @@ cases:
 
 model-check:
 	$(PYTHON) -m model.selftest
-	$(PYTHON) model/gen_cases.py --out build/cases
-	diff -r -q tests/cases build/cases
+	$(PYTHON) model/gen_cases.py --check
 
 # ----------------------------------------------------------------------------
 # Function
@@ -32,7 +31,7 @@ bench:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench
 
 mutants:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants -j 4
 
 # ----------------------------------------------------------------------------
 # Implementation
@@ -41,11 +40,17 @@ mutants:
 synth floorplan place:
 	$(MAKE) -C flow $@
 
+OPENROAD = openroad -exit -no_init -threads 4
+OWN      = $(PYTHON) scripts/own_checks.py
+
 flow-checks: place
-	openroad -exit -no_init -threads 4 flow/check_placed.tcl
+	ODB=$(RESULTS)/3_place.odb $(OWN) check_floorplan -- $(OPENROAD) scripts/check_floorplan.tcl
+	ODB=$(RESULTS)/3_place.odb $(OWN) stage_balance -- $(OPENROAD) scripts/stage_balance.tcl
+	ODB=$(RESULTS)/3_place.odb $(OWN) fanout -- $(OPENROAD) scripts/fanout.tcl
+	ODB=$(RESULTS)/3_place.odb $(OWN) placed_slack -- $(OPENROAD) scripts/placed_slack.tcl
 
 early: place
-	$(SIGNOFF) run $(CONFIG) --early $(RESULTS)/3_place.odb
+	$(SIGNOFF) run $(CONFIG) --early $(RESULTS)/3_place.odb -j 4
 
 # ----------------------------------------------------------------------------
 # CI and sign-off
