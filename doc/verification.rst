@@ -39,3 +39,41 @@ driver. The commands are listed in the table below.
 produce, over all its epochs, in order. The testbench compares every record
 it receives with the next expected one, and checks ``obj_tlast`` on the last
 record of each epoch from the header's object count.
+
+2 Testbench runs
+================
+
+The testbench ``tb/bev_fusion_tb.sv`` is written from this specification. Its
+runs are listed in the table below. Every run also checks ``pt_out`` against
+``pt_in`` two cycles earlier in every cycle, and ends with BENCH PASS only
+when every check held.
+
+============================================  ==========================================================
+Run                                           Checks
+============================================  ==========================================================
+``test=workload +case=workload``              four cameras streaming; UPDATES over 40,000 cycles inside
+                                              one epoch (``FIGURE sustained_updates``); LIFT_LATENCY after
+                                              each uncontended frame-end mark equals 17
+                                              (``FIGURE lift_latency_cycles``); every record
+``test=single_bank +case=single_bank``        one update every two cycles for a single-bank stream
+``test=cases`` (three runs)                   every other case, record by record, with random
+                                              ``obj_tready`` and camera gaps in two of the runs
+``test=crossing`` (two runs)                  each reset alone and both, asserted in each cycle of a
+                                              write and a read, odd and even transfer counts, the
+                                              register map and its write rules, access right after
+                                              each release
+``test=resets`` (two runs)                    each reset alone in mid-traffic and both at their minimum
+                                              length from a random state; ``tready``, ``tvalid`` and the
+                                              AXI4-Lite handshakes during reset; a case after the reset
+                                              gives exact records
+============================================  ==========================================================
+
+3 Mutants
+=========
+
+Five mutants survive the drawn set. Each was read against the RTL, and none
+changes what the ports show: a memory enable of the equivalence memory held
+at 1, the power-saving clock-gate enable of the label unit held at 1, the
+hold path of one read-data bit in the AXI4-Lite slave, a constant on the
+slave's abort path, and the first stage of the synchronizer that clears the
+core-side crossing registers.

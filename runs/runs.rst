@@ -1,0 +1,28 @@
+.. ============================================================================
+.. runs.rst                     Table of implementation runs
+.. ============================================================================
+
+=====================
+Implementation runs
+=====================
+
+Each run that decided something is listed in the table below, with its
+record. Setup slack is at the slow corner with 5% OCV and 0.26 ns
+uncertainty, hold at the fast corner. Area is the placed standard-cell area
+without fill.
+
+==========  ========  =======  ===========  ===========  ==========  ========  =====  ===========  ====================
+Run         Commit    Stage    WNS (ns)     TNS (ns)     Hold (ns)   Overflow  DRC    Area (um2)   Record
+==========  ========  =======  ===========  ===========  ==========  ========  =====  ===========  ====================
+place-0     before    place    -1.34        not kept     not run     1,289     not    not kept     ``place-1.rst``
+            c9a3c1e                                                            run
+place-1     c9a3c1e   place    -0.708       -21.7        -0.60       0         not    989,233      ``place-1.rst``
+            + fixes                                      (ideal                run
+                                                         clocks)
+cts-1       c9a3c1e   cts      -0.98        not kept     +0.05       not run   not    not kept     ``place-1.rst``
+            + fixes                                                            run
+==========  ========  =======  ===========  ===========  ==========  ========  =====  ===========  ====================
+
+The overflow of place-0 and place-1 is that of a global-route trial on the
+placed database. No run has reached detailed routing, so no DRC count exists
+yet.
