@@ -10,9 +10,10 @@ neighbour's 144-bit bus passes through in two register stages. The block is one
 flat macro on IHP SG13G2 at 115 MHz, hardened with OpenROAD-flow-scripts and the
 project's own Tcl hooks.
 
-![Placement of run place-1](runs/place-1.png)
+![Placement of run place-2](runs/place-2.png)
 
-The figures below come from commit `076197e` and the runs named in the table.
+The figures below come from commit `c6d9305` (the bench runs and run place-2,
+a CI run on a clean checkout) and from run place-1 where named.
 The design is not signed off.
 
 ## Targets
@@ -22,12 +23,12 @@ The design is not signed off.
 | Sustained grid updates in 40,000 cycles | at least 20,000 | 34,348 | bench `test=workload` |
 | Lift latency, no contention | at most 24 cycles | 17 | bench `test=workload` |
 | Single-bank update rate | 1 per 2 cycles | 3,500 in 7,000 cycles | bench `test=single_bank` |
-| Core clock at slow, placed | WNS no worse than -0.44 ns | -1.005 ns (own script), -0.708 ns (flow report) | place-1 |
-| Stage balance | every lift stage at least 5.22 ns | shortest 5.74 ns (placed) | place-1 |
-| Fanout of lift registers | at most 32 loads | 73 registers above, worst 397 | place-1 |
-| Starting utilization | 52% | 52.0% | place-1 |
-| Outline | about 1.6:1 | 1.78:1 (2,245 x 1,263 um core) | place-1 |
-| Cells | about 33,000 (ceiling 66,000) | 43,143 logic cells at depth 8 | place-1 |
+| Core clock at slow, placed | WNS no worse than -0.44 ns | -1.127 ns (own script), -0.83 ns (flow report) | place-2 |
+| Stage balance | every lift stage at least 5.22 ns | shortest 6.32 ns (placed) | place-2 |
+| Fanout of lift registers | at most 32 loads | 73 registers above, worst 396 | place-2 |
+| Starting utilization | 52% | 52.0% | place-2 |
+| Outline | about 1.6:1 | 1.74:1 (2,191 x 1,263 um core) | place-2 |
+| Cells | about 33,000 (ceiling 66,000) | 42,657 logic cells, 6,896 flops, CAM_FIFO_DEPTH 4 | place-2 |
 | Coverage, lines and branches | 90% | passes | `make mutants` |
 | Mutants | 26 of 30, 14 of 20 control | passes, 5 survivors listed below | `make mutants` |
 | Static IR drop | 3% per rail | not run | |
