@@ -32,7 +32,7 @@ Aspect                         1.78            1.74
 WNS, flow report               -0.708 ns       -0.83 ns
 TNS, flow report               -21.7 ns        -15.22 ns
 WNS, own script                -1.005 ns       -1.127 ns
-Hold, fast, ideal clocks       -0.60 ns        +0.64 ns
+Hold, fast, ideal clocks       -0.60 ns        -0.63 ns
 Shortest stage                 5.74 ns         6.32 ns
 Lift registers over 32 loads   73              73
 =============================  ==============  ==============

@@ -19,7 +19,7 @@ place-0     before    place    -1.34        not kept     not run     1,289     n
 place-1     c9a3c1e   place    -0.708       -21.7        -0.60       0         not    989,233      ``place-1.rst``
             + fixes                                      (ideal                run
                                                          clocks)
-place-2     c6d9305   place    -0.83        -15.22       +0.64       not run   not    see record   ``place-2.rst``
+place-2     c6d9305   place    -0.83        -15.22       -0.63       not run   not    see record   ``place-2.rst``
                                                          (ideal                run
                                                          clocks)
 cts-1       c9a3c1e   cts      -0.98        not kept     +0.05       not run   not    not kept     ``place-1.rst``
