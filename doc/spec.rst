@@ -428,6 +428,12 @@ macros take 1.022 mm2 and their halos 0.145 mm2. At the planned 33,000 cells
 (about 0.72 mm2) the core is 2,020 x 1,262.5 um. The outline is fixed at RTL
 freeze.
 
+Both width and height follow from the cell area. Height beyond the planned
+1,262.5 um is shared by the south and north bands in proportion to their
+planned heights, and the west block takes the width beyond 2,020 um. The macro
+rows keep their shapes, halos and spine gap, and the pin ranges and the power
+straps follow the rows and the outline.
+
 The macros lie in four rows with their pins facing logic bands. The rows and
 bands are listed from north to south in the table below, for the planned core.
 

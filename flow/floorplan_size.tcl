@@ -26,8 +26,11 @@ foreach inst [$block getInsts] {
 set dbu   [$block getDbUnitsPerMicron]
 set halo  10.0
 
-# The floorplan gives every load of a tie cell a tie cell of its own (each
-# flop without a reset ties its reset pin), so a tie counts once per load.
+# The utilization counts the cells of the floorplan netlist, which is this
+# one after the floorplan's tie repair. That repair gives every load of a tie
+# cell, output ports included, a tie cell of its own (each flop without a
+# reset ties its reset pin), so a tie counts once per load here. The floorplan
+# check counts the placed tie cells of that netlist and gets the same area.
 set tie_cells [list [lindex $::env(TIEHI_CELL_AND_PORT) 0] [lindex $::env(TIELO_CELL_AND_PORT) 0]]
 
 set cell_area  0.0
@@ -44,6 +47,7 @@ foreach inst [$block getInsts] {
                 foreach load [[$output getNet] getITerms] {
                     incr copies [$load isInputSignal]
                 }
+                incr copies [llength [[$output getNet] getBTerms]]
             }
         }
     }
@@ -63,21 +67,24 @@ if {$::env(SIZING_CELL_AREA) ne ""} {
 # Outline
 # ----------------------------------------------------------------------------
 
-# The height and the macro rows are fixed, and the west block takes up any
-# change in width. Sizes and the core's offset in the die snap to the site
+# Width and height both follow from the area at 1.6:1. The macro rows keep
+# their shapes, so the logic bands take the height beyond the plan's
+# 1,262.5 um (placed by macros.tcl) and the west block the width beyond the
+# rows' 1,650 um. Sizes and the core's offset in the die snap to the site
 # (0.48 um) and the row (3.78 um).
 set utilization   0.52
+set aspect        1.6
 set site_width    0.48
 set row_height    3.78
-set core_height   [expr {334 * $row_height}]
-set plan_width    2020.0
-set plan_west     370.0
+set rows_width    1650.0
 set margin_x      10.08
 set margin_y      11.34
 
-set free_area  [expr {$sizing_area / $utilization}]
-set core_width [expr {ceil(($free_area + $macro_area) / $core_height / $site_width) * $site_width}]
-set west_width [expr {$plan_west + $core_width - $plan_width}]
+set free_area   [expr {$sizing_area / $utilization}]
+set total_area  [expr {$free_area + $macro_area}]
+set core_height [expr {round(sqrt($total_area / $aspect) / $row_height) * $row_height}]
+set core_width  [expr {ceil($total_area / $core_height / $site_width) * $site_width}]
+set west_width  [expr {$core_width - $rows_width}]
 if {$west_width < 150.0} {
     utl::error FLW 901 "West block of [format %.1f $west_width] um is too narrow for the input side"
 }
@@ -94,6 +101,7 @@ puts $report [format "%-22s %12.0f um2" "macros and halos" $macro_area]
 puts $report [format "%-22s %12.2f x %.2f um" "core" $core_width $core_height]
 puts $report [format "%-22s %12.2f x %.2f um" "die" $die_width $die_height]
 puts $report [format "%-22s %12.2f um" "west block" $west_width]
+puts $report [format "%-22s %12.3f" "aspect ratio" [expr {$core_width / $core_height}]]
 puts $report [format "%-22s %12.1f %%" "utilization" [expr {100.0 * $cell_area / ($core_width * $core_height - $macro_area)}]]
 close $report
 utl::info FLW 902 "Core [format %.2f $core_width] x [format %.2f $core_height] um for [format %.0f $sizing_area] um2 of cells"

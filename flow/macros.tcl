@@ -40,18 +40,24 @@ if {[dict size $banks] != 6 || [llength $equiv] != 1 || [llength $stats] != 1} {
 # Rows
 # ----------------------------------------------------------------------------
 
-# Rows are given from the core's lower edge and end 11 um short of its east
-# edge, so the west block takes any change of width. Macro pins lie on the
-# lower edge of the LEF, so R0 faces them south and MX north. Positions snap
-# to the site in x and to the row in y.
-set site_width 0.48
-set row_height 3.78
-set bank_width  [expr {[[[dict get $banks 0] getMaster] getWidth] / double($dbu)}]
-set bank_height [expr {[[[dict get $banks 0] getMaster] getHeight] / double($dbu)}]
-set equiv_width [expr {[[[lindex $equiv 0] getMaster] getWidth] / double($dbu)}]
-set bank_gap    60.0
-set north_gap   20.0
-set east_x [expr {$core_east - $core_x - 11.0}]
+# Every position follows from the core outline. The south row sits 10 um
+# above the core's lower edge and the north row 10 um below its upper edge.
+# The two logic bands share the height between the rows and the spine in the
+# plan's proportion (330 um south to 179.7 um north), and the rows end 11 um
+# short of the east edge, so the west block takes any change of width. Macro
+# pins lie on the lower edge of the LEF, so R0 faces them south and MX north.
+# Positions snap to the site in x and to the row in y.
+set site_width   0.48
+set row_height   3.78
+set halo         10.0
+set bank_gap     60.0
+set north_gap    20.0
+set core_height  [expr {[$core dy] / double($dbu)}]
+set bank_width   [expr {[[[dict get $banks 0] getMaster] getWidth] / double($dbu)}]
+set bank_height  [expr {[[[dict get $banks 0] getMaster] getHeight] / double($dbu)}]
+set equiv_width  [expr {[[[lindex $equiv 0] getMaster] getWidth] / double($dbu)}]
+set north_height [expr {[[[lindex $stats 0] getMaster] getHeight] / double($dbu)}]
+set east_x       [expr {$core_east - $core_x - 11.0}]
 
 set east_bank_x  [expr {$east_x - $bank_width}]
 set west_bank_x  [expr {$east_bank_x - $bank_gap - $bank_width}]
@@ -61,10 +67,20 @@ proc snap {value grid} {
     return [expr {round($value / $grid) * $grid}]
 }
 
-set south_y  [snap 10.0 $row_height]
-set lower_y  [snap 551.3 $row_height]
-set upper_y  [expr {ceil(($lower_y + $bank_height) / $row_height) * $row_height}]
-set north_y  [snap 1133.7 $row_height]
+set south_y    [snap $halo $row_height]
+set north_y    [snap [expr {$core_height - $halo - $north_height}] $row_height]
+set spine_step [expr {ceil($bank_height / $row_height) * $row_height}]
+set south_top  [expr {$south_y + $bank_height + $halo}]
+set bands      [expr {$north_y - $halo - $south_top - 2 * $halo - $spine_step - $bank_height}]
+set south_band [expr {$bands * 330.0 / (330.0 + 179.7)}]
+set lower_y    [snap [expr {$south_top + $south_band + $halo}] $row_height]
+set upper_y    [expr {$lower_y + $spine_step}]
+set north_band [expr {$north_y - $halo - ($upper_y + $bank_height + $halo)}]
+if {$lower_y - $halo - $south_top < 150.0 || $north_band < 80.0} {
+    utl::error FLW 913 "Core height of [format %.1f $core_height] um leaves the logic bands too low"
+}
+utl::info FLW 914 [format "South band %.2f um, north band %.2f um high" \
+    [expr {$lower_y - $halo - $south_top}] $north_band]
 
 set placements [list \
     [dict get $banks 0] $west_bank_x $south_y MX \

@@ -26,7 +26,16 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -pitch 75.6 -offset 13.6 \
+
+# The strap pairs are centred on the core, whatever its width.
+set block       [ord::get_db_block]
+set core_width  [expr {[[$block getCoreArea] dx] / double([$block getDbUnitsPerMicron])}]
+set strap_pitch 75.6
+set pair_width  [expr {2 * 2.2 + 35.6}]
+set pairs       [expr {int(floor(($core_width - $pair_width) / $strap_pitch)) + 1}]
+set strap_offset [format %.2f [expr {($core_width - ($pairs - 1) * $strap_pitch - $pair_width) / 2.0}]]
+
+add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -pitch $strap_pitch -offset $strap_offset \
     -spacing 35.6 -starts_with POWER
 
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
