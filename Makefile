@@ -42,7 +42,7 @@ synth floorplan place:
 	$(MAKE) -C flow $@
 
 flow-checks: place
-	openroad -exit -no_init -threads 4 flow/check_placed.tcl
+	openroad -exit -no_init -threads 4 scripts/check_floorplan.tcl
 
 early: place
 	$(SIGNOFF) run $(CONFIG) --early $(RESULTS)/3_place.odb

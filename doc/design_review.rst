@@ -45,7 +45,7 @@ R6    medium    Calibration writes while a camera streams tore  Calibration writ
                 coefficient sets between pixels.                disabled, epoch registers only while all are,   ``r6_calibration``
                                                                 else SLVERR (spec 4).
 R7    high      Macro rows did not fit their x ranges, and the  Row coordinates derived from the LEF sizes,     CI flow to global placement,
-                spine gap was 31 um.                            10 um halos, 60 um gap (spec 8).                ``flow/check_floorplan.tcl``
+                spine gap was 31 um.                            10 um halos, 60 um gap (spec 8).                ``scripts/check_floorplan.tcl``
 R8    high      The west block was packed at about 80%.         ``project`` moved to the south band (spec 8).   placement run record in
                                                                                                                 ``runs/``, density by region
 R9    medium    Sixteen divider steps in five stages need       Six stages of two steps. Steps 5 to 8 cannot    placed timing at slow, stage

@@ -46,3 +46,12 @@ if {[llength $chained] > 0} {
 
 report_tns
 report_wns
+
+# ----------------------------------------------------------------------------
+# Supply pins
+# ----------------------------------------------------------------------------
+
+# Repair buffers come without supply connections, which the stock flow makes
+# only for the final report. They are joined here so that every placed
+# database has every cell on VDD and VSS.
+global_connect

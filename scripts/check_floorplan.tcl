@@ -1,13 +1,14 @@
 # ============================================================================
 # check_floorplan.tcl          Floorplan, pin, layer and scan rules
 # ============================================================================
-# Usage: [ODB=...] [FLOORPLAN_ODB=...] openroad -exit -no_init -threads 4 scripts/check_floorplan.tcl
+# Usage: [ODB=...] [FLOORPLAN_ODB=...] [SIZE_REPORT=...] openroad -exit -no_init -threads 4 scripts/check_floorplan.tcl
 
 set root    [file normalize [file join [file dirname [info script]] ..]]
 set results [file join $root build/flow/results/ihp-sg13g2/bev_fusion/base]
 set odb     [expr {[info exists ::env(ODB)] ? $::env(ODB) : "$results/3_place.odb"}]
 set plan    [expr {[info exists ::env(FLOORPLAN_ODB)] ? $::env(FLOORPLAN_ODB) : "$results/2_floorplan.odb"}]
 set config  [expr {[info exists ::env(CONFIG)] ? $::env(CONFIG) : "$root/flow/config.mk"}]
+set sizing  [expr {[info exists ::env(SIZE_REPORT)] ? $::env(SIZE_REPORT) : "$root/build/flow/reports/ihp-sg13g2/bev_fusion/base/2_floorplan_size.txt"}]
 set library $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 
 set outcomes {}
@@ -84,7 +85,10 @@ if {[file exists $config]} {
 # ============================================================================
 
 # The utilization is that of the floorplan netlist over the core less every
-# macro with its 10 um halo, as the core was sized.
+# macro with its 10 um halo, as the core was sized. Tie cells count as placed
+# in that netlist, one for each load after the floorplan's tie repair. The
+# sizing step counts a tie once per load for the same reason, so the two
+# areas must agree.
 proc utilization {target_block} {
     set area   [[$target_block getCoreArea] area]
     set cells  0.0
@@ -110,13 +114,23 @@ check utilization {
     if {![file exists $plan]} {
         error "missing $plan"
     }
+    if {![file exists $sizing]} {
+        error "missing $sizing"
+    }
+    set handle [open $sizing]
+    set sized  [read $handle]
+    close $handle
+    if {![regexp -line {^standard cells\s+([0-9.]+) um2} $sized -> sized_cells]} {
+        error "no standard-cell area in $sizing"
+    }
     set plan_db [odb::dbDatabase_create]
     odb::read_db $plan_db $plan
     lassign [utilization [[$plan_db getChip] getBlock]] at_plan cells ties
     set placed [lindex [utilization $block] 0]
-    set status [expr {abs($at_plan - 52.0) <= 3.0 ? "PASS" : "FAIL"}]
-    record $status utilization [format "%.2f %% at floorplan (52 +- 3) from %.0f um2 of cells, %.0f um2 of them ties, %.2f %% in this database" \
-                                    $at_plan $cells $ties $placed]
+    set agree  [expr {abs($cells - $sized_cells) <= 1.0}]
+    set status [expr {abs($at_plan - 52.0) <= 3.0 && $agree ? "PASS" : "FAIL"}]
+    record $status utilization [format "%.2f %% at floorplan (52 +- 3) from %.0f um2 of cells (%.0f sized, to agree within 1 um2), %.0f um2 of them ties, %.2f %% in this database" \
+                                    $at_plan $cells $sized_cells $ties $placed]
 }
 
 check "aspect ratio" {
@@ -142,8 +156,8 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Positions are in core microns. The rows may sit one placement row (3.78 um)
-# off the planned y, and the site grid moves x by up to 0.48 um.
+# Positions are in core microns. The site grid moves x by up to 0.48 um and
+# the row grid y by up to 3.78 um.
 proc box {name} {
     set bbox [[dict get $::macros $name] getBBox]
     return [list [expr {[um [$bbox xMin]] - $::core_x}] [expr {[um [$bbox yMin]] - $::core_y}] \
@@ -151,14 +165,14 @@ proc box {name} {
 }
 
 set rows {
-    "south row"   bank0 bank1 MX   10.0 60.0
-    "spine lower" bank2 bank3 R0  551.3 60.0
-    "spine upper" bank4 bank5 MX  742.7 60.0
-    "north row"   equiv stats R0 1133.7 20.0
+    "south row"   bank0 bank1 MX 60.0
+    "spine lower" bank2 bank3 R0 60.0
+    "spine upper" bank4 bank5 MX 60.0
+    "north row"   equiv stats R0 20.0
 }
 set east_end [expr {$core_width - 11.0}]
 
-foreach {row west east orient plan_y gap} $rows {
+foreach {row west east orient gap} $rows {
     check $row {
         foreach name [list $west $east] {
             if {![dict exists $macros $name]} {
@@ -176,9 +190,6 @@ foreach {row west east orient plan_y gap} $rows {
         }
         if {abs($west_y0 - $east_y0) > 0.01} {
             lappend problems "y differs"
-        }
-        if {abs($west_y0 - $plan_y) >= 3.78} {
-            lappend problems [format "y %.2f, planned %.1f" $west_y0 $plan_y]
         }
         set actual_gap [expr {$east_x0 - $west_x1}]
         if {abs($actual_gap - $gap) > 0.5} {
@@ -210,8 +221,37 @@ check "row order" {
                                     [join [lmap y $bottoms {format %.2f $y}] " < "] $spine_step]
 }
 
+# The south row keeps 10 um to the core's lower edge and the north row 10 um
+# to its upper edge. The bands between the rows and the spine share the rest
+# of the height in the plan's proportion (330 um south to 179.7 um north).
+check "band heights" {
+    set south_top  [expr {[lindex [box bank0] 3] + 10.0}]
+    set south_high [expr {[lindex [box bank2] 1] - 10.0 - $south_top}]
+    set north_high [expr {[lindex [box equiv] 1] - 10.0 - ([lindex [box bank4] 3] + 10.0)}]
+    set share      [expr {($south_high + $north_high) * 330.0 / (330.0 + 179.7)}]
+    set north_top  [expr {$core_height - 10.0 - [lindex [box stats] 3]}]
+    set problems {}
+    if {abs([lindex [box bank0] 1] - 10.0) >= 3.78} {
+        lappend problems [format "south row at y %.2f" [lindex [box bank0] 1]]
+    }
+    if {abs($north_top) >= 3.78} {
+        lappend problems [format "north row %.2f um off its edge" $north_top]
+    }
+    if {abs($south_high - $share) >= 3.78} {
+        lappend problems [format "south band %.2f um, share %.2f um" $south_high $share]
+    }
+    set status [expr {[llength $problems] == 0 ? "PASS" : "FAIL"}]
+    set text [format "south band %.2f um, north band %.2f um (south share %.2f um), rows %.2f and %.2f um from the edges" \
+                  $south_high $north_high $share [lindex [box bank0] 1] [expr {$north_top + 10.0}]]
+    if {[llength $problems] > 0} {
+        append text ", off plan: " [join $problems ", "]
+    }
+    record $status "band heights" $text
+}
+
 check "macros legal" {
     set problems {}
+    set grid [$tech getManufacturingGrid]
     set names [dict keys $macros]
     if {[llength $names] != 8} {
         lappend problems "[llength $names] of 8 macros found"
@@ -219,8 +259,12 @@ check "macros legal" {
     foreach name $names {
         set inst [dict get $macros $name]
         lassign [box $name] x0 y0 x1 y1
-        if {![$inst isPlaced]} {
-            lappend problems "$name not placed"
+        if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+            lappend problems "$name is [$inst getPlacementStatus]"
+        }
+        set bbox [$inst getBBox]
+        if {[$bbox xMin] % $grid != 0 || [$bbox yMin] % $grid != 0} {
+            lappend problems "$name off the manufacturing grid"
         }
         if {$x0 < 0.0 || $y0 < 0.0 || $x1 > $core_width || $y1 > $core_height} {
             lappend problems "$name outside the core"
@@ -240,7 +284,7 @@ check "macros legal" {
     }
     set status [expr {[llength $problems] == 0 ? "PASS" : "FAIL"}]
     record $status "macros legal" [expr {$status eq "PASS"
-        ? "[llength $names] macros placed inside the core, none overlapping"
+        ? "[llength $names] macros fixed on the manufacturing grid inside the core, none overlapping"
         : [join $problems ", "]}]
 }
 
@@ -355,27 +399,40 @@ check "pin sides" {
     record $status "pin sides" $text
 }
 
-# The north pins end at x = 960 um of the planned 2,020 um core and move east
-# with the core's east edge. pt_out stays in the north band's opening.
+# Ranges follow the macro rows and their halos, and apply to pin centres,
+# as the pin placer's regions do. The north pins stay west of
+# the north row, pt_out in the north band's opening, core_clk in the gap
+# between banks 0 and 1, and the other south pins below the west block.
 check "pin ranges" {
-    set north_end [expr {$core_x + 960.0 + $core_width - 2020.0}]
-    set band_low  [expr {$core_y + 944.0}]
-    set band_high [expr {$core_y + 1123.7}]
+    set north_end [expr {$core_x + [lindex [box equiv] 0] - 10.0}]
+    set band_low  [expr {$core_y + [lindex [box bank4] 3] + 10.0}]
+    set band_high [expr {$core_y + [lindex [box equiv] 1] - 10.0}]
+    set gap_low   [expr {$core_x + [lindex [box bank0] 2] + 10.0}]
+    set gap_high  [expr {$core_x + [lindex [box bank1] 0] - 10.0}]
+    set west_end  [expr {$core_x + [lindex [box bank0] 0] - 10.0}]
     set north_max 0.0
     set east_low  1e9
     set east_high 0.0
+    set south_max 0.0
+    set clock_x   ""
     set problems {}
     foreach bterm [$block getBTerms] {
         set name [$bterm getName]
         set pin  [pin_box $bterm]
-        if {$pin eq ""} {
+        if {$pin eq "" || [$bterm getSigType] in {POWER GROUND}} {
             continue
         }
+        set x [expr {([um [$pin xMin]] + [um [$pin xMax]]) / 2.0}]
+        set y [expr {([um [$pin yMin]] + [um [$pin yMax]]) / 2.0}]
         if {[string match obj_* $name] || [string match csr_* $name]} {
-            set north_max [expr {max($north_max, [um [$pin xMax]])}]
+            set north_max [expr {max($north_max, $x)}]
         } elseif {[string match pt_out* $name]} {
-            set east_low  [expr {min($east_low, [um [$pin yMin]])}]
-            set east_high [expr {max($east_high, [um [$pin yMax]])}]
+            set east_low  [expr {min($east_low, $y)}]
+            set east_high [expr {max($east_high, $y)}]
+        } elseif {$name eq "core_clk"} {
+            set clock_x $x
+        } elseif {[planned_side $name] eq "south"} {
+            set south_max [expr {max($south_max, $x)}]
         }
     }
     if {$north_max > $north_end} {
@@ -384,9 +441,20 @@ check "pin ranges" {
     if {$east_low < $band_low || $east_high > $band_high} {
         lappend problems "pt_out outside the north band"
     }
+    if {$clock_x eq "" || $clock_x < $gap_low || $clock_x > $gap_high} {
+        lappend problems "core_clk outside the bank gap"
+    }
+    if {$south_max > $west_end} {
+        lappend problems "south pins reach x $south_max"
+    }
     set status [expr {[llength $problems] == 0 ? "PASS" : "FAIL"}]
-    record $status "pin ranges" [format "obj/csr end at x %.2f (limit %.2f), pt_out y %.2f to %.2f (band %.2f to %.2f)" \
-                                     $north_max $north_end $east_low $east_high $band_low $band_high]
+    set text [format "obj/csr end at x %.2f (limit %.2f), pt_out y %.2f to %.2f (band %.2f to %.2f), core_clk at x %s (gap %.2f to %.2f), other south pins end at x %.2f (limit %.2f)" \
+                  $north_max $north_end $east_low $east_high $band_low $band_high \
+                  [expr {$clock_x eq "" ? "none" : [format %.2f $clock_x]}] $gap_low $gap_high $south_max $west_end]
+    if {[llength $problems] > 0} {
+        append text ", off plan: " [join $problems ", "]
+    }
+    record $status "pin ranges" $text
 }
 
 # ============================================================================
@@ -433,7 +501,95 @@ check "routing layers" {
 }
 
 # ============================================================================
-# Scan chains
+# Power
+# ============================================================================
+
+# The block's supply pins are the TopMetal1 straps, and TopMetal2 is left to
+# the chip.
+check "supply pins" {
+    set problems {}
+    set layers   {}
+    set shapes   0
+    foreach name {VDD VSS} {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            lappend problems "no $name net"
+            continue
+        }
+        set found {}
+        foreach bterm [$net getBTerms] {
+            foreach bpin [$bterm getBPins] {
+                foreach shape [$bpin getBoxes] {
+                    dict set found [[$shape getTechLayer] getName] 1
+                }
+            }
+        }
+        if {[dict keys $found] ne "TopMetal1"} {
+            lappend problems "$name pins on [expr {[dict size $found] ? [join [dict keys $found] /] : "no layer"}]"
+        }
+        foreach swire [$net getSWires] {
+            foreach wire [$swire getWires] {
+                if {![$wire isVia] && [[$wire getTechLayer] getName] eq "TopMetal2"} {
+                    incr shapes
+                }
+            }
+        }
+        lappend layers "$name [join [dict keys $found] /]"
+    }
+    if {$shapes > 0} {
+        lappend problems "$shapes supply shapes on TopMetal2"
+    }
+    set status [expr {[llength $problems] == 0 ? "PASS" : "FAIL"}]
+    set text "pins [join $layers ", "], $shapes shapes on TopMetal2"
+    if {[llength $problems] > 0} {
+        append text ", off plan: " [join $problems ", "]
+    }
+    record $status "supply pins" $text
+}
+
+# Every power pin of every cell and macro is on VDD and every ground pin on VSS.
+check "supply connections" {
+    set pins 0
+    set wrong {}
+    foreach inst [$block getInsts] {
+        foreach iterm [$inst getITerms] {
+            set type [[$iterm getMTerm] getSigType]
+            if {$type ni {POWER GROUND}} {
+                continue
+            }
+            incr pins
+            set want [expr {$type eq "POWER" ? "VDD" : "VSS"}]
+            set net  [$iterm getNet]
+            if {$net eq "NULL" || [$net getName] ne $want} {
+                lappend wrong "[$inst getName]/[[$iterm getMTerm] getName]"
+            }
+        }
+    }
+    set status [expr {$pins > 0 && [llength $wrong] == 0 ? "PASS" : "FAIL"}]
+    set text "[expr {$pins - [llength $wrong]}] of $pins supply pins on VDD or VSS"
+    if {[llength $wrong] > 0} {
+        append text ", first " [join [lrange $wrong 0 4] ", "]
+    }
+    record $status "supply connections" $text
+}
+
+# The power grid rule of OpenROAD: every shape and every cell of the net
+# joins the supply pins.
+foreach name {VDD VSS} {
+    check "grid $name" {
+        if {[catch {check_power_grid -net $name} message]} {
+            if {![string match *PSM-0069* $message]} {
+                error $message
+            }
+            record FAIL "grid $name" "check_power_grid finds unconnected shapes or cells (PSM-0069)"
+        } else {
+            record PASS "grid $name" "check_power_grid finds every shape and cell connected"
+        }
+    }
+}
+
+# ============================================================================
+# Scan enable
 # ============================================================================
 
 proc driver_of {net} {
@@ -444,6 +600,73 @@ proc driver_of {net} {
     }
     return ""
 }
+
+# The enable may reach a flop through the port buffer and repair buffers,
+# never through an inverter.
+proc from_port {net port} {
+    for {set depth 0} {$depth < 32} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getName] eq $port} {
+                return 1
+            }
+        }
+        set driver [driver_of $net]
+        if {$driver eq ""} {
+            return 0
+        }
+        set cell [get_lib_cells -quiet */[[[$driver getInst] getMaster] getName]]
+        if {$cell eq "" || ![get_property $cell is_buffer]} {
+            return 0
+        }
+        set source ""
+        foreach iterm [[$driver getInst] getITerms] {
+            if {[$iterm isInputSignal]} {
+                set source [$iterm getNet]
+            }
+        }
+        if {$source eq "" || $source eq "NULL"} {
+            return 0
+        }
+        set net $source
+    }
+    return 0
+}
+
+check "scan enable" {
+    set flops   0
+    set enabled 0
+    set reached {}
+    set first   {}
+    foreach inst [$block getInsts] {
+        set enable [$inst findITerm SCE]
+        if {$enable eq "NULL" || [$inst findITerm SCD] eq "NULL"} {
+            continue
+        }
+        incr flops
+        set net [$enable getNet]
+        set ok 0
+        if {$net ne "NULL"} {
+            if {![dict exists $reached $net]} {
+                dict set reached $net [from_port $net scan_en]
+            }
+            set ok [dict get $reached $net]
+        }
+        incr enabled $ok
+        if {!$ok && [llength $first] < 5} {
+            lappend first [$inst getName]
+        }
+    }
+    set status [expr {$flops > 0 && $enabled == $flops ? "PASS" : "FAIL"}]
+    set text "$enabled of $flops scan flops take their enable from scan_en"
+    if {[llength $first] > 0} {
+        append text ", first off " [join $first ", "]
+    }
+    record $status "scan enable" $text
+}
+
+# ============================================================================
+# Scan chains
+# ============================================================================
 
 proc pin_net {inst name} {
     set iterm [$inst findITerm $name]
