@@ -44,6 +44,10 @@ OPENROAD = openroad -exit -no_init -threads 4
 OWN      = $(PYTHON) scripts/own_checks.py
 
 flow-checks: place
+	ODB=$(RESULTS)/3_place.odb $(OWN) check_floorplan -- $(OPENROAD) scripts/check_floorplan.tcl
+	ODB=$(RESULTS)/3_place.odb $(OWN) stage_balance -- $(OPENROAD) scripts/stage_balance.tcl
+	ODB=$(RESULTS)/3_place.odb $(OWN) fanout -- $(OPENROAD) scripts/fanout.tcl
+	ODB=$(RESULTS)/3_place.odb $(OWN) placed_slack -- $(OPENROAD) scripts/placed_slack.tcl
 
 early: place
 	$(SIGNOFF) run $(CONFIG) --early $(RESULTS)/3_place.odb -j 4
