@@ -365,8 +365,8 @@ A+3    align 2              flow products, low part of ``dt``
 A+4    align 3              flow products, high part, ``u'``, ``v'``
 A+5    project 1            six products, first half
 A+6    project 2            six products, second half
-A+7    project 3            sums, X, Y, W, range checks
-A+8    divide 1             pre-checks, steps -7 and -6
+A+7    project 3            sums, X, Y, W
+A+8    divide 1             range checks, pre-checks, steps -7 and -6
 A+9    divide 2             steps -5 and -4
 A+10   divide 3             steps -3 and -2
 A+11   divide 4             steps -1 and 0
@@ -394,9 +394,11 @@ cycle ahead, so it never depends on the bank compare of the same cycle.
 Without contention the queue is bypassed.
 
 Each stage holds between 5.2 ns (60% of the period) and about 7.3 ns of
-Liberty delay at the slow corner. One divider step is a sign-driven add of
-up to 29 bits whose sign decides the next step, about 3.3 ns at slow with
-its wires, so a stage holds two steps.
+Liberty delay at the slow corner. A divide stage holds two steps. The four
+outcomes of the pair are added in parallel from the stage's residue, and
+the signs of the residue and of the first step select one of them, so a
+stage holds one carry chain of up to 29 bits. The range checks of X, Y and
+W use the sum bits above the result, which project 3 passes to divide 1.
 
 7 Memories
 ==========

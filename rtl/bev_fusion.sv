@@ -183,6 +183,7 @@ module bev_fusion #(
   logic [21:0]  p_x;
   logic [21:0]  p_y;
   logic [21:0]  p_w;
+  logic [26:0]  p_high;
 
   // Divide output
   logic         d_valid;
@@ -425,7 +426,8 @@ module bev_fusion #(
     .p_conf   (p_conf),
     .p_x      (p_x),
     .p_y      (p_y),
-    .p_w      (p_w)
+    .p_w      (p_w),
+    .p_high   (p_high)
   );
 
   divide u_divide (
@@ -442,6 +444,7 @@ module bev_fusion #(
     .p_x      (p_x),
     .p_y      (p_y),
     .p_w      (p_w),
+    .p_high   (p_high),
     .d_valid  (d_valid),
     .d_keep   (d_keep),
     .d_mark   (d_mark),

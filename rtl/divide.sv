@@ -16,6 +16,7 @@ module divide (
   input  logic [21:0] p_x,
   input  logic [21:0] p_y,
   input  logic [21:0] p_w,
+  input  logic [26:0] p_high,
   output logic        d_valid,
   output logic        d_keep,
   output logic        d_mark,
@@ -41,6 +42,61 @@ module divide (
       return residue + divisor;
     end
     return residue - divisor;
+  endfunction
+
+  // Sign of the residue after one step, from both outcomes of the add
+  function automatic logic first_negative(
+    input logic signed [28:0] residue,
+    input logic signed [28:0] divisor,
+    input int                 sign_bit
+  );
+    logic [28:0] added;
+    logic [28:0] subtracted;
+    added      = residue + divisor;
+    subtracted = residue - divisor;
+    return (residue[28] & added[sign_bit]) | (!residue[28] & subtracted[sign_bit]);
+  endfunction
+
+  // Three-operand add as one carry-save row and one carry chain
+  function automatic logic signed [28:0] add_three(
+    input logic signed [28:0] first,
+    input logic signed [28:0] second,
+    input logic signed [28:0] third,
+    input logic               carry_in
+  );
+    logic [28:0] sum;
+    logic [28:0] carry;
+    sum   = first ^ second ^ third;
+    carry = (first & second) | (first & third) | (second & third);
+    return sum + {carry[27:0], carry_in};
+  endfunction
+
+  // Two dependent steps. All four outcomes of the pair are formed from the
+  // stage input, and the two signs only select, so a stage holds one carry
+  // chain in place of two. The select is written as AND-OR because a mux
+  // lets synthesis fold the four adds back into one behind the select.
+  function automatic logic signed [28:0] cordic_pair(
+    input logic signed [28:0] residue,
+    input logic               middle_negative,
+    input logic signed [28:0] first,
+    input logic signed [28:0] second
+  );
+    logic [28:0] add_add;
+    logic [28:0] add_subtract;
+    logic [28:0] subtract_add;
+    logic [28:0] subtract_subtract;
+    logic        negative;
+
+    add_add           = add_three(residue, first, second, 1'b0);
+    add_subtract      = add_three(residue, first, ~second, 1'b1);
+    subtract_add      = ~add_three(~residue, first, ~second, 1'b1);
+    subtract_subtract = ~add_three(~residue, first, second, 1'b0);
+
+    negative = residue[28];
+    return ({29{negative & middle_negative}} & add_add)
+         | ({29{negative & !middle_negative}} & add_subtract)
+         | ({29{!negative & middle_negative}} & subtract_add)
+         | ({29{!negative & !middle_negative}} & subtract_subtract);
   endfunction
 
   // ==========================================================================
@@ -145,6 +201,15 @@ module divide (
   logic               divisor_positive;
   logic               overflow_x;
   logic               overflow_y;
+  logic [2:0]         result_sign;
+  logic [2:0]         fits;
+
+  // Range checks of X, Y and W against the sum bits above them
+  assign result_sign = {p_w[21], p_y[21], p_x[21]};
+
+  for (genvar r = 0; r < 3; r++) begin : g_fits
+    assign fits[r] = (p_high[9*r +: 9] == {9{result_sign[r]}});
+  end
 
   // Pre-checks
   assign divisor_0        = p_w;
@@ -155,11 +220,11 @@ module divide (
   // With W positive, |N| >= W x 2^8 holds exactly when |N| >> 8 >= W.
   assign overflow_x   = ({8'd0, magnitude_x} >= p_w);
   assign overflow_y   = ({8'd0, magnitude_y} >= p_w);
-  assign keep_checked = p_keep && divisor_positive && !overflow_x && !overflow_y;
+  assign keep_checked = p_keep && (&fits) && divisor_positive && !overflow_x && !overflow_y;
 
   // Dividends enter as residues, index 0 for X and 1 for Y
   logic signed [21:0] dividend [2];
-  logic signed [28:0] residue_after_m7 [2];
+  logic               negative_after_m7 [2];
   logic signed [27:0] residue_after_m6 [2];
 
   logic signed [21:0]      s1_divisor;
@@ -170,12 +235,13 @@ module divide (
   assign dividend[1] = p_y;
 
   for (genvar d = 0; d < 2; d++) begin : g_stage_1
-    assign residue_after_m7[d] = cordic_step(29'(dividend[d]), 29'(divisor_0) <<< 7);
-    assign residue_after_m6[d] = 28'(cordic_step(residue_after_m7[d], 29'(divisor_0) <<< 6));
+    assign negative_after_m7[d] = first_negative(29'(dividend[d]), 29'(divisor_0) <<< 7, 28);
+    assign residue_after_m6[d]  = 28'(cordic_pair(29'(dividend[d]), negative_after_m7[d],
+                                                  29'(divisor_0) <<< 7, 29'(divisor_0) <<< 6));
 
     always_ff @(posedge clk_stage[1]) begin
       s1_residue[d] <= residue_after_m6[d];
-      s1_digit[d]   <= {!dividend[d][21], !residue_after_m7[d][28]};
+      s1_digit[d]   <= {!dividend[d][21], !negative_after_m7[d]};
     end
   end
 
@@ -187,7 +253,7 @@ module divide (
   // Stage 2: steps -5 and -4
   // ==========================================================================
 
-  logic signed [26:0]  residue_after_m5 [2];
+  logic                negative_after_m5 [2];
   logic signed [25:0]  residue_after_m4 [2];
 
   logic signed [21:0]  s2_divisor;
@@ -195,12 +261,13 @@ module divide (
   logic [1:0]  [15:12] s2_digit;
 
   for (genvar d = 0; d < 2; d++) begin : g_stage_2
-    assign residue_after_m5[d] = 27'(cordic_step(29'($signed(s1_residue[d])), 29'(s1_divisor) <<< 5));
-    assign residue_after_m4[d] = 26'(cordic_step(29'(residue_after_m5[d]), 29'(s1_divisor) <<< 4));
+    assign negative_after_m5[d] = first_negative(29'($signed(s1_residue[d])), 29'(s1_divisor) <<< 5, 26);
+    assign residue_after_m4[d]  = 26'(cordic_pair(29'($signed(s1_residue[d])), negative_after_m5[d],
+                                                  29'(s1_divisor) <<< 5, 29'(s1_divisor) <<< 4));
 
     always_ff @(posedge clk_stage[2]) begin
       s2_residue[d] <= residue_after_m4[d];
-      s2_digit[d]   <= {s1_digit[d], !s1_residue[d][27], !residue_after_m5[d][26]};
+      s2_digit[d]   <= {s1_digit[d], !s1_residue[d][27], !negative_after_m5[d]};
     end
   end
 
@@ -212,7 +279,7 @@ module divide (
   // Stage 3: steps -3 and -2
   // ==========================================================================
 
-  logic signed [24:0]  residue_after_m3 [2];
+  logic                negative_after_m3 [2];
   logic signed [23:0]  residue_after_m2 [2];
 
   logic signed [21:0]  s3_divisor;
@@ -220,12 +287,13 @@ module divide (
   logic [1:0]  [15:10] s3_digit;
 
   for (genvar d = 0; d < 2; d++) begin : g_stage_3
-    assign residue_after_m3[d] = 25'(cordic_step(29'($signed(s2_residue[d])), 29'(s2_divisor) <<< 3));
-    assign residue_after_m2[d] = 24'(cordic_step(29'(residue_after_m3[d]), 29'(s2_divisor) <<< 2));
+    assign negative_after_m3[d] = first_negative(29'($signed(s2_residue[d])), 29'(s2_divisor) <<< 3, 24);
+    assign residue_after_m2[d]  = 24'(cordic_pair(29'($signed(s2_residue[d])), negative_after_m3[d],
+                                                  29'(s2_divisor) <<< 3, 29'(s2_divisor) <<< 2));
 
     always_ff @(posedge clk_stage[3]) begin
       s3_residue[d] <= residue_after_m2[d];
-      s3_digit[d]   <= {s2_digit[d], !s2_residue[d][25], !residue_after_m3[d][24]};
+      s3_digit[d]   <= {s2_digit[d], !s2_residue[d][25], !negative_after_m3[d]};
     end
   end
 
@@ -237,7 +305,7 @@ module divide (
   // Stage 4: steps -1 and 0
   // ==========================================================================
 
-  logic signed [22:0] residue_after_m1 [2];
+  logic               negative_after_m1 [2];
   logic signed [21:0] residue_after_0 [2];
 
   logic signed [21:0] s4_divisor;
@@ -245,12 +313,13 @@ module divide (
   logic [1:0]  [15:8] s4_digit;
 
   for (genvar d = 0; d < 2; d++) begin : g_stage_4
-    assign residue_after_m1[d] = 23'(cordic_step(29'($signed(s3_residue[d])), 29'(s3_divisor) <<< 1));
-    assign residue_after_0[d]  = 22'(cordic_step(29'(residue_after_m1[d]), 29'(s3_divisor)));
+    assign negative_after_m1[d] = first_negative(29'($signed(s3_residue[d])), 29'(s3_divisor) <<< 1, 22);
+    assign residue_after_0[d]   = 22'(cordic_pair(29'($signed(s3_residue[d])), negative_after_m1[d],
+                                                  29'(s3_divisor) <<< 1, 29'(s3_divisor)));
 
     always_ff @(posedge clk_stage[4]) begin
       s4_residue[d] <= residue_after_0[d];
-      s4_digit[d]   <= {s3_digit[d], !s3_residue[d][23], !residue_after_m1[d][22]};
+      s4_digit[d]   <= {s3_digit[d], !s3_residue[d][23], !negative_after_m1[d]};
     end
   end
 
@@ -262,7 +331,7 @@ module divide (
   // Stage 5: steps 1 and 2
   // ==========================================================================
 
-  logic signed [20:0] residue_after_1 [2];
+  logic               negative_after_1 [2];
   logic signed [20:0] residue_after_2 [2];
 
   logic signed [21:3] s5_divisor;
@@ -270,12 +339,13 @@ module divide (
   logic [1:0]  [15:6] s5_digit;
 
   for (genvar d = 0; d < 2; d++) begin : g_stage_5
-    assign residue_after_1[d] = 21'(cordic_step(29'($signed(s4_residue[d])), 29'(s4_divisor) >>> 1));
-    assign residue_after_2[d] = 21'(cordic_step(29'(residue_after_1[d]), 29'(s4_divisor) >>> 2));
+    assign negative_after_1[d] = first_negative(29'($signed(s4_residue[d])), 29'(s4_divisor) >>> 1, 20);
+    assign residue_after_2[d]  = 21'(cordic_pair(29'($signed(s4_residue[d])), negative_after_1[d],
+                                                 29'(s4_divisor) >>> 1, 29'(s4_divisor) >>> 2));
 
     always_ff @(posedge clk_stage[5]) begin
       s5_residue[d] <= residue_after_2[d];
-      s5_digit[d]   <= {s4_digit[d], !s4_residue[d][21], !residue_after_1[d][20]};
+      s5_digit[d]   <= {s4_digit[d], !s4_residue[d][21], !negative_after_1[d]};
     end
   end
 
@@ -292,6 +362,7 @@ module divide (
   // decisions of steps 5 to 8 never reach the rounded result.
   logic signed [19:0] residue_after_3 [2];
   logic        [10:0] quotient_base [2];
+  logic        [10:0] quotient_next [2];
   logic               round_up [2];
 
   logic [1:0]  [10:0] s6_quotient;
@@ -299,12 +370,13 @@ module divide (
   for (genvar d = 0; d < 2; d++) begin : g_stage_6
     assign residue_after_3[d] = 20'(cordic_step(29'($signed(s5_residue[d])), 29'(s5_divisor)));
     assign quotient_base[d]   = {!s5_digit[d][15], s5_digit[d][14:6], !s5_residue[d][20]};
+    assign quotient_next[d]   = quotient_base[d] + 11'd1;
 
     // A quotient of 1024 does not fit in 11 bits and is held at 1023.
     assign round_up[d] = !residue_after_3[d][19] && (quotient_base[d] != 11'h3ff);
 
     always_ff @(posedge clk_stage[6]) begin
-      s6_quotient[d] <= quotient_base[d] + {10'd0, round_up[d]};
+      s6_quotient[d] <= round_up[d] ? quotient_next[d] : quotient_base[d];
     end
   end
 

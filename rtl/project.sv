@@ -25,7 +25,8 @@ module project (
   output logic [7:0]   p_conf,
   output logic [21:0]  p_x,
   output logic [21:0]  p_y,
-  output logic [21:0]  p_w
+  output logic [21:0]  p_w,
+  output logic [26:0]  p_high
 );
 
   // u' and v' are cut into a low, a middle and a signed top part. The low
@@ -207,8 +208,9 @@ module project (
   // Stage 3: top products and sums
   // ==========================================================================
 
-  // The exact sums span 37 bits. After the shift by 6 a sum that does not
-  // fit in 22 signed bits drops its pixel.
+  // The exact sums span 37 bits. Their bits above the result go to divide
+  // stage 1, which drops a pixel whose sum does not fit in 22 signed bits,
+  // so that the check is not behind the carry chain here.
   logic signed [15:0] coefficient_3 [6];
   logic signed [19:0] offset [3];
   logic signed [36:0] total [3];
@@ -220,7 +222,7 @@ module project (
   logic        [3:0]  s3_cls;
   logic        [7:0]  s3_conf;
   logic [2:0]  [21:0] s3_result;
-  logic [2:0]         fits;
+  logic [2:0]  [8:0]  s3_high;
 
   for (genvar k = 0; k < 6; k++) begin : g_select_3
     assign coefficient_3[k] = {h_uv[s2_tag_copy[2*k+1]*96 + k*16 + 8 +: 8],
@@ -235,10 +237,9 @@ module project (
                      + 37'($signed(s2_partial[2*r+1]))
                      + (37'(offset[r]) <<< 6);
 
-    assign fits[r] = (total[r][36:27] == {10{total[r][27]}});
-
     always_ff @(posedge clk_stage[3]) begin
       s3_result[r] <= total[r][27:6];
+      s3_high[r]   <= total[r][36:28];
     end
   end
 
@@ -249,7 +250,7 @@ module project (
       s3_mark  <= 1'b0;
     end else begin
       s3_valid <= s2_valid;
-      s3_keep  <= s2_keep & (&fits);
+      s3_keep  <= s2_keep;
       s3_mark  <= s2_mark;
     end
   end
@@ -273,5 +274,6 @@ module project (
   assign p_x     = s3_result[0];
   assign p_y     = s3_result[1];
   assign p_w     = s3_result[2];
+  assign p_high  = s3_high;
 
 endmodule
