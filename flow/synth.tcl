@@ -10,7 +10,11 @@ hierarchy -check -top $::env(DESIGN_NAME)
 # Generic synthesis
 # ----------------------------------------------------------------------------
 
-set synth_args [list -flatten -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v]
+# The default multiplier map is an array of ripple rows, and chains of adds
+# get one carry chain each. Booth recoding and carry-save trees leave one
+# carry chain for each product and each multi-operand sum of the lift path.
+set synth_args [list -flatten -booth -arith_tree \
+                    -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v]
 synth -top $::env(DESIGN_NAME) -run :fine {*}$synth_args
 synth -top $::env(DESIGN_NAME) -run fine:check {*}$synth_args
 chformal -remove
