@@ -10,10 +10,10 @@ neighbour's 144-bit bus passes through in two register stages. The block is one
 flat macro on IHP SG13G2 at 115 MHz, hardened with OpenROAD-flow-scripts and the
 project's own Tcl hooks.
 
-![Placement of run place-2](runs/place-2.png)
+![Placement of run place-3](runs/place-3.png)
 
-The figures below come from commit `c6d9305` (the bench runs and run place-2,
-a CI run on a clean checkout) and from run place-1 where named.
+The figures below come from commit `83e9a56` (the bench runs and run place-3,
+a CI run on a clean checkout).
 The design is not signed off.
 
 ## Targets
@@ -23,12 +23,12 @@ The design is not signed off.
 | Sustained grid updates in 40,000 cycles | at least 20,000 | 34,348 | bench `test=workload` |
 | Lift latency, no contention | at most 24 cycles | 17 | bench `test=workload` |
 | Single-bank update rate | 1 per 2 cycles | 3,500 in 7,000 cycles | bench `test=single_bank` |
-| Core clock at slow, placed | WNS no worse than -0.44 ns | -1.127 ns (own script), -0.83 ns (flow report) | place-2 |
-| Stage balance | every lift stage at least 5.22 ns | shortest 6.32 ns (placed) | place-2 |
-| Fanout of lift registers | at most 32 loads | 73 registers above, worst 396 | place-2 |
-| Starting utilization | 52% | 52.0% | place-2 |
-| Outline | about 1.6:1 | 1.74:1 (2,191 x 1,263 um core) | place-2 |
-| Cells | about 33,000 (ceiling 66,000) | 42,657 logic cells, 6,896 flops, CAM_FIFO_DEPTH 4 | place-2 |
+| Core clock at slow, placed | WNS no worse than -0.44 ns | -0.416 ns (own script, kit Liberty); the flow's report reads -1.08 ns | place-3 |
+| Stage balance | every lift stage at least 5.22 ns | shortest 6.20 ns (placed) | place-3 |
+| Fanout of lift registers | at most 32 loads | 45 registers above, worst 397 | place-3 |
+| Starting utilization | 52% | 52.00% | place-3 |
+| Outline | about 1.6:1 | 1.604:1 (2,128 x 1,327 um core) | place-3 |
+| Cells | about 33,000 (ceiling 66,000) | 46,926 logic cells, 6,922 flops, CAM_FIFO_DEPTH 4 | place-3 |
 | Coverage, lines and branches | 90% | passes | `make mutants` |
 | Mutants | 26 of 30, 14 of 20 control | passes, 5 survivors listed below | `make mutants` |
 | Static IR drop | 3% per rail | not run | |
@@ -43,8 +43,10 @@ self-checking testbench, whose nine runs pass on the RTL and on the RTL as
 Yosys reads it, with coverage and mutants passing. The constraints, the
 floorplan, the power grid and placement run in CI.
 
-Open, each with its figure in `signoff/pending`: placed setup slack, the
-fanout of the lift registers, the 1.6:1 outline, and scan stitching. Not yet
+Open, each with its figure in `signoff/pending`: the fanout of the lift
+registers and scan stitching. The placed slack meets its bar by the
+project's own check, but the flow's report reads 0.66 ns worse and the gap
+is not explained (runs/place-3.rst). Not yet
 run: scan stitching, the balanced clock tree, routing, GDS and the whole
 sign-off run. The block is flat, so flat timing across a hierarchy does not
 apply.
