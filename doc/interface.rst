@@ -47,7 +47,7 @@ Port                      Dir    Width  Clock        Function
 ``csr_rvalid``            out    1      fabric_clk
 ``csr_rready``            in     1      fabric_clk
 ``scan_en``               in     1      core_clk     scan shift enable, 0 in function
-``test_mode``             in     1      core_clk     test mode, 0 in function
+``test_mode``             in     1      core_clk     reset bypass, 0 in function
 ``scan_in``               in     8      core_clk     scan chain inputs
 ``scan_out``              out    8      core_clk     scan chain outputs
 ========================  =====  =====  ===========  ==========================================

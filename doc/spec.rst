@@ -340,8 +340,14 @@ both synchronizers and one handshake phase at the slower clock.
 
 The block has two modes. In ``func`` both clocks run at their rates. In
 ``shift``, ``test_mode`` and ``scan_en`` are 1, both clock ports carry the
-25 MHz tester clock, and the resets are held inactive. Eight scan chains run
-from ``scan_in[7:0]`` to ``scan_out[7:0]``. Every register group is clocked
+25 MHz tester clock, and the resets are held inactive. While ``test_mode`` is
+1, the core's registers take ``core_rst_n`` directly, past its reset
+synchronizer, so that shifting through the synchronizer cannot reset them.
+Eight scan chains of nearly equal length run from ``scan_in[7:0]`` to
+``scan_out[7:0]``, ordered by placement. A chain that passes from
+``fabric_clk`` registers to ``core_clk`` registers does so through a lockup
+latch (``sg13g2_dllrq_1``), transparent while the launching clock is low, and
+no chain ends on the first stage of a synchronizer. Every register group is clocked
 through a clock gate (``sg13g2_slgcp_1``) whose test enable is ``scan_en``.
 Setup uncertainty is 0.26 ns and hold uncertainty 0.05 ns in both modes.
 Timing is signed off at slow (1.08 V, 125 C) and fast (1.32 V, -40 C) with 5%

@@ -85,6 +85,7 @@ export GPL_TIMING_DRIVEN            = 1
 export GPL_ROUTABILITY_DRIVEN       = 1
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/place_blockages.tcl
 export PRE_IO_PLACEMENT_TCL         = $(FLOW_SCRIPTS)/pins.tcl
+export POST_GLOBAL_PLACE_TCL        = $(FLOW_SCRIPTS)/place_scan.tcl
 export POST_RESIZE_TCL              = $(FLOW_SCRIPTS)/place_repair.tcl
 export SETUP_SLACK_MARGIN           = 0.05
 export HOLD_SLACK_MARGIN            = 0.05

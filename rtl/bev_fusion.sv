@@ -61,9 +61,9 @@ module bev_fusion #(
   input  logic         csr_rready,
 
   input  logic         scan_en,
+  input  logic         test_mode,
   // Scan chains are stitched after synthesis, so these are open in the RTL.
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic         test_mode,
   input  logic [7:0]   scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
   output logic [7:0]   scan_out
@@ -86,6 +86,7 @@ module bev_fusion #(
   rst_sync u_core_rst (
     .clk       (core_clk),
     .rst_in_n  (core_rst_n),
+    .test_mode (test_mode),
     .rst_out_n (rst_n)
   );
 

@@ -5,6 +5,7 @@
 module rst_sync (
   input  logic clk,
   input  logic rst_in_n,
+  input  logic test_mode,
   output logic rst_out_n
 );
 
@@ -21,6 +22,8 @@ module rst_sync (
     end
   end
 
-  assign rst_out_n = stage2;
+  // In test mode the outside reset drives the registers directly, so that a
+  // scan shift through stage1 and stage2 cannot reset the core.
+  assign rst_out_n = test_mode ? rst_in_n : stage2;
 
 endmodule

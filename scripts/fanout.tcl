@@ -105,8 +105,13 @@ puts [format "Lift registers: %d, limit %d loads through buffers and inverters" 
 puts ""
 puts [format "%-48s %6s %8s" register loads "on net"]
 puts [string repeat - 64]
-foreach entry [lrange $counts 0 9] {
+set shown 0
+foreach entry $counts {
     lassign $entry name loads direct
+    if {$shown >= 10 && $loads <= $limit} {
+        break
+    }
+    incr shown
     puts [format "%-48s %6d %8d" $name $loads $direct]
 }
 puts ""
