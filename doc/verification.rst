@@ -65,15 +65,53 @@ Run                                           Checks
 ``test=resets`` (two runs)                    each reset alone in mid-traffic and both at their minimum
                                               length from a random state; ``tready``, ``tvalid`` and the
                                               AXI4-Lite handshakes during reset; a case after the reset
-                                              gives exact records
+                                              gives exact records; a core reset with ``test_mode`` at 0
+                                              and at 1 (below)
 ============================================  ==========================================================
+
+The reset bypass is checked from an idle core with every camera ready. A
+core reset of minimum length is applied once with ``test_mode`` at 0 and
+once at 1. In both, every ``tready`` and ``obj_tvalid`` must be low before the
+next core edge after the assertion. The release is timed by the first
+``tready`` to rise after it. With ``test_mode`` at 1 that rise must come
+exactly two core cycles earlier than with ``test_mode`` at 0, which is the
+delay of the two synchronizer stages, and still after the grid clear.
 
 3 Mutants
 =========
 
 Five mutants survive the drawn set. Each was read against the RTL, and none
-changes what the ports show: a memory enable of the equivalence memory held
-at 1, the power-saving clock-gate enable of the label unit held at 1, the
-hold path of one read-data bit in the AXI4-Lite slave, a constant on the
-slave's abort path, and the first stage of the synchronizer that clears the
-core-side crossing registers.
+can be caught by a check that follows the specification. The reasons are
+given in the table below.
+
+=============================================  ===============================================================
+Mutant                                         Reason
+=============================================  ===============================================================
+``u_axil.read_data[28]`` stuck at 0 while      A read is acknowledged in the cycle after its request, so the
+the request waits for ``x_ack``                register waits only when a core reset meets the request, and
+                                               the abort then loads 0. The change shows on ``csr_rdata`` only
+                                               while ``csr_rvalid`` is low, where the interface defines no
+                                               value.
+``u_label.equiv_men`` stuck at 1               The equivalence memory is read in cycles without a request.
+                                               Every value is used from ``equiv_value`` in the cycle after
+                                               its read, before an extra read can replace it. A later use
+                                               would need a link that waits for the statistics port, and
+                                               that cannot occur because the statistics fetch ends two cycles
+                                               after the cell before the link, while the link reaches its
+                                               second root four cycles after it starts at the earliest.
+``u_label.u_fetch.run`` stuck at 1             The clock gate of the grid fetch stays open outside a scan.
+                                               Every register of the fetch then loads its own idle value
+                                               again.
+``u_axil.x_we``, the ``WRITE_ACCEPT`` match    ``x_we`` is set one cycle early, in ``IDLE`` with both write
+replaced by ``IDLE``                           valids high, and is left unchanged in ``WRITE_ACCEPT``. Every
+                                               transfer sets ``x_we`` for itself before it raises ``x_req``,
+                                               and ``x_we`` is used only by the transfer in progress.
+``u_core_srst.stage1`` stuck at 1              The synchronous core reset of ``x_ack``, ``x_err`` and
+                                               ``x_rdata`` is lost. ``x_ack`` follows ``x_req`` down in any
+                                               case, and ``x_err`` and ``x_rdata`` are read only with
+                                               ``x_ack``. While the core reset is asserted, the datapath
+                                               reset already blocks every new request. With ``test_mode`` at
+                                               1 the datapath reset is released two cycles before the
+                                               synchronous reset, but the fabric side raises no request
+                                               until it sees the core out of reset two fabric cycles later.
+=============================================  ===============================================================

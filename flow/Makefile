@@ -10,11 +10,14 @@ ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CONFIG) WORK_HOME=$(WORK_HOME)
 
 .PHONY: synth floorplan place cts route final clean-place clean-flow
 
-synth floorplan place cts route:
+synth floorplan place:
 	$(ORFS) $@
 
+cts route:
+	$(ORFS) NUM_CORES=8 $@
+
 final:
-	$(ORFS) finish
+	$(ORFS) NUM_CORES=8 finish
 
 # Placement again from the floorplan database
 clean-place:

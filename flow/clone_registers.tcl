@@ -40,116 +40,176 @@ proc split_loads {loads limit} {
                    [split_loads [lrange $sorted $half end] $limit]]
 }
 
-# Timing-driven placement leaves its buffers in. A buffer tree below a wide
-# register is taken out, so that its loads can be clustered, and placement
-# repair buffers each copy's net again.
-proc is_buffer {inst} {
-    return [regexp {^sg13g2_buf_} [[$inst getMaster] getName]]
-}
-
-proc flatten_buffers {net} {
-    set removed 0
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal] || ![is_buffer [$iterm getInst]]} continue
-        set buffer [$iterm getInst]
-        set output [[$buffer findITerm X] getNet]
-        if {$output eq "NULL" || [llength [$output getBTerms]] > 0} continue
-        incr removed [flatten_buffers $output]
-        foreach load [$output getITerms] {
-            if {[$load isInputSignal]} {
-                $load disconnect
-                $load connect $net
-            }
-        }
-        odb::dbInst_destroy $buffer
-        odb::dbNet_destroy $output
-        incr removed
+# Timing-driven placement leaves its buffers in, and synthesis puts inverters
+# between some registers and their loads. The repeater tree below a wide
+# register is taken out, so that its loads can be clustered with their
+# polarity, and placement repair buffers each copy's net again.
+proc repeater_kind {inst} {
+    set name [[$inst getMaster] getName]
+    if {[regexp {^sg13g2_buf_} $name]} {
+        return buffer
     }
-    return $removed
+    if {[regexp {^sg13g2_inv_} $name]} {
+        return inverter
+    }
+    return ""
 }
 
-# ----------------------------------------------------------------------------
-# Registers above the limit
-# ----------------------------------------------------------------------------
-
-proc leaf_count {net} {
-    set count 0
+# Leaves below a net as {iterm inverted} pairs, with the repeaters passed.
+# A tree that reaches a port is left alone.
+proc leaves {net inverted} {
+    set found {}
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
         set inst [$iterm getInst]
-        if {[is_buffer $inst] && [[$inst findITerm X] getNet] ne "NULL"} {
-            incr count [leaf_count [[$inst findITerm X] getNet]]
-        } else {
-            incr count
+        set kind [repeater_kind $inst]
+        set output [expr {$kind eq "buffer" ? [$inst findITerm X] : [$inst findITerm Y]}]
+        if {$kind eq "" || $output eq "NULL" || [$output getNet] eq "NULL"} {
+            lappend found [list $iterm $inverted]
+            continue
         }
+        if {[llength [[$output getNet] getBTerms]] > 0} {
+            error "repeater [$inst getName] drives a port"
+        }
+        lappend ::passed $inst
+        lappend found {*}[leaves [$output getNet] [expr {$kind eq "inverter" ? !$inverted : $inverted}]]
     }
-    return $count
+    return $found
 }
 
-set lift {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] findMTerm SCD] eq "NULL"} continue
-    foreach pattern $patterns {
-        if {[string match $pattern [$inst getName]]} {
-            lappend lift $inst
-            break
-        }
-    }
+proc load_location {load axis} {
+    return [lindex [[[lindex $load 0] getInst] getLocation] $axis]
 }
 
-set wide    {}
-set buffers 0
-foreach inst $lift {
-    set net [[$inst findITerm Q] getNet]
-    if {$net eq "NULL" || [llength [$net getBTerms]] > 0} continue
-    if {[leaf_count $net] <= $group_limit} continue
-    incr buffers [flatten_buffers $net]
-    set loads {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} {
-            lappend loads $iterm
-        }
+# Loads are halved along the longer side of their spread until each group
+# fits under the limit.
+proc split_loads {loads limit} {
+    if {[llength $loads] <= $limit} {
+        return [list $loads]
     }
-    lappend wide [list $inst $loads]
+    set xs {}
+    set ys {}
+    foreach load $loads {
+        lappend xs [load_location $load 0]
+        lappend ys [load_location $load 1]
+    }
+    set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set axis   [expr {$width >= $height ? 0 : 1}]
+    set keyed {}
+    foreach load $loads {
+        lappend keyed [list [load_location $load $axis] $load]
+    }
+    set sorted {}
+    foreach entry [lsort -integer -index 0 $keyed] {
+        lappend sorted [lindex $entry 1]
+    }
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [split_loads [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+                   [split_loads [lrange $sorted $half end] $limit]]
+}
+
+proc centre {loads} {
+    set sum_x 0
+    set sum_y 0
+    foreach load $loads {
+        incr sum_x [load_location $load 0]
+        incr sum_y [load_location $load 1]
+    }
+    return [list [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]]
 }
 
 # ----------------------------------------------------------------------------
-# Copies
+# Registers above the limit and their copies
 # ----------------------------------------------------------------------------
 
-# The first cluster stays on the original register. Each copy shares its D,
-# clock, reset and scan enable, is placed at the centre of its cluster and
-# gets the original's name with a suffix, which equivalence matches.
-set copies 0
-foreach entry $wide {
-    lassign $entry inst loads
-    set groups [split_loads $loads $group_limit]
-    set master [$inst getMaster]
-    set index  0
-    foreach group [lrange $groups 1 end] {
-        incr index
-        set name  "[$inst getName]_clone$index"
-        set clone [odb::dbInst_create $block $master $name]
-        foreach pin {D CLK RESET_B SCE} {
-            set net [[$inst findITerm $pin] getNet]
-            if {$net ne "NULL"} {
-                [$clone findITerm $pin] connect $net
+# A copy shares the original's D, clock, reset and scan enable, is placed at
+# the centre of its cluster and gets the original's name with a suffix, which
+# equivalence matches. The inverted loads of a cluster share one inverter.
+# Each copy adds a load to the register ahead of it, so the passes repeat
+# until no lift register is above the limit.
+set copies  0
+set removed 0
+set wide    {x}
+for {set pass 1} {$pass <= 4 && [llength $wide] > 0} {incr pass} {
+    set lift {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] findMTerm SCD] eq "NULL"} continue
+        foreach pattern $patterns {
+            if {[string match $pattern [$inst getName]]} {
+                lappend lift $inst
+                break
             }
         }
-        set output [odb::dbNet_create $block "${name}_q"]
-        [$clone findITerm Q] connect $output
-        set sum_x 0
-        set sum_y 0
-        foreach load $group {
-            $load disconnect
-            $load connect $output
-            lassign [[$load getInst] getLocation] x y
-            incr sum_x $x
-            incr sum_y $y
-        }
-        $clone setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
-        $clone setPlacementStatus PLACED
-        incr copies
     }
+
+    set wide     {}
+    set inverter [[ord::get_db] findMaster sg13g2_inv_2]
+    foreach inst $lift {
+        set net [[$inst findITerm Q] getNet]
+        if {$net eq "NULL" || [llength [$net getBTerms]] > 0} continue
+        set ::passed {}
+        if {[catch {leaves $net 0} loads] || [llength $loads] <= $group_limit} continue
+
+        foreach load $loads {
+            [lindex $load 0] disconnect
+        }
+        foreach repeater $::passed {
+            foreach iterm [$repeater getITerms] {
+                set inner [$iterm getNet]
+                if {[$iterm isOutputSignal] && $inner ne "NULL"} {
+                    $iterm disconnect
+                    odb::dbNet_destroy $inner
+                }
+            }
+            odb::dbInst_destroy $repeater
+            incr removed
+        }
+        lappend wide [list $inst $net $loads]
+    }
+    foreach entry $wide {
+        lassign $entry inst net loads
+        set index 0
+        foreach group [split_loads $loads $group_limit] {
+            set name "[$inst getName]_clone${pass}_$index"
+            if {$index == 0} {
+                set driver $net
+            } else {
+                set clone [odb::dbInst_create $block [$inst getMaster] $name]
+                foreach pin {D CLK RESET_B SCE} {
+                    set shared [[$inst findITerm $pin] getNet]
+                    if {$shared ne "NULL"} {
+                        [$clone findITerm $pin] connect $shared
+                    }
+                }
+                set driver [odb::dbNet_create $block "${name}_q"]
+                [$clone findITerm Q] connect $driver
+                $clone setLocation {*}[centre $group]
+                $clone setPlacementStatus PLACED
+                incr copies
+            }
+            set inverted {}
+            foreach load $group {
+                if {[lindex $load 1]} {
+                    lappend inverted $load
+                } else {
+                    [lindex $load 0] connect $driver
+                }
+            }
+            if {[llength $inverted] > 0} {
+                set gate   [odb::dbInst_create $block $inverter "${name}_inv"]
+                set output [odb::dbNet_create $block "${name}_qn"]
+                [$gate findITerm A] connect $driver
+                [$gate findITerm Y] connect $output
+                foreach load $inverted {
+                    [lindex $load 0] connect $output
+                }
+                $gate setLocation {*}[centre $inverted]
+                $gate setPlacementStatus PLACED
+            }
+            incr index
+        }
+    }
+    utl::info FLW 940 "Pass $pass: [llength $wide] lift registers above $group_limit loads"
 }
-utl::info FLW 940 "[llength $wide] lift registers above $group_limit loads, $copies copies added, $buffers buffers taken out"
+utl::info FLW 941 "$copies register copies added, $removed repeaters taken out"

@@ -9,6 +9,8 @@ export PLATFORM        = ihp-sg13g2
 export PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 export FLOW_SCRIPTS  = $(PROJECT_ROOT)/flow
 
+# Placement runs at 4 threads, the clock tree, routing and finishing at 8
+# (set by flow/Makefile), so that each stage repeats exactly.
 export NUM_CORES = 4
 
 # ----------------------------------------------------------------------------
@@ -46,6 +48,15 @@ export ADDITIONAL_TYP_LIBS  = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_ty
 # closest one shipped.
 export ADDITIONAL_FAST_LIBS = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
 export ADDITIONAL_LIBS      = $(ADDITIONAL_SLOW_LIBS)
+
+# The cells' views are the kit's own, which sign-off reads too. The
+# platform's copies are an older revision with other pin capacitances, and
+# the flow then read up to 0.5 ns less setup violation than sign-off.
+CELL_LIB_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
+
+export SLOW_LIB_FILES = $(CELL_LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_SLOW_LIBS)
+export FAST_LIB_FILES = $(CELL_LIB_DIR)/sg13g2_stdcell_fast_1p32V_m40C.lib $(ADDITIONAL_FAST_LIBS)
+export TYP_LIB_FILES  = $(CELL_LIB_DIR)/sg13g2_stdcell_typ_1p20V_25C.lib $(ADDITIONAL_TYP_LIBS)
 
 export CORNERS   = slow fast
 export LIB_FILES = $(SLOW_LIB_FILES)
@@ -107,3 +118,6 @@ export POST_CTS_TCL           = $(FLOW_SCRIPTS)/cts_repair.tcl
 
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+
+# Decap cells break rule M1.b of the kit's deck, so the gaps get fill only.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -8,6 +8,117 @@ set ::clock_tree_built 1
 read_sdc $::env(TIMING_SDC)
 estimate_parasitics -placement
 
+# ----------------------------------------------------------------------------
+# Macro clocks ahead of their read registers
+# ----------------------------------------------------------------------------
+
+# The tree builder balances the SRAMs on their own tree and pads them with
+# delay buffers, which clocks them up to 0.4 ns after the registers that
+# capture their read data. Each SRAM's clock pin moves up its buffer chain,
+# never past a clock gate, until it leads the earliest of those registers.
+set block      [ord::get_db_block]
+set macro_lead 0.10
+
+proc clock_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+
+proc drop_dangling {net} {
+    while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+        set loads 0
+        foreach iterm [$net getITerms] {
+            incr loads [$iterm isInputSignal]
+        }
+        set buffer [clock_driver $net]
+        if {$loads > 0 || $buffer eq "" || [[$buffer getMaster] findMTerm A] eq "NULL"} {
+            return
+        }
+        set upstream [[$buffer findITerm A] getNet]
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $net
+        set net $upstream
+    }
+}
+
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set name    [$inst getName]
+    set pin     [get_pins $name/A_CLK]
+    set readers [get_fanout -from [get_pins $name/A_DOUT*] -endpoints_only -only_cells]
+    set earliest {}
+    foreach reader $readers {
+        lappend earliest [get_property [get_pins [get_full_name $reader]/CLK] arrival_max_rise]
+    }
+    set earliest [tcl::mathfunc::min {*}$earliest]
+    set moves 0
+    while {$earliest - [get_property $pin arrival_max_rise] < $macro_lead} {
+        set clock_iterm [$inst findITerm A_CLK]
+        set net    [$clock_iterm getNet]
+        set buffer [clock_driver $net]
+        if {$buffer eq "" || [[$buffer getMaster] findMTerm A] eq "NULL"} break
+        $clock_iterm disconnect
+        $clock_iterm connect [[$buffer findITerm A] getNet]
+        drop_dangling $net
+        estimate_parasitics -placement
+        incr moves
+    }
+    utl::info FLW 960 [format "%s: clock %.3f ns, earliest read register %.3f ns, moved up %d levels" \
+        $name [get_property $pin arrival_max_rise] $earliest $moves]
+}
+
+# ----------------------------------------------------------------------------
+# Clock net fanout
+# ----------------------------------------------------------------------------
+
+# The kit's fanout limit of 8 holds on clock nets too. A tree net above it
+# keeps its macro pins and up to its limit of loads, and the rest go to new
+# buffers placed at the centre of their loads.
+set fanout_limit 8
+set clock_buffer [[ord::get_db] findMaster sg13g2_buf_16]
+set split 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]] > 0} continue
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && ![[$iterm getInst] isBlock]} {
+            lappend loads [list [lindex [[$iterm getInst] getLocation] 0] $iterm]
+        }
+    }
+    set total [expr {[llength [$net getITerms]] - 1}]
+    if {$total <= $fanout_limit} continue
+    set loads  [lsort -integer -index 0 $loads]
+    set groups [expr {int(ceil([llength $loads] / double($fanout_limit)))}]
+    for {set group 0} {$group < $groups} {incr group} {
+        set members [lrange $loads [expr {$group * $fanout_limit}] [expr {($group + 1) * $fanout_limit - 1}]]
+        set buffer  [odb::dbInst_create $block $clock_buffer "clkfanout_${split}"]
+        set output  [odb::dbNet_create $block "clkfanout_net_${split}"]
+        $output setSigType CLOCK
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $output
+        set sum_x 0
+        set sum_y 0
+        foreach member $members {
+            set iterm [lindex $member 1]
+            $iterm disconnect
+            $iterm connect $output
+            lassign [[$iterm getInst] getLocation] x y
+            incr sum_x $x
+            incr sum_y $y
+        }
+        $buffer setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
+        $buffer setPlacementStatus PLACED
+        incr split
+    }
+}
+utl::info FLW 961 "$split clock buffers added for the fanout limit"
+global_connect
+estimate_parasitics -placement
+
 repair_timing_helper
 detailed_placement
 check_placement -verbose

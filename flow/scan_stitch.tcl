@@ -12,8 +12,8 @@ set block   [ord::get_db_block]
 set chains  8
 set columns 4
 set lockup  [[ord::get_db] findMaster sg13g2_dllrq_1]
-set tiehi   [[ord::get_db] findMaster [lindex $::env(TIEHI_CELL_AND_PORT) 0]]
-set tie_pin [lindex $::env(TIEHI_CELL_AND_PORT) 1]
+set tiehi   [[ord::get_db] findMaster sg13g2_tiehi]
+set tie_pin L_HI
 
 # ----------------------------------------------------------------------------
 # Clock domain of each flop

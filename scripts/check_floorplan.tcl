@@ -718,6 +718,7 @@ proc trace_chain {index} {
                 }
             }
         } elseif {[regexp {^sg13g2_dl[hl]} [$master getName]]} {
+            lappend flops "lockup:[$inst getName]"
             set net [pin_net $inst D]
         } elseif {[llength $flops] == 0} {
             return open
@@ -727,9 +728,68 @@ proc trace_chain {index} {
     }
 }
 
+# The clock of a flop is traced back through gates and repeaters to its port.
+proc clock_root {net} {
+    if {$net eq "NULL"} {
+        return ""
+    }
+    if {[dict exists $::clock_roots $net]} {
+        return [dict get $::clock_roots $net]
+    }
+    set root ""
+    foreach bterm [$net getBTerms] {
+        set root [$bterm getName]
+    }
+    if {$root eq ""} {
+        set driver [driver_of $net]
+        if {$driver ne ""} {
+            set inst [$driver getInst]
+            foreach pin {CLK A} {
+                set source [$inst findITerm $pin]
+                if {$source ne "NULL"} {
+                    set root [clock_root [$source getNet]]
+                    break
+                }
+            }
+        }
+    }
+    dict set ::clock_roots $net $root
+    return $root
+}
+set clock_roots {}
+
+# Walked from scan_in, each change of clock must pass a lockup latch, and the
+# last flop must not be a synchronizer's first stage.
+proc chain_faults {index elements} {
+    set faults {}
+    set order  [lreverse $elements]
+    set last   [lindex [lsearch -all -inline -not -glob $order lockup:*] end]
+    if {[string match *stage1_reg $last]} {
+        lappend faults "chain $index ends on $last"
+    }
+    set domain  ""
+    set latched 0
+    foreach element $order {
+        if {[string match lockup:* $element]} {
+            set latched 1
+            continue
+        }
+        set inst [$::block findInst $element]
+        set here [clock_root [pin_net $inst CLK]]
+        if {$domain ne "" && $here ne $domain && !$latched} {
+            lappend faults "chain $index passes from $domain to $here at $element without a lockup latch"
+        }
+        set domain  $here
+        set latched 0
+    }
+    return $faults
+}
+
 check "scan chains" {
     set chained {}
     set lengths {}
+    set faults  {}
+    set latches 0
     set open 0
     set broken {}
     for {set index 0} {$index < 8} {incr index} {
@@ -740,7 +800,9 @@ check "scan chains" {
             incr open
             lappend lengths 0
         } else {
-            lappend lengths [llength $flops]
+            lappend lengths [llength [lsearch -all -inline -not -glob $flops lockup:*]]
+            incr latches [llength [lsearch -all -glob $flops lockup:*]]
+            lappend faults {*}[chain_faults $index $flops]
         }
     }
     set scan_flops 0
@@ -772,8 +834,9 @@ check "scan chains" {
         if {$total != $scan_flops} {
             lappend problems "$total of $scan_flops scan flops chained"
         }
+        lappend problems {*}$faults
         set status [expr {[llength $problems] == 0 ? "PASS" : "FAIL"}]
-        set text "8 chains of [join $lengths /] flops, $total of $scan_flops scan flops"
+        set text "8 chains of [join $lengths /] flops, $total of $scan_flops scan flops, $latches lockup latches"
         if {[llength $problems] > 0} {
             append text ", off target: " [join $problems ", "]
         }

@@ -47,7 +47,12 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan chains are stitched after placement; the RTL ties scan_out low"
+reason = "eight scan chains are stitched after global placement, with lockup latches between the clocks"
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from fabric_clk to core_clk registers, open only while the launching clock is low"
 
 # ------------------------------------------------------------------------------
 # Reset crossings

@@ -42,6 +42,7 @@ module bev_fusion_tb;
   localparam logic [1:0]  SLVERR           = 2'd2;
 
   localparam int RESET_FABRIC_CYCLES = 8;
+  localparam int RESET_SYNC_STAGES   = 2;
   localparam int GRID_CLEAR_CYCLES   = 512;
   localparam int READY_RISE_LIMIT    = 600;
   localparam int LIFT_LATENCY_SPEC   = 17;
@@ -78,6 +79,7 @@ module bev_fusion_tb;
   logic         fabric_clk   = 1'b0;
   logic         core_rst_n   = 1'b1;
   logic         fabric_rst_n = 1'b1;
+  logic         test_mode    = 1'b0;
 
   logic [31:0]  cam_tdata  [4];
   logic         cam_tuser  [4];
@@ -171,7 +173,7 @@ module bev_fusion_tb;
     .csr_rvalid   (csr_rvalid),
     .csr_rready   (csr_rready),
     .scan_en      (1'b0),
-    .test_mode    (1'b0),
+    .test_mode    (test_mode),
     .scan_in      (8'h00),
     .scan_out     (scan_out)
   );
@@ -1546,6 +1548,61 @@ module bev_fusion_tb;
     pulse_reset(1'b0, 1'b1, 40);
     pulse_reset(1'b1, 1'b1, 40);
     wait_grid_ready();
+
+    reset_bypass_test();
+  endtask
+
+  // ==========================================================================
+  // Reset bypass
+  // ==========================================================================
+
+  // A core reset of minimum length with test_mode at the given level, from an
+  // idle core with every camera ready. The ports must show the reset before
+  // the next core edge. Returns the core edges from the release to the first
+  // sample with a camera ready high.
+  task automatic bypass_pulse(input bit bypass, output int unsigned ready_edges);
+    flush_cameras();
+    wait_grid_ready();
+    test_mode = bypass;
+    reset_step();
+    core_rst_n = 1'b0;
+    #(skew_ns);
+    for (int c = 0; c < 4; c++) begin
+      if (cam_tready[c]) fail($sformatf("cam%0d_tready still high before the first core edge of the reset", c));
+    end
+    if (obj_tvalid) fail("obj_tvalid still high before the first core edge of the reset");
+    repeat (2 * RESET_FABRIC_CYCLES) @(posedge core_clk);
+    #(2.0 * skew_ns);
+    core_rst_n = 1'b1;
+
+    ready_edges = 0;
+    do begin
+      @(posedge core_clk);
+      ready_edges++;
+      @(negedge core_clk);
+    end while (!(cam_tready[0] || cam_tready[1] || cam_tready[2] || cam_tready[3]) &&
+               ready_edges < READY_RISE_LIMIT);
+  endtask
+
+  // While test_mode is 1 the core leaves reset with core_rst_n itself, so
+  // tready rises exactly two core edges earlier than through the
+  // synchronizer, and still no earlier than the grid clear allows.
+  task automatic reset_bypass_test();
+    int unsigned function_edges;
+    int unsigned bypass_edges;
+    context_name = "reset bypass";
+    bypass_pulse(1'b0, function_edges);
+    bypass_pulse(1'b1, bypass_edges);
+    wait_grid_ready();
+    test_mode = 1'b0;
+    $display("tready rises %0d core edges after the core reset, %0d with test_mode at 1",
+             function_edges, bypass_edges);
+    if (function_edges >= READY_RISE_LIMIT || bypass_edges >= READY_RISE_LIMIT) begin
+      fail("camera tready never rose after the core reset");
+    end else if (bypass_edges + RESET_SYNC_STAGES != function_edges) begin
+      fail($sformatf("tready rose %0d core edges after the release with test_mode at 1, expected %0d",
+                     bypass_edges, function_edges - RESET_SYNC_STAGES));
+    end
   endtask
 
   // ==========================================================================
