@@ -93,6 +93,14 @@ driver   = "sg13g2_buf_2"
 load_ff  = 10
 
 [[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 3.5]
+output_ns = [0.0, 3.5]
+driver    = "sg13g2_buf_2"
+load_ff   = 10
+
+[[timing.port]]
 name      = "*"
 modes     = ["shift"]
 input_ns  = [0.0, 3.5]
