@@ -436,6 +436,12 @@ macros take 1.022 mm2 and their halos 0.145 mm2. At the planned 33,000 cells
 (about 0.72 mm2) the core is 2,020 x 1,262.5 um. The outline is fixed at RTL
 freeze.
 
+The RTL is frozen at commit dfb2519. Its floorplan netlist holds 867,895 um2
+of standard cells, which at 52% and 1.6:1 gives a core of 2,132.16 x
+1,330.56 um (1.602:1, 51.98% starting utilization) in a die of 2,152.32 x
+1,353.24 um (run place-4). After the freeze an RTL change needs a reason from
+a report, a review or a failing test.
+
 Both width and height follow from the cell area. Height beyond the planned
 1,262.5 um is shared by the south and north bands in proportion to their
 planned heights, and the west block takes the width beyond 2,020 um. The macro
@@ -466,7 +472,8 @@ about 250 vertical tracks through the spine. Camera ports and ``pt_in`` are on
 the west edge, ``pt_out`` on the east edge in the north band's opening, and the
 object stream and AXI4-Lite on the north edge west of x = 960. Clocks, resets
 and test ports are on the south edge. Signals route on Metal2 to Metal5. The
-power grid uses Metal1 rails, horizontal Metal5 straps that also cross the
-macros' Metal4 supply pins, and vertical TopMetal1 straps that are the block's
-supply pins. TopMetal2 is left to the chip. The static IR drop limit is 3% of
+power grid uses Metal1 rails, vertical TopMetal1 straps that are the block's
+supply pins and join the rails through via stacks, and Metal5 straps over each
+macro that cross its Metal4 supply pins. Between the macros Metal5 keeps its
+tracks for signals. TopMetal2 is left to the chip. The static IR drop limit is 3% of
 the supply on each rail.

@@ -119,5 +119,10 @@ export POST_CTS_TCL           = $(FLOW_SCRIPTS)/cts_repair.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 
+# Setup is repaired on global-route parasitics by the hook, and the stock
+# repair of the stage, which includes hold, is skipped.
+export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_SCRIPTS)/grt_repair.tcl
+export SKIP_INCREMENTAL_REPAIR = 1
+
 # Decap cells break rule M1.b of the kit's deck, so the gaps get fill only.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

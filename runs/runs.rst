@@ -25,6 +25,8 @@ place-2     c6d9305   place    -0.83        -15.22       -0.63       not run   n
 place-3     83e9a56   place    -1.08 flow,  -34.2 flow,  -0.32       not run   not    see record   ``place-3.rst``
                                -0.416 own   -11.7 own    (ideal                run
                                                          clocks)
+place-4     dc47cf8   place    -0.057 own   -0.11 own    not run     not run   not    867,895      ``place-4.rst``
+                                                                               run    at sizing
 cts-1       c9a3c1e   cts      -0.98        not kept     +0.05       not run   not    not kept     ``place-1.rst``
             + fixes                                                            run
 ==========  ========  =======  ===========  ===========  ==========  ========  =====  ===========  ====================

@@ -5,14 +5,22 @@
 include = "signoff/bev_fusion.limits.toml"
 design  = "design.json"
 
+# Both clocks come from one source with aligned rising edges, and the SDC
+# times them as synchronous clocks.
+related_clocks = [["core_clk", "fabric_clk"]]
+
 # ------------------------------------------------------------------------------
 # Flow results
 # ------------------------------------------------------------------------------
 
+[vars]
+results = "build/flow/results/ihp-sg13g2/bev_fusion/base"
+final   = "6_final"
+
 [files]
-synth = "build/flow/results/ihp-sg13g2/bev_fusion/base/1_2_yosys.v"
-odb   = "build/flow/results/ihp-sg13g2/bev_fusion/base/6_final.odb"
-gds   = "build/flow/results/ihp-sg13g2/bev_fusion/base/6_final.gds"
+synth = "$results/1_2_yosys.v"
+odb   = "$results/$final.odb"
+gds   = "$results/$final.gds"
 
 # ------------------------------------------------------------------------------
 # Modes
@@ -53,6 +61,16 @@ reason = "eight scan chains are stitched after global placement, with lockup lat
 what   = "latch"
 names  = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from fabric_clk to core_clk registers, open only while the launching clock is low"
+
+[[allow]]
+what   = "constant_output"
+names  = ["obj_tdata[58]", "obj_tdata[59]", "obj_tdata[60]", "obj_tdata[61]", "obj_tdata[62]", "csr_bresp[0]", "csr_rresp[0]"]
+reason = "bits 62 to 58 of both record kinds are 0, and the slave answers only OKAY (0) or SLVERR (2)"
+
+[[allow]]
+what   = "unread_input"
+names  = ["csr_awaddr[0]", "csr_awaddr[1]", "csr_araddr[0]", "csr_araddr[1]"]
+reason = "registers are 32-bit words at word addresses, so the byte offset is ignored"
 
 # ------------------------------------------------------------------------------
 # Reset crossings
