@@ -115,3 +115,37 @@ replaced by ``IDLE``                           valids high, and is left unchange
                                                synchronous reset, but the fabric side raises no request
                                                until it sees the core out of reset two fabric cycles later.
 =============================================  ===============================================================
+
+4 Gate-level and implementation checks
+======================================
+
+The project's own scripts check the netlist and the layout. Each prints
+PASS or FAIL with its figures, and ``scripts/own_checks.py`` holds its misses
+to ``signoff/pending``. Each was seen to fail once on a bad input, as listed
+in the table below.
+
+=========================  ===============================================  ==============================================
+Script                     Checks                                           Seen to fail on
+=========================  ===============================================  ==============================================
+``check_floorplan.tcl``    outline, macros, keep-outs, pins, layers,        a chain whose lockup latch is bypassed, and a
+                           supply, scan enable; eight chains of nearly      chain whose last flop is renamed as a
+                           equal length, a lockup latch at every change     synchronizer's first stage
+                           of clock, no chain ending on a first stage
+``fanout.tcl``             no lift register above 32 loads through          the placed database before cloning
+                           buffers and inverters                            (45 registers over)
+``clock_tree.tcl``         insertion delay and skew of port registers,      the tree as built, before the SRAM clock pins
+                           each SRAM clocked ahead of its earliest read     were moved (all eight SRAMs late)
+                           register, clock fanout of 8
+``xsim.py``                four-state Icarus simulation of the netlist      a flop behind ``cam0_tready`` with its reset
+                           from reset: no control output unknown after      tied off, a floating ``fabric_rst_n``, an
+                           the synchronizers settle, and the ID read        undriven output, a cut netlist, a time-out
+``scan_shift.py``          a pseudo-random pattern through each of the      the unstitched netlist, an open and a tied
+                           eight chains in shift mode, chain lengths and    scan input in one chain, flops without output
+                           the count of shifted flops                       delay in the models, a time-out
+=========================  ===============================================  ==============================================
+
+The gate-level simulations use the kit's cell models with a 0.1 ns (xsim)
+or 10 ps (scan shift) delay on flop and latch outputs, because the models
+have no delay and a flop behind a deeper clock buffer chain otherwise takes
+its neighbour's new value. They check logic and connectivity, not timing.
+The scan shift uses empty stubs for the SRAMs.

@@ -118,7 +118,7 @@ proc clock_pins {cells} {
     set pins {}
     foreach cell $cells {
         set inst [sta::sta_to_db_inst $cell]
-        if {$inst eq "NULL" || [$inst findITerm CLK] eq "NULL"} continue
+        if {$inst eq "NULL" || [$inst findITerm CLK] eq "NULL" || [$inst findITerm Q] eq "NULL"} continue
         set net [[$inst findITerm CLK] getNet]
         if {$net eq "NULL"} continue
         dict set pins [get_full_name $cell] [list [get_pins [get_full_name $cell]/CLK] [clock_root $net]]

@@ -10,11 +10,12 @@ neighbour's 144-bit bus passes through in two register stages. The block is one
 flat macro on IHP SG13G2 at 115 MHz, hardened with OpenROAD-flow-scripts and the
 project's own Tcl hooks.
 
-![Placement of run place-3](runs/place-3.png)
+![Routed layout of run full-1, Metal2 to TopMetal1](runs/full-1.png)
 
-The figures below come from commit `83e9a56` (the bench runs and run place-3,
-a CI run on a clean checkout).
-The design is not signed off.
+The figures below come from commit `b9907bb` (run place-4 through placement,
+run full-1 through routing, GDS and the whole sign-off run). The RTL is
+frozen at commit `dfb2519`. The design is not signed off: the whole
+sign-off run ends SIGNOFF OPEN with the items in `signoff/pending`.
 
 ## Targets
 
@@ -23,52 +24,54 @@ The design is not signed off.
 | Sustained grid updates in 40,000 cycles | at least 20,000 | 34,348 | bench `test=workload` |
 | Lift latency, no contention | at most 24 cycles | 17 | bench `test=workload` |
 | Single-bank update rate | 1 per 2 cycles | 3,500 in 7,000 cycles | bench `test=single_bank` |
-| Core clock at slow, placed | WNS no worse than -0.44 ns | -0.416 ns (own script, kit Liberty); the flow's report reads -1.08 ns | place-3 |
-| Stage balance | every lift stage at least 5.22 ns | shortest 6.20 ns (placed) | place-3 |
-| Fanout of lift registers | at most 32 loads | 45 registers above, worst 397 | place-3 |
-| Starting utilization | 52% | 52.00% | place-3 |
-| Outline | about 1.6:1 | 1.604:1 (2,128 x 1,327 um core) | place-3 |
-| Cells | about 33,000 (ceiling 66,000) | 46,926 logic cells, 6,922 flops, CAM_FIFO_DEPTH 4 | place-3 |
-| Coverage, lines and branches | 90% | passes | `make mutants` |
-| Mutants | 26 of 30, 14 of 20 control | passes, 5 survivors listed below | `make mutants` |
-| Static IR drop | 3% per rail | not run | |
-| Hold at fast, setup at slow after routing | 0 ns | not run | |
+| Setup at slow, placed | WNS no worse than -0.44 ns | -0.057 ns (own script, kit Liberty) | place-4 |
+| Setup at slow, routed | 0 ns | -2.70 ns, 256 endpoints (clock-gate enables) | full-1 sign-off |
+| Hold, routed | 0 ns | -1.23 ns at slow, -0.87 ns at fast (scan paths) | full-1 sign-off |
+| Stage balance | every lift stage at least 5.22 ns | passes, placed (shortest 5.74 ns) and routed | place-4, full-1 |
+| Fanout of lift registers | at most 32 loads | worst 28, placed and routed | place-4, full-1 |
+| Starting utilization | 52% | 51.98% | place-4 |
+| Outline | about 1.6:1 | 1.602:1 (2,132.16 x 1,330.56 um core) | place-4 |
+| Cells | about 33,000 (ceiling 66,000) | 47,380 logic cells, 7,042 flops, CAM_FIFO_DEPTH 4 | place-4 |
+| Scan | 8 chains of nearly equal length | 880 or 881 flops each, 2 lockup latches, shift simulated | full-1 |
+| Clock tree | fanout 8; SRAMs no later than their registers | fanout 8; bank 3 trails by 0.157 ns after routing | full-1 |
+| Routing | Metal2 to Metal5, no violation | 0 router violations, 0 antenna violations | full-1 |
+| Static IR drop | 3% per rail | passes | full-1 sign-off |
+| Coverage, lines and branches | 90% | 97.8% and 95.9% | `make mutants` |
+| Mutants | 26 of 30, 14 of 20 control | 27 of 30 and 18 of 20, 5 survivors listed below | `make mutants` |
 
 ## What is closed and what is open
 
 Closed: the specification (`doc/spec.rst`), ports and registers
 (`doc/interface.rst`), the design review table (`doc/design_review.rst`), the
-bit-exact reference model and its cases, the full-size RTL, and the
-self-checking testbench, whose nine runs pass on the RTL and on the RTL as
-Yosys reads it, with coverage and mutants passing. The constraints, the
-floorplan, the power grid and placement run in CI.
+bit-exact reference model and its cases, the full-size RTL (frozen), and the
+self-checking testbench, whose nine runs pass on the RTL, on the RTL as Yosys
+reads it and on the final netlist, with coverage and mutants in CI. The flow
+runs from RTL to GDS: clock gates, scan replacement, the 52% outline at
+1.6:1, register cloning and scan stitching by placement, the clock tree with
+macro clock alignment, routing with antenna repair, and fill without decap.
+Of the whole sign-off run of full-1, lock, design, size, structure, bench,
+crossings, placement, parasitics, corners, grid, antenna, coverage,
+constrained, exceptions, sdc, macros, gatesim, power, routing, equiv, ir,
+mutants and lvs pass.
 
-Open, each with its figure in `signoff/pending`: the fanout of the lift
-registers and scan stitching. The placed slack meets its bar by the
-project's own check, but the flow's report reads 0.66 ns worse and the gap
-is not explained (runs/place-3.rst). Not yet
-run: scan stitching, the balanced clock tree, routing, GDS and the whole
-sign-off run. The block is flat, so flat timing across a hierarchy does not
-apply.
+Open, each with its figure in `signoff/pending`: setup and hold slack after
+routing, port skew and clock-pin slew, slew and capacitance limits, the `rtl`
+comparison of the label line buffer (a naming miss, runs/full-1.rst), and the
+own clock-tree check (bank 3's SRAM clock after routing). The clock tree is
+unbalanced between gated branches by up to 1.8 ns, which causes both slack
+misses; the next step is a tree that balances gated branches, and a hold
+and slew repair on the routed database. The block is flat, so flat timing
+across a hierarchy does not apply.
 
-Five mutants survive, and each was read against the RTL. None changes
-what the ports show, so no test at the ports can catch it, and each stays
-listed as a weakness that the tool's proof did not settle in time: the
-memory enable of the equivalence memory stuck at 1 (`u_label`, idle SRAM
-pins only); the clock-gate enable `run` of the label unit stuck at 1 (power
-only, the registers hold their values anyway); bit 28 of the AXI4-Lite
-slave's read-data register stuck at 0 on its hold path, which is always
-overwritten when the acknowledge arrives; a constant on the abort path of
-the slave's `x_we`, which the next transfer always rewrites; and the first
-stage of the synchronizer that clears the core-side crossing registers
-(`u_core_srst`) stuck at 1, whose effect the datapath reset masks because it
-also blocks new requests.
+Five mutants survive. The reasons why no check that follows the
+specification can catch them are given in `doc/verification.rst`, section 3.
 
 ## Tools
 
 The project needs the installed `signoff` command, which is its sign-off; only
 SIGNOFF PASS counts as signed off. It also uses OpenROAD and
-OpenROAD-flow-scripts, Yosys with read_slang, Verilator, Python 3 and the IHP
+OpenROAD-flow-scripts, Yosys with read_slang, Verilator, Icarus Verilog,
+KLayout, Python 3 and the IHP
 SG13G2 kit with its SRAM macros, all as installed on the build machine.
 
 ## Use
@@ -79,8 +82,11 @@ SG13G2 kit with its SRAM macros, all as installed on the build machine.
 | `make cases` | regenerate `tests/cases/` from the reference model |
 | `make bench` | `signoff run signoff/bev_fusion.toml --only lock,design,bench` |
 | `make place` | synthesis, floorplan and placement in `build/flow` |
-| `make signoff` | the whole flow and the whole sign-off run (routing is not scripted yet) |
+| `make final` | the clock tree, routing, fill and GDS |
+| `make signoff` | the whole flow and the whole sign-off run |
+| `make -k final-checks` | the own scripts on the routed database: floorplan and scan rules, stage balance, fanout, clock tree, four-state simulation from reset (Icarus) and the scan shift |
 
 `build/` holds every result and can be a link to a cache folder. The own
 checks (`scripts/`) each print PASS or FAIL with their figures, and
-`scripts/own_checks.py` holds their misses to `signoff/pending`.
+`scripts/own_checks.py` holds their misses to `signoff/pending`. Placement
+runs at 4 threads and the later stages at 8, so that each stage repeats.
