@@ -78,13 +78,20 @@ electrical     FAIL     78 pins over slew or capacitance at slow, worst
                         ``u_grid.bank_capture[58]`` Q at 800 fF
 rtl            FAIL     36 label line registers paired with the wrong bits
                         (see below)
+drc            FAIL     1,552 NW.b1 markers along the spine, where the two
+                        macro rows stand 1.44 um apart
 =============  =======  ===================================================
 
 Every other check that ran passed: lock, design, size, structure, bench,
 crossings, placement, parasitics, corners, grid, antenna, coverage,
 constrained, exceptions, sdc, macros, gatesim, power, routing, equiv, ir,
-mutants and lvs. The figures, the DRC result and the verdict are in
-section 6.
+mutants and lvs. The figures and the verdict are in section 6.
+
+The NW.b1 rule wants at least 1.8 um of PWell between NWells of different
+nets. ``macros.tcl`` steps the upper spine row by the bank height rounded
+up to whole rows, which leaves 1.44 um between the two rows, so their
+NWells come too close along the whole spine. The floorplan check holds the
+row order and the 60 um gaps but not this spacing.
 
 The ``rtl`` miss is one of naming. Synthesis turns the 128 x 12 label line
 array into four 384-bit words, so its registers are named
