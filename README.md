@@ -35,6 +35,7 @@ sign-off run ends SIGNOFF OPEN with the items in `signoff/pending`.
 | Scan | 8 chains of nearly equal length | 880 or 881 flops each, 2 lockup latches, shift simulated | full-1 |
 | Clock tree | fanout 8; SRAMs no later than their registers | fanout 8; bank 3 trails by 0.157 ns after routing | full-1 |
 | Routing | Metal2 to Metal5, no violation | 0 router violations, 0 antenna violations | full-1 |
+| Kit DRC | no violation | 1,552 NW.b1 markers along the spine (macro rows 1.44 um apart) | full-1 sign-off |
 | Static IR drop | 3% per rail | passes | full-1 sign-off |
 | Coverage, lines and branches | 90% | 97.8% and 95.9% | `make mutants` |
 | Mutants | 26 of 30, 14 of 20 control | 27 of 30 and 18 of 20, 5 survivors listed below | `make mutants` |
@@ -56,7 +57,8 @@ mutants and lvs pass.
 
 Open, each with its figure in `signoff/pending`: setup and hold slack after
 routing, port skew and clock-pin slew, slew and capacitance limits, the `rtl`
-comparison of the label line buffer (a naming miss, runs/full-1.rst), and the
+comparison of the label line buffer (a naming miss, runs/full-1.rst), the
+kit DRC's NW.b1 rule between the two spine macro rows, and the
 own clock-tree check (bank 3's SRAM clock after routing). The clock tree is
 unbalanced between gated branches by up to 1.8 ns, which causes both slack
 misses; the next step is a tree that balances gated branches, and a hold
