@@ -27,10 +27,13 @@ place-3     83e9a56   place    -1.08 flow,  -34.2 flow,  -0.32       not run   n
                                                          clocks)
 place-4     dc47cf8   place    -0.057 own   -0.11 own    not run     not run   not    867,895      ``place-4.rst``
                                                                                run    at sizing
+full-1      b9907bb   routed,  -2.696       -185.8       -1.231 slow  0         520    1,106,984    ``full-1.rst``
+                      GDS,                               -0.869 fast            (DRC)
+                      sign-off
 cts-1       c9a3c1e   cts      -0.98        not kept     +0.05       not run   not    not kept     ``place-1.rst``
             + fixes                                                            run
 ==========  ========  =======  ===========  ===========  ==========  ========  =====  ===========  ====================
 
 The overflow of place-0 and place-1 is that of a global-route trial on the
-placed database. No run has reached detailed routing, so no DRC count exists
-yet.
+placed database. The DRC count of full-1 is the kit deck's, through the
+whole sign-off run; the router's own checker found no violation.

@@ -14,8 +14,10 @@ project's own Tcl hooks.
 
 The figures below come from commit `b9907bb` (run place-4 through placement,
 run full-1 through routing, GDS and the whole sign-off run). The RTL is
-frozen at commit `dfb2519`. The design is not signed off: the whole
-sign-off run ends SIGNOFF OPEN with the items in `signoff/pending`.
+frozen at commit `dfb2519`. The design is not signed off. The whole
+sign-off run of full-1 passed 24 checks and ended SIGNOFF FAIL on rtl, drc,
+slack, clocks and electrical, because `signoff/pending` was still empty when
+it started; each of the five now has its row there with its figure.
 
 ## Targets
 
@@ -35,8 +37,9 @@ sign-off run ends SIGNOFF OPEN with the items in `signoff/pending`.
 | Scan | 8 chains of nearly equal length | 880 or 881 flops each, 2 lockup latches, shift simulated | full-1 |
 | Clock tree | fanout 8; SRAMs no later than their registers | fanout 8; bank 3 trails by 0.157 ns after routing | full-1 |
 | Routing | Metal2 to Metal5, no violation | 0 router violations, 0 antenna violations | full-1 |
-| Kit DRC | no violation | 1,552 NW.b1 markers along the spine (macro rows 1.44 um apart) | full-1 sign-off |
-| Static IR drop | 3% per rail | passes | full-1 sign-off |
+| Kit DRC | no violation | 520 NW.b1 markers along the spine (macro rows 1.44 um apart) | full-1 sign-off |
+| Static IR drop | 3% per rail | 0.26% (3.1 mV) | full-1 sign-off |
+| Power, bench workload at typical | none given | 66.8 mW, of it 30.5 mW in the clock | full-1 sign-off |
 | Coverage, lines and branches | 90% | 97.8% and 95.9% | `make mutants` |
 | Mutants | 26 of 30, 14 of 20 control | 27 of 30 and 18 of 20, 5 survivors listed below | `make mutants` |
 
