@@ -159,3 +159,14 @@ and electrical failed, because ``signoff/pending`` was still empty when it
 started. Each of the five now has its row there. A second whole run with
 those rows was started after this record was written, and its verdict is
 given in the README.
+
+7 Tried and not kept
+====================
+
+A timing repair on the routed database was tried on a copy of the run:
+OpenRCX extraction, then ``repair_timing`` for setup and hold, new guides
+and detailed routing. With the router's guides read back,
+``repair_timing`` stopped with RSZ-0074 (no global route for a pin), and
+without them it ended with signal 11 at its first move. No repaired
+database came out, so the slack and slew misses above are those of the
+routed design as the flow left it.
