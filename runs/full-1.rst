@@ -156,9 +156,8 @@ DRC markers                         520 (NW.b1)
 The run took 58 minutes at ``-j 8``, most of it in the kit's DRC decks.
 It ended SIGNOFF FAIL with 24 checks passed and rtl, drc, slack, clocks
 and electrical failed, because ``signoff/pending`` was still empty when it
-started. Each of the five now has its row there. A second whole run with
-those rows was started after this record was written, and its verdict is
-given in the README.
+started. Each of the five now has its row there, and a second whole run on
+the same results, with the same figures, ended SIGNOFF OPEN (25 checks passed, record included; rtl, drc, slack, clocks and electrical open).
 
 7 Tried and not kept
 ====================

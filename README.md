@@ -14,10 +14,11 @@ project's own Tcl hooks.
 
 The figures below come from commit `b9907bb` (run place-4 through placement,
 run full-1 through routing, GDS and the whole sign-off run). The RTL is
-frozen at commit `dfb2519`. The design is not signed off. The whole
+frozen at commit `dfb2519`. The design is not signed off. The first whole
 sign-off run of full-1 passed 24 checks and ended SIGNOFF FAIL on rtl, drc,
 slack, clocks and electrical, because `signoff/pending` was still empty when
-it started; each of the five now has its row there with its figure.
+it started. Run again on the same results with each of the five in
+`signoff/pending`, it ended SIGNOFF OPEN (25 checks passed, record included; rtl, drc, slack, clocks and electrical open).
 
 ## Targets
 
