@@ -353,6 +353,19 @@ Setup uncertainty is 0.26 ns and hold uncertainty 0.05 ns in both modes.
 Timing is signed off at slow (1.08 V, 125 C) and fast (1.32 V, -40 C) with 5%
 on-chip variation.
 
+5.4 Clock tree
+--------------
+
+Every register group that synthesis or the RTL gives one clock gate is split
+by placement into compact groups of at most 16 registers, and each group gets
+its own copy of the gate, with the same enable and test enable, placed at the
+group's centre. The gates are then leaves of the register tree, and the
+branch below each gate is one or two buffers deep, so that a gate is clocked
+only a little before the registers that launch its enable. The tree keeps the
+kit's fanout limit of 8 on every clock net. Each SRAM's clock pin is taken from higher in its
+branch until it leads the earliest register that captures its read data by
+at least 0.30 ns at the tree.
+
 6 Pipeline
 ==========
 
@@ -440,7 +453,12 @@ The RTL is frozen at commit dfb2519. Its floorplan netlist holds 867,895 um2
 of standard cells, which at 52% and 1.6:1 gives a core of 2,132.16 x
 1,330.56 um (1.602:1, 51.98% starting utilization) in a die of 2,152.32 x
 1,353.24 um (run place-4). After the freeze an RTL change needs a reason from
-a report, a review or a failing test.
+a report, a review or a failing test. One such change was made: the label
+line buffer became one packed 1,536-bit vector in place of an array of 128
+12-bit entries, with the same function, because synthesis named the array's
+registers as four 384-bit words and the sign-off comparison with the RTL
+(run full-1, check ``rtl``) paired 36 of its registers with the wrong bits.
+The cell area and the outline are unchanged by it.
 
 Both width and height follow from the cell area. Height beyond the planned
 1,262.5 um is shared by the south and north bands in proportion to their
@@ -468,7 +486,10 @@ West block        0 to 370             0 to 1,262.5           camera buffers, la
 ================  ===================  =====================  ==========================================
 
 In each row the two banks lie 60 um apart (x 1,164.5 to 1,224.5), which gives
-about 250 vertical tracks through the spine. Camera ports and ``pt_in`` are on
+about 250 vertical tracks through the spine. The two spine rows stand back to
+back with a gap of 5.22 um in the built core (run full-2): the kit's rule
+NW.b1 wants their NWells at least 1.8 um apart, and the step between the rows
+is rounded up to the row grid. Their halos keep every cell out of the gap. Camera ports and ``pt_in`` are on
 the west edge, ``pt_out`` on the east edge in the north band's opening, and the
 object stream and AXI4-Lite on the north edge west of x = 960. Clocks, resets
 and test ports are on the south edge. Signals route on Metal2 to Metal5. The

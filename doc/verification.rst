@@ -127,10 +127,11 @@ in the table below.
 =========================  ===============================================  ==============================================
 Script                     Checks                                           Seen to fail on
 =========================  ===============================================  ==============================================
-``check_floorplan.tcl``    outline, macros, keep-outs, pins, layers,        a chain whose lockup latch is bypassed, and a
+``check_floorplan.tcl``    outline, macros, keep-outs, pins, layers,        a chain whose lockup latch is bypassed, a
                            supply, scan enable; eight chains of nearly      chain whose last flop is renamed as a
-                           equal length, a lockup latch at every change     synchronizer's first stage
-                           of clock, no chain ending on a first stage
+                           equal length, a lockup latch at every change     synchronizer's first stage, and run full-1's
+                           of clock, no chain ending on a first stage;      placement, whose spine rows stand 1.44 um
+                           spine rows 1.8 to 5.58 um apart                  apart (row order)
 ``fanout.tcl``             no lift register above 32 loads through          the placed database before cloning
                            buffers and inverters                            (45 registers over)
 ``clock_tree.tcl``         insertion delay and skew of port registers,      the tree as built, before the SRAM clock pins

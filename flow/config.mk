@@ -99,6 +99,11 @@ export PRE_IO_PLACEMENT_TCL         = $(FLOW_SCRIPTS)/pins.tcl
 export POST_GLOBAL_PLACE_TCL        = $(FLOW_SCRIPTS)/place_scan.tcl
 export POST_RESIZE_TCL              = $(FLOW_SCRIPTS)/place_repair.tcl
 export SETUP_SLACK_MARGIN           = 0.05
+# Routed wires load some nets more than the placement and global-route
+# estimates (77 pins over the capacitance limit in run full-1, which had no
+# repair after routing), so repair_design keeps a fifth of each limit free.
+export SLEW_MARGIN                  = 20
+export CAP_MARGIN                   = 20
 export HOLD_SLACK_MARGIN            = 0.05
 export TNS_END_PERCENT              = 100
 
@@ -110,6 +115,7 @@ export TNS_END_PERCENT              = 100
 export CTS_CLUSTER_SIZE       = 8
 export CTS_BUF_DISTANCE       = 100
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(FLOW_SCRIPTS)/gate_clone.tcl
 export POST_CTS_TCL           = $(FLOW_SCRIPTS)/cts_repair.tcl
 
 # ----------------------------------------------------------------------------

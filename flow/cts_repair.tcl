@@ -17,7 +17,9 @@ estimate_parasitics -placement
 # capture their read data. Each SRAM's clock pin moves up its buffer chain,
 # never past a clock gate, until it leads the earliest of those registers.
 set block      [ord::get_db_block]
-set macro_lead 0.10
+# A lead of 0.10 ns at the tree became a lag of 0.157 ns once routed in run
+# full-1, so the lead asked for here is 0.30 ns.
+set macro_lead 0.30
 
 proc clock_driver {net} {
     foreach iterm [$net getITerms] {

@@ -8,7 +8,16 @@
 # and this hook repairs slew and setup alone. Hold is repaired after the
 # clock tree on placement parasitics and on the routed, extracted database.
 log_cmd pin_access
-log_cmd global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_pre_repair.rpt
+
+# Run full-2's first global route ended with two overflowing horizontal
+# gcells (at a spine macro's edge and in the north band's west end) after 26
+# minutes of congestion iterations. Metal3, the main horizontal layer, keeps
+# a smaller reserve at this stage, and the first route may end congested:
+# the repairs move cells, and the stock stage's route after this hook must
+# end without overflow.
+set_global_routing_layer_adjustment Metal3 0.40
+log_cmd global_route -allow_congestion -congestion_iterations 30 \
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_pre_repair.rpt
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 

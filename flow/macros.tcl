@@ -69,7 +69,12 @@ proc snap {value grid} {
 
 set south_y    [snap $halo $row_height]
 set north_y    [snap [expr {$core_height - $halo - $north_height}] $row_height]
-set spine_step [expr {ceil($bank_height / $row_height) * $row_height}]
+# The two spine rows stand back to back. Their NWells belong to different
+# nets across the gap, which the kit's rule NW.b1 wants at least 1.8 um
+# apart: the step is the bank height and that spacing, rounded up to a row
+# (a gap of 1.44 um in run full-1 gave 520 NW.b1 markers).
+set nwell_gap  1.8
+set spine_step [expr {ceil(($bank_height + $nwell_gap) / $row_height) * $row_height}]
 set south_top  [expr {$south_y + $bank_height + $halo}]
 set bands      [expr {$north_y - $halo - $south_top - 2 * $halo - $spine_step - $bank_height}]
 set south_band [expr {$bands * 330.0 / (330.0 + 179.7)}]

@@ -15,8 +15,11 @@ module label_line (
 
     // Entry i holds the cell 128 - i places behind the one being scanned, so
     // entry 0 is north, entry 1 north-east and entry 127 west. The entry that
-    // leaves at the head becomes north-west.
-    logic [11:0] line [0:127];
+    // leaves at the head becomes north-west. The buffer is one packed vector,
+    // so that synthesis and the RTL name its 1,536 register bits alike
+    // (an unpacked array was named by synthesis as four 384-bit words, and the
+    // RTL comparison of sign-off run full-1 paired its bits wrongly).
+    logic [127:0][11:0] line;
     logic [11:0] corner;
     logic        gclk;
 

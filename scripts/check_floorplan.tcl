@@ -216,7 +216,9 @@ check "row order" {
     }
     set spine_step [expr {[lindex [box bank4] 1] - [lindex [box bank2] 3]}]
     set ordered [expr {[lsort -real $bottoms] eq $bottoms}]
-    set status  [expr {$ordered && $spine_step >= 0.0 && $spine_step < 3.78 ? "PASS" : "FAIL"}]
+    # Back to back, with the NWells of the two rows at least 1.8 um apart
+    # (rule NW.b1 of the kit's deck) and no room for another row between.
+    set status  [expr {$ordered && $spine_step >= 1.8 && $spine_step < 1.8 + 3.78 ? "PASS" : "FAIL"}]
     record $status "row order" [format "south, spine lower, spine upper, north at y %s, spine rows %.2f um apart" \
                                     [join [lmap y $bottoms {format %.2f $y}] " < "] $spine_step]
 }

@@ -1,0 +1,153 @@
+# ============================================================================
+# eco.tcl                      Repair round on the routed database
+# ============================================================================
+# Usage: RESULTS=<results folder> openroad -exit -no_init -threads 8 flow/eco.tcl
+#
+# Runs between detailed routing (5_2_route.odb) and fill. The router's
+# database is kept as 5_2_route_before_eco.odb, so that a second round starts
+# from the router's result again; the repaired design replaces 5_2_route.odb.
+# On the extracted wires it repairs slew and load, then setup, then hold, moves
+# only new and resized cells, and routes again only the nets whose pins
+# changed or moved (global_route -start_incremental / -end_incremental).
+
+set root    [file normalize [file join [file dirname [info script]] ..]]
+set results $::env(RESULTS)
+set kit     $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set flow    [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]
+set rules   $flow/platforms/ihp-sg13g2/rcx_patterns.rules
+set macros  {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist}
+
+# ----------------------------------------------------------------------------
+# Routed design at both corners
+# ----------------------------------------------------------------------------
+
+define_corners slow fast
+read_liberty -corner slow $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty -corner fast $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+foreach macro $macros {
+    read_liberty -corner slow $kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib
+    read_liberty -corner fast $kit/sg13g2_sram/lib/${macro}_fast_1p32V_m55C.lib
+}
+
+# The repaired database carries the checksum of this script as a property.
+# A router's database has none: it is kept and repaired. A database repaired
+# by this same script is left alone; one repaired by an older script is
+# repaired again from the router's database that was kept.
+set routed $results/5_2_route.odb
+set start  $results/5_2_route_before_eco.odb
+set script [lindex [exec md5sum [info script]] 0]
+set probe  $results/eco_mark.tcl
+set handle [open $probe w]
+puts $handle "read_db $routed"
+puts $handle {set mark [odb::dbStringProperty_find [ord::get_db_block] eco_script]}
+puts $handle {puts "ECO_MARK [expr {$mark eq {NULL} ? {none} : [$mark getValue]}]"}
+close $handle
+if {![regexp {ECO_MARK (\S+)} [exec openroad -exit -no_init $probe 2>@1] -> mark]} {
+    utl::error FLW 977 "Could not read the mark of $routed"
+}
+if {$mark eq $script} {
+    utl::info FLW 976 "The routed database was repaired by this script already"
+    exit
+}
+if {$mark eq "none"} {
+    file copy -force $routed $start
+}
+read_db $start
+
+# Shift paths are repaired too, so scan_en and test_mode stay live.
+set ::env(FLOW_TEST_FREE) 1
+set ::clock_tree_built 1
+read_sdc $root/constraints/bev_fusion_func.sdc
+set_propagated_clock [all_clocks]
+source $flow/platforms/ihp-sg13g2/setRC.tcl
+set_dont_use [list sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 \
+                  sg13g2_decap_4 sg13g2_decap_8 sg13g2_fill_1 sg13g2_fill_2 \
+                  sg13g2_antennanp]
+
+proc extract {name} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::rules
+    write_spef $::results/$name.spef
+    read_spef $::results/$name.spef
+}
+
+proc summary {title} {
+    puts "== $title"
+    report_worst_slack -max -digits 3
+    report_worst_slack -min -digits 3
+    report_tns -digits 3
+    report_check_types -max_slew -max_capacitance -violators -format end
+}
+
+extract 5_2_route_eco_before
+summary "Before the repair round"
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+set block [ord::get_db_block]
+set before {}
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+set_routing_layers -signal Metal2-Metal5
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10 -verbose
+repair_timing -setup -setup_margin 0.02 -repair_tns 100 -verbose
+repair_timing -hold -hold_margin 0.03 -verbose
+
+# Only new and resized cells move: the others are locked while the rows are
+# legalised, and placed again after.
+set locked {}
+set changed {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] &&
+        [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    } else {
+        lappend changed $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Every signal net loses its wires and the router routes the whole design
+# again on the new guides. Two narrower rounds were tried on run full-1 and
+# failed: with only the touched nets cleared, the router could not read back
+# its own wires to the off-grid macro and port pins (DRT-1010, a
+# non-orthogonal wire), and with those nets cleared too, it routed every net
+# again over the kept wires (634,798 violations after the first pass).
+set cleared 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr cleared
+    }
+}
+utl::info FLW 975 "[llength $changed] cells new, resized or moved; wires of $cleared nets cleared"
+global_route -end_incremental -congestion_report_file $results/congestion_eco.rpt
+
+detailed_route -output_drc $results/5_2_route_eco_drc.rpt -verbose 1
+# Rerouted nets can break antenna rules again.
+set rounds 0
+while {[check_antennas] && $rounds < 3} {
+    repair_antennas
+    detailed_route -output_drc $results/5_2_route_eco_drc.rpt -verbose 1
+    incr rounds
+}
+global_connect
+odb::dbStringProperty_create $block eco_script $script
+write_db $routed
+
+extract 5_2_route_eco_after
+summary "After the repair round"

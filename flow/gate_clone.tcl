@@ -1,0 +1,114 @@
+# ============================================================================
+# gate_clone.tcl               Clock gates cloned next to their registers
+# ============================================================================
+
+# Synthesis gives every enable one sg13g2_slgcp_1, however many registers it
+# clocks and however far they are spread (the label line buffer's gate clocked
+# 1,548 registers across the north band). The tree builder then hangs a tree
+# of up to eight levels below each such gate, which sits high in the parent
+# tree: in run full-1 a gate was clocked up to 1.8 ns before the registers
+# that launch its enable (setup -2.70 ns at the gate) and scan paths between
+# gated branches missed hold by up to 1.23 ns.
+#
+# Here each gate whose registers exceed a cluster size is cloned: its
+# registers are split into compact groups of at most that size by recursive
+# bisection across the longer side, and each group gets its own gate with the
+# same enable, test enable and clock, placed at the group's centre. The gated
+# branches are then one or two levels deep, and the tree builder balances the
+# gates as leaves of the register tree. Other loads of a gate (macros, nested
+# gates) stay on the original, which also keeps one of the groups.
+
+set gate_master  sg13g2_slgcp_1
+set gate_cluster 16
+
+set block [ord::get_db_block]
+
+proc gate_split {members size} {
+    if {[llength $members] <= $size} {
+        return [list $members]
+    }
+    set xs [lmap m $members {lindex $m 0}]
+    set ys [lmap m $members {lindex $m 1}]
+    set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set axis   [expr {$width >= $height ? 0 : 1}]
+    set sorted [lsort -integer -index $axis $members]
+    # The first half takes a whole number of groups, so that groups stay full.
+    set groups [expr {int(ceil([llength $members] / double($size)))}]
+    set first  [expr {int(ceil($groups / 2.0)) * $size}]
+    return [concat [gate_split [lrange $sorted 0 [expr {$first - 1}]] $size] \
+                   [gate_split [lrange $sorted $first end] $size]]
+}
+
+set gates {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $gate_master} {
+        lappend gates $inst
+    }
+}
+
+set cloned 0
+set added  0
+foreach gate $gates {
+    set gclk [[$gate findITerm GCLK] getNet]
+    if {$gclk eq "NULL"} continue
+    set registers {}
+    foreach iterm [$gclk getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set load [$iterm getInst]
+        set master [$load getMaster]
+        if {[$master isBlock] || ![$master isSequential] || [$master getName] eq $gate_master} continue
+        lassign [$load getLocation] x y
+        lappend registers [list $x $y $iterm]
+    }
+    if {[llength $registers] <= $gate_cluster} continue
+
+    set groups [gate_split $registers $gate_cluster]
+    set name   [$gate getName]
+    set index  0
+    foreach group [lrange $groups 1 end] {
+        incr index
+        set clone [odb::dbInst_create $block [$gate getMaster] "${name}_clone$index"]
+        set net   [odb::dbNet_create $block "[$gclk getName]_clone$index"]
+        $net setSigType CLOCK
+        foreach pin {CLK GATE SCE} {
+            [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+        }
+        [$clone findITerm GCLK] connect $net
+        set sum_x 0
+        set sum_y 0
+        foreach member $group {
+            lassign $member x y iterm
+            $iterm disconnect
+            $iterm connect $net
+            incr sum_x $x
+            incr sum_y $y
+        }
+        $clone setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+        $clone setPlacementStatus PLACED
+        incr added
+    }
+    # The original keeps the first group; it moves to that group's centre
+    # unless it also clocks a macro or another gate.
+    set others [expr {[llength [$gclk getITerms]] - 1 - [llength [lindex $groups 0]]}]
+    if {$others == 0} {
+        set sum_x 0
+        set sum_y 0
+        foreach member [lindex $groups 0] {
+            incr sum_x [lindex $member 0]
+            incr sum_y [lindex $member 1]
+        }
+        set count [llength [lindex $groups 0]]
+        $gate setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+    }
+    incr cloned
+}
+utl::info FLW 970 "$cloned of [llength $gates] clock gates cloned into $added more, at most $gate_cluster registers a gate"
+
+global_connect
+estimate_parasitics -placement
+# The enables and test enables now drive more gates.
+repair_design_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
