@@ -30,12 +30,13 @@ final: route
 
 # Repair round on the routed and extracted design (eco.tcl, which leaves a
 # database alone that it has repaired already), then fill and the final
-# stage again. Not part of 'final' yet: see runs/full-2.rst.
+# stage again. Not part of 'final': on run full-1's routed database its
+# detailed route ended with 7,870 open nets (DRT-0206), see runs/full-2.rst.
 eco: route
 	RESULTS=$(RESULTS_DIR) openroad -exit -no_init -threads 8 $(CURDIR)/eco.tcl \
 	    2>&1 | tee $(WORK_HOME)/logs/ihp-sg13g2/bev_fusion/base/5_2_route_eco.log; \
 	    test $${PIPESTATUS[0]} -eq 0
-	$(ORFS) NUM_CORES=8 do-5_3_fillcell do-5_route do-5_route.sdc do-finish
+	$(ORFS) NUM_CORES=8 do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
 
 # Placement again from the floorplan database
 clean-place:

@@ -16,13 +16,20 @@ foreach bterm [$block getBTerms] {
     if {$net eq "NULL"} continue
     set tag  [string map {[ _ ] ""} $name]
     set inst [odb::dbInst_create $block $buffer "port_buffer_$tag"]
-    set port_net [odb::dbNet_create $block "port_net_$tag"]
-    $bterm disconnect
-    $bterm connect $port_net
     if {[$bterm getIoType] eq "INPUT"} {
-        [$inst findITerm A] connect $port_net
-        [$inst findITerm X] connect $net
+        # The port keeps its net, whose name the netlist gives the port, and
+        # the loads move to the buffer's output.
+        set load_net [odb::dbNet_create $block "port_load_$tag"]
+        foreach iterm [$net getITerms] {
+            $iterm disconnect
+            $iterm connect $load_net
+        }
+        [$inst findITerm A] connect $net
+        [$inst findITerm X] connect $load_net
     } else {
+        set port_net [odb::dbNet_create $block "port_net_$tag"]
+        $bterm disconnect
+        $bterm connect $port_net
         [$inst findITerm A] connect $net
         [$inst findITerm X] connect $port_net
     }

@@ -142,8 +142,18 @@ proc gated_group {pattern} {
         error "registers of $pattern are not behind a clock gate"
     }
 
+    # Placement clones a gate with many registers into copies named
+    # NAME_cloneN, which together clock the stage.
+    set base    [regsub {_clone[0-9]+$} [get_full_name [get_cells -of_objects $driver]] ""]
+    set pending {}
+    foreach gate [get_cells -quiet * -filter "ref_name == [get_property [get_cells -of_objects $driver] ref_name]"] {
+        set name [get_full_name $gate]
+        if {$name eq $base || [string equal -length [string length "${base}_clone"] "${base}_clone" $name]} {
+            lappend pending [get_pins -of_objects $gate -filter "direction == output"]
+        }
+    }
+
     set group {}
-    set pending [list $driver]
     while {[llength $pending] > 0} {
         set pending [lassign $pending pin]
         foreach load [get_pins -quiet -of_objects [get_nets -of_objects $pin]] {
