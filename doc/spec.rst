@@ -458,7 +458,10 @@ line buffer became one packed 1,536-bit vector in place of an array of 128
 12-bit entries, with the same function, because synthesis named the array's
 registers as four 384-bit words and the sign-off comparison with the RTL
 (run full-1, check ``rtl``) paired 36 of its registers with the wrong bits.
-The cell area and the outline are unchanged by it.
+Synthesis of the changed RTL gives 858,601 um2 of standard cells in the
+floorplan netlist (1.1% less), and the same 52% rule at 1.6:1 gives a core
+of 2,124.48 x 1,326.78 um (1.601:1, 52.0%) in a die of 2,144.64 x
+1,349.46 um (run full-2).
 
 Both width and height follow from the cell area. Height beyond the planned
 1,262.5 um is shared by the south and north bands in proportion to their

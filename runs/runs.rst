@@ -32,6 +32,18 @@ full-1      b9907bb   routed,  -2.696       -185.8       -1.231 slow  0         
                       sign-off
 cts-1       c9a3c1e   cts      -0.98        not kept     +0.05       not run   not    not kept     ``place-1.rst``
             + fixes                                                            run
+cts-2       b1824a2   cts on   -0.18 own    -0.75 own    +0.09 own   not run   not    not kept     ``full-2.rst``
+                      full-1's                           (slow)                run
+                      place
+full-2      b5a144d   routed,  -4.977       -832.6       -3.609 slow  0         0      1,136,537    ``full-2.rst``
+                      GDS,                               -2.803 fast
+                      sign-off
+cts-3       full-2    cts      not          not          not         not run   not    not kept     ``full-2.rst``
+            + delay   (trial)  measured     measured     measured              run
+            chains
+full-3      full-2    global   -3.95 at     -1,552 at    not run     stopped   not    not kept     ``full-2.rst``
+            + fabric  route    GRT start    GRT start                          run
+            chain     (stopped)
 ==========  ========  =======  ===========  ===========  ==========  ========  =====  ===========  ====================
 
 The overflow of place-0 and place-1 is that of a global-route trial on the

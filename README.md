@@ -10,15 +10,13 @@ neighbour's 144-bit bus passes through in two register stages. The block is one
 flat macro on IHP SG13G2 at 115 MHz, hardened with OpenROAD-flow-scripts and the
 project's own Tcl hooks.
 
-![Routed layout of run full-1, Metal2 to TopMetal1](runs/full-1.png)
+![Routed layout of run full-2, Metal2 to TopMetal1](runs/full-2.png)
 
-The figures below come from commit `b9907bb` (run place-4 through placement,
-run full-1 through routing, GDS and the whole sign-off run). The RTL is
-frozen at commit `dfb2519`. The design is not signed off. The first whole
-sign-off run of full-1 passed 24 checks and ended SIGNOFF FAIL on rtl, drc,
-slack, clocks and electrical, because `signoff/pending` was still empty when
-it started. Run again on the same results with each of the five in
-`signoff/pending`, it ended SIGNOFF OPEN (25 checks passed, record included; rtl, drc, slack, clocks and electrical open).
+The figures below come from run full-2, built by the flow of commit
+`b5a144d` (with the one-off net renaming of `flow/port_nets.tcl`, see
+`runs/full-2.rst`), from synthesis through routing, GDS and the whole
+sign-off run; the placed figures come from the same run. The design is not signed off. The whole
+sign-off run of full-2 ended SIGNOFF OPEN: 25 checks passed, including drc (the spine's NW.b1 markers are gone), lvs, equiv, gatesim, structure, antenna and routing, and rtl, slack, clocks and electrical stand open in `signoff/pending`.
 
 ## Targets
 
@@ -27,50 +25,58 @@ it started. Run again on the same results with each of the five in
 | Sustained grid updates in 40,000 cycles | at least 20,000 | 34,348 | bench `test=workload` |
 | Lift latency, no contention | at most 24 cycles | 17 | bench `test=workload` |
 | Single-bank update rate | 1 per 2 cycles | 3,500 in 7,000 cycles | bench `test=single_bank` |
-| Setup at slow, placed | WNS no worse than -0.44 ns | -0.057 ns (own script, kit Liberty) | place-4 |
-| Setup at slow, routed | 0 ns | -2.70 ns, 256 endpoints (clock-gate enables) | full-1 sign-off |
-| Hold, routed | 0 ns | -1.23 ns at slow, -0.87 ns at fast (scan paths) | full-1 sign-off |
-| Stage balance | every lift stage at least 5.22 ns | passes, placed (shortest 5.74 ns) and routed | place-4, full-1 |
-| Fanout of lift registers | at most 32 loads | worst 28, placed and routed | place-4, full-1 |
-| Starting utilization | 52% | 51.98% | place-4 |
-| Outline | about 1.6:1 | 1.602:1 (2,132.16 x 1,330.56 um core) | place-4 |
-| Cells | about 33,000 (ceiling 66,000) | 47,380 logic cells, 7,042 flops, CAM_FIFO_DEPTH 4 | place-4 |
-| Scan | 8 chains of nearly equal length | 880 or 881 flops each, 2 lockup latches, shift simulated | full-1 |
-| Clock tree | fanout 8; SRAMs no later than their registers | fanout 8; bank 3 trails by 0.157 ns after routing | full-1 |
-| Routing | Metal2 to Metal5, no violation | 0 router violations, 0 antenna violations | full-1 |
-| Kit DRC | no violation | 520 NW.b1 markers along the spine (macro rows 1.44 um apart) | full-1 sign-off |
-| Static IR drop | 3% per rail | 0.26% (3.1 mV) | full-1 sign-off |
-| Power, bench workload at typical | none given | 66.8 mW, of it 30.5 mW in the clock | full-1 sign-off |
-| Coverage, lines and branches | 90% | 97.8% and 95.9% | `make mutants` |
-| Mutants | 26 of 30, 14 of 20 control | 27 of 30 and 18 of 20, 5 survivors listed below | `make mutants` |
+| Setup at slow, placed | WNS no worse than -0.44 ns | -0.073 ns, TNS -0.41 ns (own script, kit Liberty) | full-2 |
+| Setup at slow, routed | 0 ns | -4.98 ns, 387 endpoints (late clock branches) | full-2 sign-off |
+| Hold, routed | 0 ns | -3.61 ns at slow, -2.80 ns at fast (late clock branches) | full-2 sign-off |
+| Port skew | 0.5 ns from the mean | 3.69 ns at slow, 173 of 1,015 port registers over | full-2 sign-off |
+| Stage balance | every lift stage at least 5.22 ns | passes, placed (shortest 5.97 ns) and routed | full-2 |
+| Fanout of lift registers | at most 32 loads | worst 29, placed and routed | full-2 |
+| Starting utilization | 52% | 51.99% | full-2 |
+| Outline | about 1.6:1 | 1.601:1 (2,124.48 x 1,326.78 um core) | full-2 |
+| Cells | about 33,000 (ceiling 66,000) | 46,679 logic cells, 6,922 registers, CAM_FIFO_DEPTH 4 | full-2 |
+| Scan | 8 chains of nearly equal length | 879 or 880 flops each, 2 lockup latches, shift simulated on the final netlist | full-2 |
+| Clock tree | fanout 8; SRAMs no later than their registers | fanout 8; bank 5 trails by 1.202 ns after routing | full-2 |
+| Routing | Metal2 to Metal5, no violation | 0 router violations, 0 antenna violations, no global-route overflow | full-2 |
+| Kit DRC | no violation | 0 (862 rules of the kit's deck) | full-2 sign-off |
+| Static IR drop | 3% per rail | 0.29% (3.5 mV) on VSS, 0.24% on VDD | full-2 sign-off |
+| Power, bench workload at typical | none given | 72.3 mW, of it 35.5 mW in the clock | full-2 sign-off |
+| Coverage, lines and branches | 90% | 97.8% and 95.9% | full-2 sign-off |
+| Mutants | 26 of 30, 14 of 20 control | 27 of 30 and 18 of 20, 5 survivors listed below | full-2 sign-off |
 
 ## What is closed and what is open
 
 Closed: the specification (`doc/spec.rst`), ports and registers
 (`doc/interface.rst`), the design review table (`doc/design_review.rst`), the
-bit-exact reference model and its cases, the full-size RTL (frozen), and the
+bit-exact reference model and its cases, the full-size RTL, and the
 self-checking testbench, whose nine runs pass on the RTL, on the RTL as Yosys
-reads it and on the final netlist, with coverage and mutants in CI. The flow
-runs from RTL to GDS: clock gates, scan replacement, the 52% outline at
-1.6:1, register cloning and scan stitching by placement, the clock tree with
-macro clock alignment, routing with antenna repair, and fill without decap.
-Of the whole sign-off run of full-1, lock, design, size, structure, bench,
-crossings, placement, parasitics, corners, grid, antenna, coverage,
-constrained, exceptions, sdc, macros, gatesim, power, routing, equiv, ir,
-mutants and lvs pass.
+reads it and on the final netlist, with coverage and mutants in CI. The RTL
+was frozen at commit `dfb2519`; one change followed, for a reason from the
+sign-off report (the label line buffer as one packed vector, `doc/spec.rst`
+section 8). The flow runs from RTL to GDS: clock gates, scan replacement,
+the 52% outline at 1.6:1, register cloning and scan stitching by
+placement, clock gates cloned next to their registers, the clock tree with
+macro clock alignment, routing with antenna repair, and fill without
+decap. Of the whole sign-off run of full-2, lock, design, size, structure, bench, coverage, mutants, gatesim, equiv, crossings, placement, macros, grid, routing, antenna, power, ir, drc, lvs, corners, parasitics, sdc, constrained, exceptions and goals pass.
 
-Open, each with its figure in `signoff/pending`: setup and hold slack after
-routing, port skew and clock-pin slew, slew and capacitance limits, the `rtl`
-comparison of the label line buffer (a naming miss, runs/full-1.rst), the
-kit DRC's NW.b1 rule between the two spine macro rows, and the
-own clock-tree check (bank 3's SRAM clock after routing). The clock tree is
-unbalanced between gated branches by up to 1.8 ns, which causes both slack
-misses; the next step is a tree that balances gated branches, and a hold
-and slew repair on the routed database. The block is flat, so flat timing
-across a hierarchy does not apply.
+Open, each with its figure in `signoff/pending`: setup and hold slack,
+port skew and clock-pin slew, slew and capacitance limits, the `rtl`
+comparison (random simulation differs at product registers without reset),
+and the own clock-tree check (three SRAM clocks late after routing). Most
+of the timing and clock misses have one cause: the tree builder's
+delay-buffer chains stood over the spine macros, and legalisation spread
+them to both sides of the spine, so that branches arrive up to 3.7 ns late
+once routed. The next steps are in `runs/full-2.rst`: keep those chains
+next to their drivers (`flow/delay_chains.tcl`, tried on the clock-tree
+database, not yet in the flow), repair slew and load again after the
+global-route setup repair, a repair round on the routed database that works
+(`flow/eco.tcl` failed three ways), and a reset on the product registers
+that the `rtl` comparison flags. The block is flat, so flat timing across a
+hierarchy does not apply.
 
-Five mutants survive. The reasons why no check that follows the
-specification can catch them are given in `doc/verification.rst`, section 3.
+Five mutants survive, three of the 30 drawn and two of the 20 control
+mutants, the same five as in run full-1. The reasons why no check that
+follows the specification can catch them are given in
+`doc/verification.rst`, section 3.
 
 ## Tools
 
@@ -95,4 +101,6 @@ SG13G2 kit with its SRAM macros, all as installed on the build machine.
 `build/` holds every result and can be a link to a cache folder. The own
 checks (`scripts/`) each print PASS or FAIL with their figures, and
 `scripts/own_checks.py` holds their misses to `signoff/pending`. Placement
-runs at 4 threads and the later stages at 8, so that each stage repeats.
+runs at 4 threads, the clock tree and finishing at 8 and routing at 6, so
+that each stage repeats. `make -C flow eco` runs the repair round on the
+routed database, which does not yet work (`runs/full-2.rst`).
