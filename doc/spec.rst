@@ -532,7 +532,7 @@ The RTL is frozen at commit dfb2519. Its floorplan netlist holds 867,895 um2
 of standard cells, which at 52% and 1.6:1 gives a core of 2,132.16 x
 1,330.56 um (1.602:1, 51.98% starting utilization) in a die of 2,152.32 x
 1,353.24 um (run place-4). After the freeze an RTL change needs a reason from
-a report, a review or a failing test. Three such changes were made.
+a report, a review or a failing test. Four such changes were made.
 
 In the first, the label line buffer became one packed 1,536-bit vector in
 place of an array of 128 12-bit entries, with the same function, because
@@ -569,6 +569,15 @@ synthesis keeps each pair as one register, whereas the RTL can start them
 unequal. Every flop of the kit has a reset pin, so the change adds no flop.
 The floorplan netlist of the changed RTL holds 860,321 um2 of standard
 cells, and the outline of run full-2 is kept, at 52.1% starting utilization.
+
+In the fourth, every other register of the lift stages in ``align`` and
+``project`` takes the core reset as well: the tags, classes, confidences,
+the coefficient-select tag copies, and the operands of the u' and v' sums
+(u, v, the flows and the high part of dt). The sign-off comparison with the
+RTL (run full-5, check ``rtl``) still found 67 differences, first at
+``a_up`` in cycle 515. ``s3_up`` is loaded at the first advance from stage 2
+registers that have never been written, so their start-up contents reach a
+compared register. The change adds no flop.
 
 Both width and height follow from the cell area. Height beyond the planned
 1,262.5 um is shared by the south and north bands in proportion to their

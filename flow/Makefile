@@ -21,16 +21,16 @@ RESULTS_DIR = $(WORK_HOME)/results/ihp-sg13g2/bev_fusion/base
 cts: place
 	$(ORFS) NUM_CORES=8 $@
 
-# Run full-2 was routed at 6 threads.
+# Runs full-2 to full-5 were routed at 6 threads, and from full-6 at 12.
 route: cts
-	$(ORFS) NUM_CORES=6 $@
+	$(ORFS) NUM_CORES=12 $@
 
 # Repair round on the routed and extracted design (eco.tcl, which leaves a
 # database alone that it has repaired already), then fill, the final stage
 # and the GDS. The round routes every signal net again on the kept guides,
-# at 8 threads.
+# at 12 threads.
 final eco: route
-	RESULTS=$(RESULTS_DIR) openroad -exit -no_init -threads 8 $(CURDIR)/eco.tcl \
+	RESULTS=$(RESULTS_DIR) openroad -exit -no_init -threads 12 $(CURDIR)/eco.tcl \
 	    2>&1 | tee $(WORK_HOME)/logs/ihp-sg13g2/bev_fusion/base/5_2_route_eco.log; \
 	    test $${PIPESTATUS[0]} -eq 0
 	$(ORFS) NUM_CORES=8 do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds

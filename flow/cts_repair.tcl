@@ -22,8 +22,14 @@ estimate_parasitics -placement
 # buffer chain, never past a clock gate, until it leads the earliest of them.
 set block      [ord::get_db_block]
 # Run full-1 lost 0.257 ns of lead from the tree to the routed layout, so
-# 0.36 ns here lands at 0.10 ns or more once routed.
-set macro_lead 0.36
+# 0.36 ns here lands at 0.10 ns or more once routed. Run full-5 kept its leads
+# to within 0.01 ns from the tree to routing, and bank1, bank3 and bank5 led
+# by 0.501 to 0.510 ns once routed (at most 0.5): a lead above 0.45 ns is cut
+# by a clock buffer ahead of the pin, which also gives the write paths into
+# the macro (full-5's worst setup path ended at bank4 A_DIN) that time back.
+set macro_lead     0.36
+set macro_lead_max 0.45
+set lead_buffer    [[ord::get_db] findMaster sg13g2_buf_2]
 
 proc clock_driver {net} {
     foreach iterm [$net getITerms] {
@@ -73,8 +79,25 @@ foreach inst [$block getInsts] {
         estimate_parasitics -placement
         incr moves
     }
-    utl::info FLW 960 [format "%s: clock %.3f ns, earliest read register %.3f ns, moved up %d levels" \
-        $name [get_property $pin arrival_max_rise] $earliest $moves]
+    set delays 0
+    while {$delays < 2 && $earliest - [get_property $pin arrival_max_rise] > $macro_lead_max} {
+        set clock_iterm [$inst findITerm A_CLK]
+        set net    [$clock_iterm getNet]
+        set buffer [odb::dbInst_create $block $lead_buffer "${name}_clock_delay$delays"]
+        set output [odb::dbNet_create $block "${name}_clock_delay${delays}_net"]
+        $output setSigType CLOCK
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $output
+        $clock_iterm disconnect
+        $clock_iterm connect $output
+        set box [$clock_iterm getBBox]
+        $buffer setLocation [$box xMin] [$box yMin]
+        $buffer setPlacementStatus PLACED
+        estimate_parasitics -placement
+        incr delays
+    }
+    utl::info FLW 960 [format "%s: clock %.3f ns, earliest read register %.3f ns, moved up %d levels, %d delay buffers" \
+        $name [get_property $pin arrival_max_rise] $earliest $moves $delays]
 }
 
 # ----------------------------------------------------------------------------

@@ -1,7 +1,7 @@
 # ============================================================================
 # eco.tcl                      Repair round on the routed database
 # ============================================================================
-# Usage: RESULTS=<results folder> openroad -exit -no_init -threads 8 flow/eco.tcl
+# Usage: RESULTS=<results folder> openroad -exit -no_init -threads 12 flow/eco.tcl
 #
 # Runs between detailed routing (5_2_route.odb) and fill. The router's
 # database is kept as 5_2_route_before_eco.odb, so that a second round starts

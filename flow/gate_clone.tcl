@@ -109,6 +109,144 @@ foreach gate $gates {
 }
 utl::info FLW 970 "$cloned of [llength $gates] clock gates cloned into $added more, at most $gate_cluster registers and $::gate_span um a gate"
 
+# ----------------------------------------------------------------------------
+# Enable registers
+# ----------------------------------------------------------------------------
+
+# Each clone loads its gate's enable, so the register that drives an enable
+# can end above the lift registers' limit of loads (run full-5 after routing:
+# u_project.g_stage[1].u_gate.en_reg with 37 and g_stage[2] with 36, which
+# were under it at placement). Such a register is copied as clone_registers.tcl
+# copies lift registers after placement: one copy for each cluster of gates,
+# placed at its centre, sharing D, clock, reset and scan enable. The chains are
+# stitched by now, so each copy joins the chain right behind the register it
+# copies: its scan input is the previous element's output, and the chain's
+# continuation moves to the last copy.
+source $::env(FLOW_SCRIPTS)/clone_procs.tcl
+set enable_limit 28
+set enable_copies 0
+
+proc enable_driver {net} {
+    for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        if {[[$driver getMaster] findMTerm SCD] ne "NULL"} {
+            return $driver
+        }
+        if {[repeater_kind $driver] eq ""} {
+            return ""
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return ""
+}
+
+set enable_registers {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $gate_master} continue
+    set net [[$inst findITerm GATE] getNet]
+    if {$net eq "NULL"} continue
+    set register [enable_driver $net]
+    if {$register ne "" && [lsearch -exact $enable_registers $register] < 0} {
+        lappend enable_registers $register
+    }
+}
+
+proc chain_load {iterm} {
+    set master [[$iterm getInst] getMaster]
+    return [expr {[[$iterm getMTerm] getName] eq "SCD" ||
+                  [string match sg13g2_dllrq* [$master getName]]}]
+}
+
+set inverter [[ord::get_db] findMaster sg13g2_inv_2]
+foreach register $enable_registers {
+    set net [[$register findITerm Q] getNet]
+    if {$net eq "NULL" || [llength [$net getBTerms]] > 0} continue
+    set ::passed {}
+    if {[catch {leaves $net 0} loads] || [llength $loads] <= $enable_limit} continue
+    set chain {}
+    set others {}
+    foreach load $loads {
+        if {[chain_load [lindex $load 0]]} {
+            lappend chain $load
+        } else {
+            lappend others $load
+        }
+    }
+    if {[lsearch -index 1 $chain 1] >= 0} {
+        utl::warn FLW 973 "[$register getName]: its chain passes an inverter, not copied"
+        continue
+    }
+    foreach load $loads {
+        [lindex $load 0] disconnect
+    }
+    foreach repeater $::passed {
+        foreach iterm [$repeater getITerms] {
+            set inner [$iterm getNet]
+            if {[$iterm isOutputSignal] && $inner ne "NULL"} {
+                $iterm disconnect
+                odb::dbNet_destroy $inner
+            }
+        }
+        odb::dbInst_destroy $repeater
+    }
+    set name     [$register getName]
+    set index    0
+    set previous $net
+    foreach group [split_loads $others $enable_limit] {
+        if {$index == 0} {
+            set driver $net
+        } else {
+            set copy [odb::dbInst_create $block [$register getMaster] "${name}_clone_gate$index"]
+            foreach pin {D CLK RESET_B SCE} {
+                set shared [[$register findITerm $pin] getNet]
+                if {$shared ne "NULL"} {
+                    [$copy findITerm $pin] connect $shared
+                }
+            }
+            [$copy findITerm SCD] connect $previous
+            set driver [odb::dbNet_create $block "${name}_clone_gate${index}_q"]
+            [$copy findITerm Q] connect $driver
+            $copy setLocation {*}[centre $group]
+            $copy setPlacementStatus PLACED
+            set previous $driver
+            incr enable_copies
+        }
+        set inverted {}
+        foreach load $group {
+            if {[lindex $load 1]} {
+                lappend inverted $load
+            } else {
+                [lindex $load 0] connect $driver
+            }
+        }
+        if {[llength $inverted] > 0} {
+            set gate   [odb::dbInst_create $block $inverter "${name}_clone_gate${index}_inv"]
+            set output [odb::dbNet_create $block "${name}_clone_gate${index}_qn"]
+            [$gate findITerm A] connect $driver
+            [$gate findITerm Y] connect $output
+            foreach load $inverted {
+                [lindex $load 0] connect $output
+            }
+            $gate setLocation {*}[centre $inverted]
+            $gate setPlacementStatus PLACED
+        }
+        incr index
+    }
+    foreach load $chain {
+        [lindex $load 0] connect $previous
+    }
+    utl::info FLW 974 "$name: [llength $loads] loads, [expr {$index - 1}] copies"
+}
+utl::info FLW 975 "$enable_copies copies of enable registers above $enable_limit loads"
+
 global_connect
 estimate_parasitics -placement
 # The enables and test enables now drive more gates.

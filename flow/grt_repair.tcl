@@ -19,6 +19,35 @@ set ::clock_tree_built 1
 read_sdc $::env(TIMING_SDC)
 estimate_parasitics -global_routing
 
+# Capacitance for the setup and electrical repairs. On run full-5's routed
+# database, the kit's extraction rules gave the nets above 100 fF 1.45 to
+# 1.59 times the wire capacitance that the platform's layer values give on
+# its global routes, and sign-off's slow corner adds 1.12 on top (the worst
+# capacitance miss, read_sampled of slice 5, was 445 fF estimated here and
+# 823 fF at sign-off). Nets under 20 fF came out at 0.66 times the estimate.
+# Setup and electrical repair therefore run on the platform's capacitance
+# scaled by 1.4, and hold repair, which more capacitance would flatter at the
+# fast corner, runs on the platform's own values.
+set ::rc_layers {}
+set file [open $::env(PLATFORM_DIR)/setRC.tcl]
+foreach line [split [read $file] \n] {
+    if {[regexp {^\s*set_layer_rc\s+-layer\s+(\S+)\s+-resistance\s+(\S+)\s+-capacitance\s+(\S+)} \
+             $line -> layer ohms farads]} {
+        dict set ::rc_layers $layer [list $ohms $farads]
+    }
+}
+close $file
+if {[dict size $::rc_layers] < 5} {
+    utl::error FLW 976 "setRC.tcl: [dict size $::rc_layers] layers read, 5 expected"
+}
+proc scale_capacitance {factor} {
+    dict for {layer values} $::rc_layers {
+        lassign $values ohms farads
+        set_layer_rc -layer $layer -resistance $ohms -capacitance [expr {$farads * $factor}]
+    }
+    utl::info FLW 977 "layer capacitance at $factor times the platform's"
+}
+
 proc reroute {} {
     global_route -start_incremental
     detailed_placement
@@ -30,6 +59,8 @@ proc reroute {} {
 set ::clock_balance_stage grt
 source $::env(FLOW_SCRIPTS)/clock_balance.tcl
 
+scale_capacitance 1.4
+estimate_parasitics -global_routing
 repair_design_helper
 reroute
 
@@ -38,6 +69,8 @@ reroute
 
 repair_design_helper
 reroute
+scale_capacitance 1.0
+estimate_parasitics -global_routing
 
 # ----------------------------------------------------------------------------
 # Hold in both modes
@@ -53,8 +86,12 @@ reroute
 # Slew and load once more, for the hold buffers: in run full-5 a delay cell
 # inserted at a write-lane register drove 535 fF with 3.37 ns of slew, the
 # worst setup path at sign-off (-1.96 ns, runs/full-5.rst)
+scale_capacitance 1.4
+estimate_parasitics -global_routing
 repair_design_helper
 reroute
+scale_capacitance 1.0
+estimate_parasitics -global_routing
 
 report_worst_slack -max
 report_worst_slack -min

@@ -109,30 +109,36 @@ module align (
   assign dt_limit = time_difference[31] ? -18'sd131072 : 18'sd131071;
   assign dt       = dt_in_range ? time_difference[17:0] : dt_limit;
 
-  // dt and the flow products are reset as well, so that the comparison of
-  // netlist and RTL, which checks them by simulation, starts them equal.
+  // Every stage register takes the core reset, the operands of stage 3 too,
+  // so that the comparison of netlist and RTL, which checks the products by
+  // simulation, starts them equal: s3_up is loaded from s2 at the first
+  // advance, before s2 has been written (sign-off check rtl, run full-5).
   always_ff @(posedge clk_stage[1] or negedge rst_n) begin
     if (!rst_n) begin
       s1_valid <= 1'b0;
       s1_keep  <= 1'b0;
       s1_mark  <= 1'b0;
       s1_dt    <= '0;
+      s1_tag   <= '0;
+      s1_cls   <= '0;
+      s1_conf  <= '0;
+      s1_u     <= '0;
+      s1_v     <= '0;
+      s1_fu    <= '0;
+      s1_fv    <= '0;
     end else begin
       s1_valid <= l_valid;
       s1_keep  <= l_keep;
       s1_mark  <= l_mark;
       s1_dt    <= dt;
+      s1_tag   <= l_tag;
+      s1_cls   <= l_cls;
+      s1_conf  <= l_conf;
+      s1_u     <= l_u;
+      s1_v     <= l_v;
+      s1_fu    <= l_fu;
+      s1_fv    <= l_fv;
     end
-  end
-
-  always_ff @(posedge clk_stage[1]) begin
-    s1_tag  <= l_tag;
-    s1_cls  <= l_cls;
-    s1_conf <= l_conf;
-    s1_u    <= l_u;
-    s1_v    <= l_v;
-    s1_fu   <= l_fu;
-    s1_fv   <= l_fv;
   end
 
   // ==========================================================================
@@ -167,24 +173,29 @@ module align (
       s2_mark  <= 1'b0;
       s2_product_u_low <= '0;
       s2_product_v_low <= '0;
+      s2_tag           <= '0;
+      s2_cls           <= '0;
+      s2_conf          <= '0;
+      s2_u             <= '0;
+      s2_v             <= '0;
+      s2_fu            <= '0;
+      s2_fv            <= '0;
+      s2_dt_high       <= '0;
     end else begin
       s2_valid <= s1_valid;
       s2_keep  <= s1_keep;
       s2_mark  <= s1_mark;
       s2_product_u_low <= product_u_low;
       s2_product_v_low <= product_v_low;
+      s2_tag           <= s1_tag;
+      s2_cls           <= s1_cls;
+      s2_conf          <= s1_conf;
+      s2_u             <= s1_u;
+      s2_v             <= s1_v;
+      s2_fu            <= s1_fu;
+      s2_fv            <= s1_fv;
+      s2_dt_high       <= s1_dt[17:SPLIT];
     end
-  end
-
-  always_ff @(posedge clk_stage[2]) begin
-    s2_tag           <= s1_tag;
-    s2_cls           <= s1_cls;
-    s2_conf          <= s1_conf;
-    s2_u             <= s1_u;
-    s2_v             <= s1_v;
-    s2_fu            <= s1_fu;
-    s2_fv            <= s1_fv;
-    s2_dt_high       <= s1_dt[17:SPLIT];
   end
 
   // ==========================================================================
@@ -220,19 +231,19 @@ module align (
       s3_mark  <= 1'b0;
       s3_up    <= '0;
       s3_vp    <= '0;
+      s3_tag   <= '0;
+      s3_cls   <= '0;
+      s3_conf  <= '0;
     end else begin
       s3_valid <= s2_valid;
       s3_keep  <= s2_keep;
       s3_mark  <= s2_mark;
       s3_up    <= up_sum;
       s3_vp    <= vp_sum;
+      s3_tag   <= s2_tag;
+      s3_cls   <= s2_cls;
+      s3_conf  <= s2_conf;
     end
-  end
-
-  always_ff @(posedge clk_stage[3]) begin
-    s3_tag  <= s2_tag;
-    s3_cls  <= s2_cls;
-    s3_conf <= s2_conf;
   end
 
   // ==========================================================================

@@ -129,22 +129,36 @@ module project (
     end
   end
 
-  always_ff @(posedge clk_stage[1]) begin
-    s1_cls  <= a_cls;
-    s1_conf <= a_conf;
+  always_ff @(posedge clk_stage[1] or negedge rst_n) begin
+    if (!rst_n) begin
+      s1_cls  <= '0;
+      s1_conf <= '0;
+    end else begin
+      s1_cls  <= a_cls;
+      s1_conf <= a_conf;
+    end
   end
 
   // Tag copies for the stage 2 select, one for each coefficient half, kept
-  // apart from the passed tag
+  // apart from the passed tag. They select the coefficients of the reset
+  // products, so they take the reset too.
   (* keep *)
-  always_ff @(posedge clk_stage[1]) begin
-    s1_tag <= a_tag;
+  always_ff @(posedge clk_stage[1] or negedge rst_n) begin
+    if (!rst_n) begin
+      s1_tag <= '0;
+    end else begin
+      s1_tag <= a_tag;
+    end
   end
 
   for (genvar k = 0; k < 12; k++) begin : g_tag_1
     (* keep *)
-    always_ff @(posedge clk_stage[1]) begin
-      s1_tag_copy[k] <= a_tag;
+    always_ff @(posedge clk_stage[1] or negedge rst_n) begin
+      if (!rst_n) begin
+        s1_tag_copy[k] <= '0;
+      end else begin
+        s1_tag_copy[k] <= a_tag;
+      end
     end
   end
 
@@ -200,22 +214,35 @@ module project (
     end
   end
 
-  always_ff @(posedge clk_stage[2]) begin
-    s2_cls  <= s1_cls;
-    s2_conf <= s1_conf;
+  always_ff @(posedge clk_stage[2] or negedge rst_n) begin
+    if (!rst_n) begin
+      s2_cls  <= '0;
+      s2_conf <= '0;
+    end else begin
+      s2_cls  <= s1_cls;
+      s2_conf <= s1_conf;
+    end
   end
 
   // Tag copies for the stage 3 select, one for each coefficient half, kept
-  // apart from the passed tag
+  // apart from the passed tag, and reset as the stage 2 copies are
   (* keep *)
-  always_ff @(posedge clk_stage[2]) begin
-    s2_tag <= s1_tag;
+  always_ff @(posedge clk_stage[2] or negedge rst_n) begin
+    if (!rst_n) begin
+      s2_tag <= '0;
+    end else begin
+      s2_tag <= s1_tag;
+    end
   end
 
   for (genvar k = 0; k < 18; k++) begin : g_tag_2
     (* keep *)
-    always_ff @(posedge clk_stage[2]) begin
-      s2_tag_copy[k] <= s1_tag;
+    always_ff @(posedge clk_stage[2] or negedge rst_n) begin
+      if (!rst_n) begin
+        s2_tag_copy[k] <= '0;
+      end else begin
+        s2_tag_copy[k] <= s1_tag;
+      end
     end
   end
 
@@ -275,10 +302,16 @@ module project (
     end
   end
 
-  always_ff @(posedge clk_stage[3]) begin
-    s3_tag  <= s2_tag;
-    s3_cls  <= s2_cls;
-    s3_conf <= s2_conf;
+  always_ff @(posedge clk_stage[3] or negedge rst_n) begin
+    if (!rst_n) begin
+      s3_tag  <= '0;
+      s3_cls  <= '0;
+      s3_conf <= '0;
+    end else begin
+      s3_tag  <= s2_tag;
+      s3_cls  <= s2_cls;
+      s3_conf <= s2_conf;
+    end
   end
 
   // ==========================================================================
