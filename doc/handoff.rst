@@ -44,7 +44,7 @@ Each corner is extracted in its own session with the kit's nominal OpenRCX
 rules. The cut layers take the resistances of the kit's technology LEF,
 since the platform's LEF gives them none. Every capacitance is then scaled
 by 1.12 at slow and 0.88 at fast, as in sign-off's parasitic corners. The
-slow SPEF of run full-2 holds the same 68,429 nets as sign-off's, each with
+slow SPEF of run full-5 holds the same 65,953 nets as sign-off's, each with
 the same total capacitance to within rounding.
 
 3 Timing views
@@ -57,14 +57,15 @@ session starts from ``write_timing_model`` and changes its output in four
 ways, each because the plain model missed the flat timing:
 
 - ``write_timing_model`` sets the derates aside, so its setup and hold
-  values lack the block's 5% OCV (0.3 to 0.45 ns at slow). Each is found
-  again from the worst derated path for its input, data edge and capture
-  clock, as the data delay less the capture clock delay plus the setup
-  time, or the reverse for hold.
+  values lack the block's 5% OCV (0.14 to 0.32 ns at slow in run full-5,
+  between the plain model and the view). Each is found again from the
+  worst derated path for its input, data edge and capture clock, as the
+  data delay less the capture clock delay plus the setup time, or the
+  reverse for hold.
 - The model gives each output its late delay alone. The early view takes
   the early delay of the shortest path, and both views move each table to
-  the flat delay at the SDC's output load and the pin's own wire. The late
-  tables moved by 54 ps at most at slow and 22 ps at fast.
+  the flat delay at the SDC's output load and the pin's own wire. In run
+  full-5 the late tables moved by 54 ps at most at slow and 21 ps at fast.
 - OpenSTA moves every check of a macro by its clock tree path delay, while
   these checks count from the pin already. The clock pins therefore carry
   no clock tree path arcs, and the insertion is given in the SDC.
@@ -73,11 +74,12 @@ ways, each because the plain model missed the flat timing:
 
 Every arc counts from the input of an ``sg13g2_buf_2`` at the pin, which is
 how sign-off drives the ports. The driver is kept inside the arcs because
-the checks are scalar and cannot follow the transition of the clock pins'
-long nets (0.200 pF on ``core_clk``, 0.123 pF on ``fabric_clk``). A top
-that drives the pins with its own cells counts a driver twice, about
-0.48 ns on ``core_clk`` at slow. The delay arcs are nominal and take the
-top's derates, and the setup and hold values carry the derate already.
+the checks are scalar and cannot follow the transition that a driver gives
+the clock pins (0.030 pF on each in the slow view of run full-5). A top
+that drives the pins with its own cells counts a driver twice, 0.076 ns on
+``core_clk`` at slow in sign-off's timing of run full-5. The delay arcs are
+nominal and take the top's derates, and the setup and hold values carry the
+derate already.
 
 4 Integration SDC
 =================
@@ -90,46 +92,50 @@ clocks and their uncertainty, the scan inputs at 0, the output load, the
 clock insertion. The port budgets count from the register nearest the
 mean clock arrival, as sign-off's do, so the SDC carries the mean and that
 register's early and late arrival. A maximum delay counts from the late
-arrival and a minimum delay from the early one. The figures of run full-2
+arrival and a minimum delay from the early one. The figures of run full-5
 are given in the table below (ns, from the clock's edge at the driver of
 its pin).
 
 ==============  ======  =====  =====  =====
 Clock           Corner  Mean   Early  Late
 ==============  ======  =====  =====  =====
-``core_clk``    slow    4.733  4.475  4.946
-``core_clk``    fast    2.243  2.132  2.356
-``fabric_clk``  slow    1.236  1.174  1.298
-``fabric_clk``  fast    0.537  0.510  0.564
+``core_clk``    slow    2.612  2.482  2.743
+``core_clk``    fast    1.147  1.090  1.205
+``fabric_clk``  slow    2.709  2.574  2.844
+``fabric_clk``  fast    1.177  1.118  1.236
 ==============  ======  =====  =====  =====
 
 Each reset must reach all of its synchronizers within 8.70 ns of its
-source. Inside the block, ``core_rst_n`` takes 1.985 ns at slow and
-0.753 ns at fast, and ``fabric_rst_n`` 0.580 ns and 0.288 ns. The rest of
-the bound belongs to the chip.
+source. Inside the block in run full-5, ``core_rst_n`` takes 2.281 ns at
+slow and 0.818 ns at fast, and ``fabric_rst_n`` 0.753 ns and 0.346 ns. The
+rest of the bound belongs to the chip.
 
 5 Read-back
 ===========
 
 ``make handoff-check`` reads every view back with a short script, and
 ``make handoff-faults`` runs each script on a damaged copy, which it must
-fail (``doc/verification.rst``, section 4). The Liberty check builds a
+fail (Ukmerge-BEV verification plan, section 4). The Liberty check builds a
 wrapper with the block's ports around the view and times it with the
 integration SDC. For each port it takes the sign-off row of the port's
 worst endpoint. Where sign-off names another start point at that endpoint,
 the flat timing of the corner session stands in. The results on run
-full-2, against its whole sign-off run (``SIGNOFF_OUT`` pointed at that
-run's folder), are given in the table below.
+full-5, against its whole sign-off run (``SIGNOFF_OUT`` pointed at that
+run's folder), are given in the table below. The LEF, GDS and netlist
+read-backs of the same views pass.
 
 ======  ===========  ==================  ===========  ======================
 Corner  Port checks  From sign-off rows  From flat    Largest difference
 ======  ===========  ==================  ===========  ======================
-slow    1,220        1,135               85           0.4 ps (``csr_wdata[8]`` hold)
-fast    1,220        1,136               84           0.4 ps (``pt_in[55]`` hold)
+slow    1,220        1,130               90           0.5 ps (``csr_araddr[2]`` hold)
+fast    1,220        1,133               87           0.5 ps (``csr_rdata[28]`` hold)
 ======  ===========  ==================  ===========  ======================
 
 The differences are the rounding of the SDC's figures. The check covers the
 functional mode only. Scan shift has no view, and no typical view is
-written. Run full-2 misses setup and hold at its ports, so the views give
-the same misses as sign-off (for example ``cam1_tuser`` at -0.271 ns setup
-and ``obj_tvalid`` at -0.236 ns hold, both at slow).
+written. Run full-5 meets hold at every port and misses setup at slow at
+five inputs whose paths end at clock-gate enables (``cam0_tvalid``,
+``cam0_tuser``, ``cam1_tvalid``, ``cam1_tuser`` and ``obj_tready``), so the
+views give the same misses as sign-off. The worst are ``cam1_tvalid`` at
+-0.916 ns in the flat timing of the slow session, and ``cam0_tuser`` at
+-0.698 ns and ``obj_tready`` at -0.240 ns in sign-off's rows.

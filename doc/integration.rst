@@ -17,25 +17,26 @@ how the chip must feed the supplies, the clocks, the resets and the scan
 ports, and which figures of the block are still open.
 
 The measured figures come from one run, so that a later run replaces them in
-one place. They are listed in the table below.
+one place. They are listed in the table below. The die and core are the
+outline frozen at RTL freeze and are the same as in run full-2.
 
 =======================================  ==============================  ======  =========================
 Figure                                   Value                           Run     Source
 =======================================  ==============================  ======  =========================
-Die                                      2,144.64 x 1,349.46 um          full-2  placed database
-Core                                     2,124.48 x 1,326.78 um          full-2  placed database
-Static IR drop, VSS                      3.51 mV (0.29%)                 full-2  sign-off ``ir``
-Static IR drop, VDD                      2.85 mV (0.24%)                 full-2  sign-off ``ir``
-Power, bench workload, typical           72.3 mW (35.5 mW clock)         full-2  sign-off ``power``
-``core_clk`` insertion, port registers   4.733 ns slow, 3.159 ns         full-2  sign-off ``clocks``
-(mean)                                   typical, 2.243 ns fast
-``core_clk`` insertion, port registers   3.894 to 5.228 ns at slow       full-2  ``clock_tree.tcl``
+Die                                      2,144.64 x 1,349.46 um          full-5  sign-off ``placement``
+Core                                     2,124.48 x 1,326.78 um          full-5  sign-off ``placement``
+Static IR drop, VSS                      2.66 mV (0.22%)                 full-5  sign-off ``ir``
+Static IR drop, VDD                      1.53 mV (0.13%)                 full-5  sign-off ``ir``
+Power, bench workload, typical           69.0 mW (33.4 mW clock)         full-5  sign-off ``power``
+``core_clk`` insertion, port registers   2.612 ns slow, 1.670 ns         full-5  sign-off ``clocks``
+(mean)                                   typical, 1.147 ns fast
+``core_clk`` insertion, port registers   2.447 to 2.742 ns at slow       full-5  ``clock_tree.tcl``
 (spread)
-``fabric_clk`` insertion, port           1.236 ns slow, 0.790 ns         full-2  sign-off ``clocks``
-registers (mean)                         typical, 0.537 ns fast
-Scan chain lengths                       879, 880, 880, 880, 880, 880,   full-2  ``scan_shift.py``
-                                         880, 880 flops (chains 0 to 7)
-Lockup latches                           2 (chains 3 and 5)              full-2  final netlist
+``fabric_clk`` insertion, port           2.709 ns slow, 1.718 ns         full-5  sign-off ``clocks``
+registers (mean)                         typical, 1.177 ns fast
+Scan chain lengths                       878, 879, 879, 879, 879, 879,   full-5  ``scan_shift.py``
+                                         879, 879 flops (chains 0 to 7)
+Lockup latches                           2 (chains 3 and 5)              full-5  final netlist
 =======================================  ==============================  ======  =========================
 
 2 Pins and layers
@@ -45,8 +46,9 @@ Signal pins are on Metal2 along the north and south edges and on Metal3
 along the west and east edges. Signals inside the block route on Metal2 to
 Metal5, and the supply grid uses Metal5 over the macros and TopMetal1
 everywhere. TopMetal2 is free over the whole block and belongs to the chip.
-The pin groups are listed in the table below, with die coordinates from run
-full-2. The ranges follow the macro rows and move with the outline.
+The pin groups are listed in the table below, with die coordinates from the
+LEF view of run full-5. The ranges follow the macro rows and move with the
+outline.
 
 ==========================================  =====  =====  ======  ==========================================
 Pins                                        Count  Edge   Layer   Range (um)
@@ -54,13 +56,13 @@ Pins                                        Count  Edge   Layer   Range (um)
 ``cam0_*`` to ``cam3_*``                    144    west   Metal3  y 868 to 988, the cameras interleaved
 ``pt_in[143:0]``                            144    west   Metal3  y 1,059 to 1,179, bit 0 north
 ``pt_out[143:0]``                           144    east   Metal3  y 999 to 1,119, bit 0 north
-``obj_*``                                   67     north  Metal2  x 468 to 1,071
-``csr_*``                                   106    north  Metal2  x 467 to 1,072
+``obj_*``                                   67     north  Metal2  x 360 to 1,070
+``csr_*``                                   106    north  Metal2  x 361 to 1,072
 ``core_clk``                                1      south  Metal2  x 1,289.8, between banks 0 and 1
-``fabric_clk``, ``core_rst_n``,             4      south  Metal2  x 481 to 485
+``fabric_clk``, ``core_rst_n``,             4      south  Metal2  x 475 to 484
 ``fabric_rst_n``, ``test_mode``
 ``scan_en``, ``scan_in[7:0]``               9      south  Metal2  x 10 to 18
-``scan_out[7:0]``                           8      south  Metal2  x 467 to 474
+``scan_out[7:0]``                           8      south  Metal2  x 360 to 366
 ==========================================  =====  =====  ======  ==========================================
 
 The north and south edges carry no pins over the macro rows, except for
@@ -71,11 +73,11 @@ The north and south edges carry no pins over the macro rows, except for
 
 The block's supply pins are vertical TopMetal1 straps, 2.2 um wide, placed
 in VDD and VSS pairs 35.6 um apart at a pitch of 75.6 um and centred on the
-core. Run full-2 has 28 pairs that run the full height of the core, and two
-short VSS pieces in the gap between the grid banks. Every standard-cell rail
-joins every strap that crosses it through a via stack, and the macros'
-Metal4 supply pins are strapped in Metal5 and tied up to the same TopMetal1
-straps.
+core. The LEF view of run full-5 has 28 pairs that run the full height of
+the core, and two short VSS pieces in the gap between the grid banks. Every
+standard-cell rail joins every strap that crosses it through a via stack,
+and the macros' Metal4 supply pins are strapped in Metal5 and tied up to
+the same TopMetal1 straps.
 
 The chip's TopMetal2 grid lands on these straps. Its straps run east-west
 over the block, at a pitch that the chip grid chooses, with a TopVia2 at
@@ -89,14 +91,14 @@ rail, counted from the chip's supply to the cells. The block was analysed
 with ideal supplies at its TopMetal1 pins, so its figure is only the drop
 inside the block. The drops of the two levels add, so the chip's own grid,
 from its pads to the block's TopMetal1 pins, may drop what the table below
-leaves. The block's power under the bench workload is 72.3 mW at typical
-(run full-2), about 60 mA at 1.2 V.
+leaves. The block's power under the bench workload is 69.0 mW at typical
+(run full-5, sign-off ``power``), about 57 mA at 1.2 V.
 
 =====  ===========  ===============  ====================
-Rail   Limit        Block (full-2)   Left for the chip
+Rail   Limit        Block (full-5)   Left for the chip
 =====  ===========  ===============  ====================
-VSS    36.0 mV, 3%  3.51 mV, 0.29%   32.5 mV, 2.71%
-VDD    36.0 mV, 3%  2.85 mV, 0.24%   33.2 mV, 2.76%
+VSS    36.0 mV, 3%  2.66 mV, 0.22%   33.3 mV, 2.78%
+VDD    36.0 mV, 3%  1.53 mV, 0.13%   34.5 mV, 2.87%
 =====  ===========  ===============  ====================
 
 4 Clocks
@@ -113,13 +115,13 @@ must be held well inside it.
 Every port budget counts from the mean clock arrival at the block's own port
 registers, not from the clock pin. A register of the chip that drives or
 samples a port of the block must therefore be balanced against that
-insertion delay (section 1, run full-2), and a ``core_clk`` port register
+insertion delay (section 1, run full-5), and a ``core_clk`` port register
 against the ``core_clk`` figure and an AXI4-Lite one against the
-``fabric_clk`` figure. The two figures differ by about 3.5 ns in run full-2,
-so the two clocks cannot share one balancing point at the top. These delays
-are properties of the clock tree of that run, which is being rebuilt, and
-not design constants. The Liberty views of each later run carry its own
-figures.
+``fabric_clk`` figure. In run full-5 the ``fabric_clk`` figure is the later
+by 0.097 ns at slow and 0.030 ns at fast, so one balancing point at the top
+serves both clocks only to within that difference. These delays are
+properties of the clock tree of that run and not design constants. The
+Liberty views of each later run carry its own figures.
 
 5 Resets
 ========
@@ -198,26 +200,35 @@ come from the chip.
 10 Status
 =========
 
-The block is not signed off. The figures of this note come from run full-2.
-Run full-5 (``runs/full-5.rst``) replaced its clock tree: its whole sign-off
-run passes ``clocks`` (port skew and clock-pin slew) and hold, and leaves
-setup (-1.958 ns), slew and capacitance limits and the ``rtl`` comparison
-open (``signoff/pending``). The figures of section 1 and the Liberty views
-have not yet been taken again from run full-5. The state of run full-2 is
-kept in the table below.
+The block is not signed off. The figures of this note and the hand-off views
+come from the routed database of run full-5, whose whole sign-off run ended
+SIGNOFF FAIL (the record of run full-5, section 4). The repair round that
+followed on a copy of that database has had no sign-off run, and no figure
+of this note is taken from it. The open items that matter to the chip are
+listed in the table below, with their detail in ``signoff/pending``.
 
 =============  ==============================================================
-Check          State in run full-2
+Check          State in run full-5
 =============  ==============================================================
-slack          setup -4.98 ns and hold -3.61 ns at slow, hold -2.80 ns at
-               fast, from clock branches up to 3.7 ns late
-clocks         port registers up to 3.69 ns from the mean ``core_clk``
-               arrival (limit 0.5 ns), clock-pin slew 1.83 ns on 22 pins
-electrical     slew over the limit on 79 pins and capacitance on 47 pins
-rtl            random simulation of the netlist differs from the RTL at
-               product registers that have no reset
+slack          setup -1.958 ns at slow (277 of 15,725 endpoints), the worst
+               path through a hold delay cell that drives 535 fF
+electrical     slew over the limit on 133 pins and capacitance on 52 pins
+               at slow (worst 834 fF, limit 300 fF)
+rtl            random simulation of the netlist gives 67 differences from
+               the RTL, first at ``a_up``, which comes from stage registers
+               of ``align`` that have no reset
+clock_tree     own check after routing: ``core_clk`` register insertion
+               3.469 ns (limit 3.0 ns) and spread 1.164 ns (limit 0.5 ns),
+               and three SRAM clocks lead their read registers by 0.501 to
+               0.510 ns (0.1 to 0.5 ns)
+fanout_routed  own check after routing: the enable registers of two clock
+               gates of ``project`` drive 37 and 36 loads (limit 32)
 =============  ==============================================================
 
-The port timing in the Liberty views of run full-2 therefore rests on a
-clock tree that misses its own skew limit. The DRC, LVS, antenna, power grid
-and IR drop checks pass.
+Hold is met at slow and fast in both modes. The port skew and clock-pin
+slew items of sign-off's ``clocks`` check pass, so the port timing in the
+Liberty views of run full-5 rests on a clock tree that meets its skew limit
+at the port registers. Five input ports that reach clock-gate enables miss
+setup at slow, and the views carry those misses (Ukmerge-BEV hand-off
+views, section 5). The DRC, LVS, equivalence, gate-level simulation,
+antenna, power grid, IR drop and power checks pass.
