@@ -138,9 +138,22 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
+# repair_design passes over nets that case analysis holds constant, so under
+# the functional constraints it never buffered the scan enable tree: in run
+# full-5 one of its leaf nets, stretched across the die by cloned clock
+# gates, drove 134 loads at 4.36 ns of slew. The test inputs are set free
+# while slew and load are repaired.
+proc repair_electrical {} {
+    unset_case_analysis [get_ports scan_en]
+    unset_case_analysis [get_ports test_mode]
+    repair_design -slew_margin 10 -cap_margin 10 -verbose
+    set_case_analysis 0 [get_ports scan_en]
+    set_case_analysis 0 [get_ports test_mode]
+}
+
 set_routing_layers -signal Metal2-Metal5
 global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10 -verbose
+repair_electrical
 repair_timing -setup -setup_margin 0.02 -repair_tns 100 -sequence "sizeup,swap" -phases "LEGACY" -verbose
 repair_timing -hold -hold_margin 0.03 -verbose
 # Hold of the shift mode in a pass of its own, as at global route; then the
@@ -150,6 +163,8 @@ set_propagated_clock [all_clocks]
 repair_timing -hold -hold_margin 0.03 -verbose
 read_sdc $root/constraints/bev_fusion_func.sdc
 set_propagated_clock [all_clocks]
+# Slew and load again for the hold buffers
+repair_electrical
 
 # Only new and resized cells move: the others are locked while the rows are
 # legalised, and placed again after.
