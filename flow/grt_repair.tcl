@@ -48,6 +48,8 @@ proc scale_capacitance {factor} {
     utl::info FLW 977 "layer capacitance at $factor times the platform's"
 }
 
+source $::env(FLOW_SCRIPTS)/repair_electrical.tcl
+
 proc reroute {} {
     global_route -start_incremental
     detailed_placement
@@ -61,13 +63,13 @@ source $::env(FLOW_SCRIPTS)/clock_balance.tcl
 
 scale_capacitance 1.4
 estimate_parasitics -global_routing
-repair_design_helper
+repair_electrical
 reroute
 
 repair_timing_helper -setup
 reroute
 
-repair_design_helper
+repair_electrical
 reroute
 scale_capacitance 1.0
 estimate_parasitics -global_routing
@@ -88,7 +90,7 @@ reroute
 # worst setup path at sign-off (-1.96 ns, runs/full-5.rst)
 scale_capacitance 1.4
 estimate_parasitics -global_routing
-repair_design_helper
+repair_electrical
 reroute
 scale_capacitance 1.0
 estimate_parasitics -global_routing
