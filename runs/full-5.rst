@@ -212,7 +212,72 @@ global route in the session; cloning and buffer removal reach the same
 code; without ``global_route -start_incremental`` the router's net
 callbacks crash (``addDirtyNet``, ``getPinGridPositions``).
 
-7 Next
+7 Sign-off of the repaired database
+===================================
+
+The database that the repair round left (section 6) had a whole sign-off
+run of its own, from a checkout of commit ``e41e167``, whose design and
+flow inputs up to routing equal those of this run, with the round of
+branch ``eco`` at ``351295f``. It is called full-5e in the run table.
+The figures below are sign-off's, at slow unless named.
+
+=====================================  ===============  ===============
+Check                                  full-5           full-5e
+=====================================  ===============  ===============
+Setup, worst                           -1.958 ns        -0.432 ns
+Setup, endpoints missed                277              71
+Setup, TNS                             -181.6 ns        -7.9 ns
+Hold, worst (fast)                     +0.005 ns        +0.034 ns
+Slew, pins over the limit              133              90
+Capacitance, pins over the limit       52               40
+``rtl`` random differences             67               66
+DRC                                    0                0
+=====================================  ===============  ===============
+
+The run ended SIGNOFF FAIL with ``slack``, ``electrical`` and ``rtl`` open
+under the rows of their time, and ``record`` failed, since
+``runs/signoff.csv`` holds run full-5's figures and this run was not
+recorded. Every other check passes, equivalence with the synthesized
+netlist and gate-level simulation among them, so the round changed no
+function. The worst setup path now runs from ``u_cam3.read_index[1]`` to
+``u_lane.header_position[29]``. The remaining misses are grouped below (the synthesized gates are the clock
+gates that synthesis added for register enables, named ``_786xx_``).
+
+========================================================  =====  =========
+Start to end                                              Paths  Worst
+========================================================  =====  =========
+``u_cam3.read_index`` to ``u_lane.header_position``       6      -0.432 ns
+``u_label.cell_record`` to ``u_label.u_stats.total``      3      -0.368 ns
+``scan_done`` to ``epoch_time``                           3      -0.235 ns
+``u_axil.x_addr`` to read data and synthesized gates      18     -0.231 ns
+``u_cam2.enable`` to synthesized clock gates              24     -0.162 ns
+``cam1_tvalid`` to the camera 1 entry gates               5      -0.058 ns
+``u_label.cell_record`` to fetch and ``stats`` macro       3      -0.150 ns
+Others (camera state, ``project`` stage 2)                3      -0.095 ns
+Write lanes to ``bank4`` data pins                        6      -0.077 ns
+========================================================  =====  =========
+
+The electrical misses are on the same nets as before the round. The worst
+slew is on the scan enable pins of the label line's gate clones (3.92 ns
+against 2.51), whose scan enable leaf net drives 134 loads across the die.
+``repair_design`` passes over nets that case analysis holds constant, and
+the functional constraints hold ``scan_en`` at 0, so neither the flow nor
+the round buffered it. On the repaired database, the same repair with
+``scan_en`` and ``test_mode`` free took that slew from 2.37 to 1.07 ns on
+placement parasitics, with 174 buffers in 79 nets. The worst load,
+``read_sampled`` of slice 5 (805 fF), is a long net that the flow's
+global-route parasitics put at 445 fF: the kit's extraction rules gave the
+nets above 100 fF 1.45 to 1.59 times the platform's estimate on run full-5's
+routed database.
+
+The own scripts on the repaired database (``make -k final-checks``) give
+the same results as before the round: floorplan, stage balance (shortest
+stage 7.95 ns), four-state simulation and scan shift pass; the clock tree
+(insertion 3.475 ns, spread 1.149 ns, bank1, bank3 and bank5 leading by
+0.501 to 0.507 ns) and the routed fanout (``u_project.g_stage[1]`` enable
+register with 38 loads) fail.
+
+8 Next
 ======
 
 - Reset the stage registers of ``align`` named in the ``rtl`` pending row.
@@ -221,4 +286,5 @@ callbacks crash (``addDirtyNet``, ``getPinGridPositions``).
 - Give gate clones their own enable buffer, or clone the enable register
   with the gate.
 - Aim the SRAM clock lead at about 0.40 ns at the tree.
-- A whole sign-off run on the database that the repair round leaves.
+- Repair slew and load with ``scan_en`` and ``test_mode`` free of case
+  analysis, in the flow and in the round.

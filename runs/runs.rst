@@ -53,10 +53,10 @@ full-4      968f953   routed,    -1.565       -143.1       -0.097 fast    0     
 full-5      25e845f   routed,    -1.958       -181.6       +0.005        0         0      1,118,180    ``full-5.rst``
                       GDS,                                 (sign-off)
                       sign-off
-full-5      351295f   repair     -0.951       -129.5       +0.028        not run   0      1,118,760    ``full-5.rst``
-eco         on        round      (hand-off    (hand-off    (hand-off               (DRT)
-            full-5    on routed  parasit-     parasit-     parasit-
-                      database   ics)         ics)         ics)
+full-5e     351295f   repair     -0.432       -7.9         +0.034        0         0      1,118,764    ``full-5.rst``
+            on        round,                                                                            sections 6
+            full-5    GDS,                                                                              and 7
+                      sign-off
 ==========  ========  =========  ===========  ===========  ============  ========  =====  ===========  ====================
 
 The overflow of place-0 and place-1 is that of a global-route trial on the
