@@ -25,9 +25,11 @@ estimate_parasitics -global_routing
 # its global routes, and sign-off's slow corner adds 1.12 on top (the worst
 # capacitance miss, read_sampled of slice 5, was 445 fF estimated here and
 # 823 fF at sign-off). Nets under 20 fF came out at 0.66 times the estimate.
-# Setup and electrical repair therefore run on the platform's capacitance
-# scaled by 1.4, and hold repair, which more capacitance would flatter at the
-# fast corner, runs on the platform's own values.
+# Slew and load are therefore repaired on the platform's capacitance scaled
+# by 1.4. Setup and hold are repaired on the platform's own values: the short
+# nets that make up most of a path are already estimated high, and with the
+# scaling the setup repair of run full-6 started from -3.46 ns on 1,097
+# endpoints, against -1.68 ns on 316 in run full-5.
 set ::rc_layers {}
 set file [open $::env(PLATFORM_DIR)/setRC.tcl]
 foreach line [split [read $file] \n] {
@@ -48,6 +50,8 @@ proc scale_capacitance {factor} {
     utl::info FLW 977 "layer capacitance at $factor times the platform's"
 }
 
+source $::env(FLOW_SCRIPTS)/repair_electrical.tcl
+
 proc reroute {} {
     global_route -start_incremental
     detailed_placement
@@ -61,13 +65,17 @@ source $::env(FLOW_SCRIPTS)/clock_balance.tcl
 
 scale_capacitance 1.4
 estimate_parasitics -global_routing
-repair_design_helper
+repair_electrical
 reroute
+scale_capacitance 1.0
+estimate_parasitics -global_routing
 
 repair_timing_helper -setup
 reroute
 
-repair_design_helper
+scale_capacitance 1.4
+estimate_parasitics -global_routing
+repair_electrical
 reroute
 scale_capacitance 1.0
 estimate_parasitics -global_routing
@@ -88,7 +96,7 @@ reroute
 # worst setup path at sign-off (-1.96 ns, runs/full-5.rst)
 scale_capacitance 1.4
 estimate_parasitics -global_routing
-repair_design_helper
+repair_electrical
 reroute
 scale_capacitance 1.0
 estimate_parasitics -global_routing
