@@ -52,10 +52,13 @@ proc scale_capacitance {factor} {
 
 source $::env(FLOW_SCRIPTS)/repair_electrical.tcl
 
+# The reroutes between repairs may leave overflow (run full-6 stopped at
+# GRT-0116 after 722 setup buffers); the stage's own global route after this
+# hook still stops the flow on any overflow.
 proc reroute {} {
     global_route -start_incremental
     detailed_placement
-    global_route -end_incremental
+    global_route -end_incremental -allow_congestion
     estimate_parasitics -global_routing
 }
 
