@@ -12,20 +12,24 @@ project's own Tcl hooks.
 
 ![Routed layout of run full-5, Metal2 to TopMetal1](runs/full-5.png)
 
-The figures below come from run full-5, built from an empty build folder
-by the flow of commit `25e845f` (synthesis to GDS with the stages of what
-is now `make -C flow final-noeco`), and from its whole sign-off run with
-`--record` (`runs/signoff.csv`), started at commit `d7de2a0`, whose design
-and flow inputs equal those of `25e845f`. The design is not signed off. The
-whole run ended SIGNOFF FAIL, because the pending list of that time still
-held run full-2's rows: `clocks` failed only on its stale row (port skew
-and clock-pin slew pass), and `rtl` failed unlisted. With the rows of this
-commit, slack, electrical and rtl are open in `signoff/pending` and the
-own clock-tree and routed fanout checks fail with their rows there. Hold
-is met, and 25 checks pass, among them DRC (862 rules, 0 violations), LVS,
-equiv, gatesim, antenna, routing, IR drop, power, bench, coverage and
-mutants. The record is
-`runs/full-5.rst`.
+The figures below come from run full-5e: run full-5, built from an empty
+build folder by the flow of commit `25e845f`, with the repair round on its
+routed database (`flow/eco.tcl` of commit `351295f`), and the whole sign-off
+run of that database from a checkout of commit `e41e167`
+(`runs/full-5.rst`, sections 6 and 7). `runs/signoff.csv` still holds the
+recorded figures of run full-5 before the round. The design is not signed
+off. The whole run ended SIGNOFF FAIL, with slack, electrical and rtl open
+under their rows and `record` failing because that run was not recorded.
+Hold is met, and 26 checks pass, among them DRC (862 rules, 0 violations),
+LVS, equiv, gatesim, antenna, routing, clocks, IR drop, power, bench,
+coverage and mutants.
+
+The current commit differs from run full-5e in its RTL (every lift-stage
+register of `align` and `project` is reset, for `rtl`) and in its flow
+(enable-register copies for cloned gates, SRAM clock leads cut to about
+0.4 ns, slew and load repaired with the test inputs free and on scaled
+capacitance at global route). Run full-6 builds it; its state is given
+under "Open" below.
 
 ## Targets
 
@@ -34,26 +38,26 @@ mutants. The record is
 | Sustained grid updates in 40,000 cycles | at least 20,000 | 34,348 | bench `test=workload` |
 | Lift latency, no contention | at most 24 cycles | 17 | bench `test=workload` |
 | Single-bank update rate | 1 per 2 cycles | 3,500 in 7,000 cycles | bench `test=single_bank` |
-| Setup at slow, placed | WNS no worse than -0.44 ns | -0.054 ns, TNS -0.15 ns (own script) | CI placement of commit `57ec615` |
-| Setup at slow, routed | 0 ns | -1.958 ns, 277 of 15,725 endpoints, TNS -181.6 ns | full-5 sign-off |
-| Hold, routed | 0 ns | met at slow and fast, both modes | full-5 sign-off |
-| Port skew | 0.5 ns from the mean | met (own script: core_clk port registers 2.447 to 2.742 ns, mean 2.596 ns) | full-5 sign-off, `clock_tree.tcl` |
-| Clock-pin slew | 150 ps at typical | met | full-5 sign-off |
-| Slew and capacitance limits | none over | 133 pins over slew and 52 over capacitance at slow (worst 834 fF, limit 300) | full-5 sign-off |
-| Stage balance | every lift stage at least 5.22 ns | routed: all 16 stages, shortest 7.96 ns (grid issue); placed: grid issue and grid read 5.02 ns | full-5 (`final-checks`), CI |
-| Fanout of lift registers | at most 32 loads | placed: worst 29; routed: 37 and 36 on two clock-gate enables | CI, full-5 |
-| Starting utilization | 52% | 52.06% | full-5 |
-| Outline | about 1.6:1, die at most 2,894,110 um2 | 1.601:1, die 2,144.64 x 1,349.46 um (2,894,110 um2) | full-5 |
-| Cells | about 33,000 (ceiling 66,000) | 47,096 cells in the synthesized netlist; 65,513 placed and routed, 7,033 registers, 737 clock gates, CAM_FIFO_DEPTH 4 | full-5 sign-off |
-| Scan | 8 chains of nearly equal length | 878 or 879 flops each, 2 lockup latches, shift simulated on the final netlist | full-5 |
-| Clock tree | register insertion 3.0 ns, spread 0.5 ns, fabric_clk within 0.25 ns, SRAM lead 0.1 to 0.5 ns | 3.469 ns, 1.164 ns, +0.104 ns, 0.472 to 0.510 ns; fanout 8 | full-5 (`clock_tree.tcl`) |
-| Routing | Metal2 to Metal5, no violation | 0 router violations, 0 antenna violations, no global-route overflow | full-5 |
-| Kit DRC | no violation | 0 (862 rules of the kit's deck) | full-5 sign-off |
-| Static IR drop | 3% per rail | 0.22% (2.66 mV) on VSS, 0.13% (1.53 mV) on VDD | full-5 sign-off |
-| Power, bench workload at typical | none given | 69.0 mW | full-5 sign-off |
-| Coverage, lines and branches | 90% | 99.2% and 98.3% | full-5 sign-off |
-| Mutants | 26 of 30, 14 of 20 control | 28 of 30 and 18 of 20 | full-5 sign-off |
-| Liberty views against flat timing | port slacks within 50 ps | 0.4 ps at most on run full-2's views; not run on full-5 | full-2 hand-off |
+| Setup at slow, placed | WNS no worse than -0.44 ns | -0.019 ns, TNS -0.02 ns (own script) | CI placement of commit `afe76ad` |
+| Setup at slow, routed | 0 ns | -0.432 ns, 71 of 15,725 endpoints, TNS -7.9 ns (-1.958 ns before the repair round) | full-5e sign-off |
+| Hold, routed | 0 ns | met at slow and fast, both modes, +0.034 ns at fast | full-5e sign-off |
+| Port skew | 0.5 ns from the mean | met (own script: core_clk port registers 2.458 to 2.741 ns, mean 2.612 ns) | full-5e sign-off, `clock_tree.tcl` |
+| Clock-pin slew | 150 ps at typical | met | full-5e sign-off |
+| Slew and capacitance limits | none over | 90 pins over slew and 40 over capacitance at slow (worst 3.92 ns on scan enable pins, 805 fF) | full-5e sign-off |
+| Stage balance | every lift stage at least 5.22 ns | routed: all 16 stages, shortest 7.95 ns (grid issue); placed: grid issue 5.19 ns, grid read 5.10 ns | full-5e (`final-checks`), CI of `afe76ad` |
+| Fanout of lift registers | at most 32 loads | placed: worst 29; routed: 38 and 36 on two clock-gate enables | CI of `afe76ad`, full-5e |
+| Starting utilization | 52% | 52.06% | full-5e |
+| Outline | about 1.6:1, die at most 2,894,110 um2 | 1.601:1, die 2,144.64 x 1,349.46 um (2,894,110 um2) | full-5e |
+| Cells | about 33,000 (ceiling 66,000) | 47,096 cells in the synthesized netlist; 65,560 placed and routed, 6,913 registers in the synthesized netlist, CAM_FIFO_DEPTH 4 | full-5e sign-off |
+| Scan | 8 chains of nearly equal length | 878 or 879 flops each, 2 lockup latches, shift simulated on the final netlist | full-5e |
+| Clock tree | register insertion 3.0 ns, spread 0.5 ns, fabric_clk within 0.25 ns, SRAM lead 0.1 to 0.5 ns | 3.475 ns, 1.149 ns, +0.093 ns, 0.475 to 0.507 ns; fanout 8 | full-5e (`clock_tree.tcl`) |
+| Routing | Metal2 to Metal5, no violation | 0 router violations, 0 antenna violations, no global-route overflow | full-5e |
+| Kit DRC | no violation | 0 (862 rules of the kit's deck) | full-5e sign-off |
+| Static IR drop | 3% per rail | 0.22% (2.67 mV) on VSS, 0.13% (1.53 mV) on VDD | full-5e sign-off |
+| Power, bench workload at typical | none given | 69.0 mW | full-5e sign-off |
+| Coverage, lines and branches | 90% | 99.2% and 98.3% | full-5e sign-off |
+| Mutants | 26 of 30, 14 of 20 control | 28 of 30 and 18 of 20 | full-5e sign-off |
+| Liberty views against flat timing | port slacks within 50 ps | 0.5 ps at most at slow and fast | full-5 hand-off views and sign-off (`make handoff-check`) |
 
 ## What is closed and what is open
 
@@ -63,48 +67,48 @@ R1 to R16 and the closure findings C1 to C5), the bit-exact reference
 model and its cases, the full-size RTL, and the self-checking testbench,
 whose runs pass on the RTL, on the RTL as Yosys reads it and on the final
 netlist, with coverage and mutants in CI. The RTL was frozen at commit
-`dfb2519`; three changes followed, each for a reason from a sign-off report
+`dfb2519`; four changes followed, each for a reason from a sign-off report
 or a review finding (the label line buffer as one packed vector, the grid
 read filled for finding C1, resets on the product registers of `align` and
-`project` for the `rtl` comparison). The flow runs from RTL to GDS at the
-frozen outline: clock gates, synthesis without ABC's buffer trees, scan
-replacement and stitching by placement, clock gates cloned by count and
-span, a designed clock tree (trunk and hubs placed by query, leaf trees by
-the tree builder, region balancing at the trunk, `fabric_clk` padded at its
-root, SRAM clocks led), `scan_en` held at 0 for the repairs with the shift
-mode's hold repaired in a pass of its own, routing without
-`-allow_congestion`, antenna repair, and fill without decap. The hand-off
-views build from the Makefile and read back (`doc/handoff.rst`), and the
-integration notes are in `doc/integration.rst`.
+`project`, and resets on every other lift-stage register of both, for the
+`rtl` comparison). The flow runs from RTL to GDS at the frozen outline:
+clock gates, synthesis without ABC's buffer trees, scan replacement and
+stitching by placement, clock gates cloned by count and span with their
+enable registers copied above 28 loads, a designed clock tree (trunk and
+hubs placed by query, leaf trees by the tree builder, region balancing at
+the trunk, `fabric_clk` padded at its root, SRAM clocks led by 0.36 to
+0.45 ns), `scan_en` held at 0 for the timing repairs with the shift mode's
+hold repaired in a pass of its own, routing without `-allow_congestion`,
+antenna repair, a repair round on the routed and extracted database
+(`flow/eco.tcl`) that `make final` runs, and fill without decap. The
+hand-off views build from the Makefile and read back on run full-5
+(`doc/handoff.rst`), and the integration notes are in `doc/integration.rst`.
 
 Open, each with its figure in `signoff/pending`:
 
-- Setup at slow, -1.958 ns: the worst paths run from write-lane registers
-  to the bank data pins through a hold delay cell that drives 535 fF at
-  3.37 ns of slew. The global-route stage repaired slew and load before its
-  hold repair and not after; `flow/grt_repair.tcl` now repairs them after
-  it too, which no run has tried yet.
-- Slew and capacitance: 133 and 52 pins at slow, on nets with a few loads
-  far apart (clock-gate clones placed by span, scan inputs in another
-  slice), which the global-route repair left unbuffered for a cause not yet
-  found.
-- The own clock-tree check: register insertion 3.469 ns and spread
-  1.164 ns from a few late north-band registers, and three SRAM leads of
-  0.501 to 0.510 ns against 0.5.
+- Setup at slow, -0.432 ns after the repair round: register-to-register
+  paths in the camera header and label statistics, and paths from the
+  AXI4-Lite address and the camera enables into clock gates that synthesis
+  added.
+- Slew and capacitance: 90 and 40 pins at slow. The worst are the scan
+  enable pins of gate clones on one scan-enable leaf net across the die,
+  which no repair buffered because `repair_design` passes over nets that
+  case analysis holds constant (found in this session; the flow and the
+  round now repair with `scan_en` and `test_mode` free), and long nets that
+  the platform's global-route parasitics put at about half the kit's
+  extracted capacitance.
+- `rtl`: 66 random differences, from stage registers of `align` without
+  reset. The RTL of this commit resets them; no sign-off run has checked it
+  yet.
+- The own clock-tree check: register insertion 3.475 ns and spread
+  1.149 ns from registers behind two nested clock gates in the label
+  statistics, and three SRAM leads of 0.501 to 0.507 ns against 0.5.
 - Fanout after routing: two clock-gate enable registers of `project` drive
-  37 and 36 loads, since each gate clone loads the enable.
-- Stage balance on the placed database (the CI check): grid issue and grid
-  read at 5.02 ns against 5.22; after routing every stage passes.
-- The repair round on the routed database (`flow/eco.tcl`, issue 9 part 4):
-  after four failed designs, the round that clears every signal wire and
-  keeps the guides, with setup repaired by sizing and pin swaps only, was
-  seen to route a small design clean; on a copy of run full-5's routed
-  database it routed clean (0 router and antenna violations) and took
-  setup from -1.957 to -0.951 ns on the hand-off parasitics (-0.024 ns in
-  the flow's own report), hold +0.028 ns. `make final` now runs it; the
-  repaired database has had no sign-off run (`runs/full-5.rst`, section 6).
+  38 and 36 loads; the flow now copies them.
+- Stage balance on the placed database (the CI check): grid issue 5.19 ns
+  and grid read 5.10 ns against 5.22; after routing every stage passes.
 
-Four mutants survive in the whole run of full-5, two of the 30 drawn and two of the 20 control mutants. Two of them keep a clock gate or a memory
+Four mutants survive in the whole run of full-5e, two of the 30 drawn and two of the 20 control mutants. Two of them keep a clock gate or a memory
 enable active outside the cycles that the specification gives, with no
 effect at a port. The bench sees only the ports and the mutant check strips
 RTL assertions, so no check can catch them; the reasons are in
@@ -138,7 +142,7 @@ are the kit's.
 `build/` holds every result and can be a link to a cache folder. The own
 checks (`scripts/`) each print PASS or FAIL with their figures, and
 `scripts/own_checks.py` holds their misses to `signoff/pending`. Placement
-runs at 4 threads, the clock tree, the repair round and finishing at 8 and
-routing at 6, so that each stage repeats. The hand-off views were last
-built and read back on run full-2 (`doc/handoff.rst`); `make handoff` built
-them on run full-5, and their read-back has not been run on it.
+runs at 4 threads, the clock tree and finishing at 8, and routing and the
+repair round at 12 (at 6 and 8 up to run full-5), so that each stage
+repeats. The hand-off views were last built and read back on run full-5,
+before the repair round (`doc/handoff.rst`).
