@@ -250,8 +250,7 @@ utl::info FLW 975 "$enable_copies copies of enable registers above $enable_limit
 global_connect
 estimate_parasitics -placement
 # The enables and test enables now drive more gates.
-source $::env(FLOW_SCRIPTS)/repair_electrical.tcl
-repair_electrical
+repair_design_helper
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
