@@ -23,20 +23,20 @@ outline frozen at RTL freeze and are the same as in run full-2.
 =======================================  ==============================  ======  =========================
 Figure                                   Value                           Run     Source
 =======================================  ==============================  ======  =========================
-Die                                      2,144.64 x 1,349.46 um          full-5  sign-off ``placement``
-Core                                     2,124.48 x 1,326.78 um          full-5  sign-off ``placement``
-Static IR drop, VSS                      2.66 mV (0.22%)                 full-5  sign-off ``ir``
-Static IR drop, VDD                      1.53 mV (0.13%)                 full-5  sign-off ``ir``
-Power, bench workload, typical           69.0 mW (33.4 mW clock)         full-5  sign-off ``power``
-``core_clk`` insertion, port registers   2.612 ns slow, 1.670 ns         full-5  sign-off ``clocks``
-(mean)                                   typical, 1.147 ns fast
-``core_clk`` insertion, port registers   2.447 to 2.742 ns at slow       full-5  ``clock_tree.tcl``
+Die                                      2,144.64 x 1,349.46 um          full-6  sign-off ``placement``
+Core                                     2,124.48 x 1,326.78 um          full-6  sign-off ``placement``
+Static IR drop, VSS                      2.17 mV (0.18%)                 full-6  sign-off ``ir``
+Static IR drop, VDD                      2.34 mV (0.20%)                 full-6  sign-off ``ir``
+Power, bench workload, typical           71.4 mW (35.8 mW clock)         full-6  sign-off ``power``
+``core_clk`` insertion, port registers   2.780 ns slow, 1.791 ns         full-6  sign-off ``clocks``
+(mean)                                   typical, 1.237 ns fast
+``core_clk`` insertion, port registers   2.599 to 3.241 ns at slow       full-6  ``clock_tree.tcl``
 (spread)
-``fabric_clk`` insertion, port           2.709 ns slow, 1.718 ns         full-5  sign-off ``clocks``
-registers (mean)                         typical, 1.177 ns fast
-Scan chain lengths                       878, 879, 879, 879, 879, 879,   full-5  ``scan_shift.py``
+``fabric_clk`` insertion, port           2.783 ns slow, 1.757 ns         full-6  sign-off ``clocks``
+registers (mean)                         typical, 1.200 ns fast
+Scan chain lengths                       879, 879, 879, 880, 878, 879,   full-6  ``scan_shift.py``
                                          879, 879 flops (chains 0 to 7)
-Lockup latches                           2 (chains 3 and 5)              full-5  final netlist
+Lockup latches                           3 (chains 1, 3 and 5)           full-6  final netlist
 =======================================  ==============================  ======  =========================
 
 2 Pins and layers
@@ -47,7 +47,7 @@ along the west and east edges. Signals inside the block route on Metal2 to
 Metal5, and the supply grid uses Metal5 over the macros and TopMetal1
 everywhere. TopMetal2 is free over the whole block and belongs to the chip.
 The pin groups are listed in the table below, with die coordinates from the
-LEF view of run full-5. The ranges follow the macro rows and move with the
+LEF view of run full-6. The ranges follow the macro rows and move with the
 outline.
 
 ==========================================  =====  =====  ======  ==========================================
@@ -56,13 +56,13 @@ Pins                                        Count  Edge   Layer   Range (um)
 ``cam0_*`` to ``cam3_*``                    144    west   Metal3  y 868 to 988, the cameras interleaved
 ``pt_in[143:0]``                            144    west   Metal3  y 1,059 to 1,179, bit 0 north
 ``pt_out[143:0]``                           144    east   Metal3  y 999 to 1,119, bit 0 north
-``obj_*``                                   67     north  Metal2  x 360 to 1,070
-``csr_*``                                   106    north  Metal2  x 361 to 1,072
+``obj_*``                                   67     north  Metal2  x 441 to 1,072
+``csr_*``                                   106    north  Metal2  x 308 to 1,071
 ``core_clk``                                1      south  Metal2  x 1,289.8, between banks 0 and 1
-``fabric_clk``, ``core_rst_n``,             4      south  Metal2  x 475 to 484
+``fabric_clk``, ``core_rst_n``,             4      south  Metal2  x 394 to 484
 ``fabric_rst_n``, ``test_mode``
 ``scan_en``, ``scan_in[7:0]``               9      south  Metal2  x 10 to 18
-``scan_out[7:0]``                           8      south  Metal2  x 360 to 366
+``scan_out[7:0]``                           8      south  Metal2  x 440 to 447
 ==========================================  =====  =====  ======  ==========================================
 
 The north and south edges carry no pins over the macro rows, except for
@@ -73,7 +73,7 @@ The north and south edges carry no pins over the macro rows, except for
 
 The block's supply pins are vertical TopMetal1 straps, 2.2 um wide, placed
 in VDD and VSS pairs 35.6 um apart at a pitch of 75.6 um and centred on the
-core. The LEF view of run full-5 has 28 pairs that run the full height of
+core. The LEF view of run full-6 has 28 pairs that run the full height of
 the core, and two short VSS pieces in the gap between the grid banks. Every
 standard-cell rail joins every strap that crosses it through a via stack,
 and the macros' Metal4 supply pins are strapped in Metal5 and tied up to
@@ -91,14 +91,14 @@ rail, counted from the chip's supply to the cells. The block was analysed
 with ideal supplies at its TopMetal1 pins, so its figure is only the drop
 inside the block. The drops of the two levels add, so the chip's own grid,
 from its pads to the block's TopMetal1 pins, may drop what the table below
-leaves. The block's power under the bench workload is 69.0 mW at typical
-(run full-5, sign-off ``power``), about 57 mA at 1.2 V.
+leaves. The block's power under the bench workload is 71.4 mW at typical
+(run full-6, sign-off ``power``), about 59.5 mA at 1.2 V.
 
 =====  ===========  ===============  ====================
-Rail   Limit        Block (full-5)   Left for the chip
+Rail   Limit        Block (full-6)   Left for the chip
 =====  ===========  ===============  ====================
-VSS    36.0 mV, 3%  2.66 mV, 0.22%   33.3 mV, 2.78%
-VDD    36.0 mV, 3%  1.53 mV, 0.13%   34.5 mV, 2.87%
+VSS    36.0 mV, 3%  2.17 mV, 0.18%   33.8 mV, 2.82%
+VDD    36.0 mV, 3%  2.34 mV, 0.20%   33.7 mV, 2.80%
 =====  ===========  ===============  ====================
 
 4 Clocks
@@ -115,13 +115,14 @@ must be held well inside it.
 Every port budget counts from the mean clock arrival at the block's own port
 registers, not from the clock pin. A register of the chip that drives or
 samples a port of the block must therefore be balanced against that
-insertion delay (section 1, run full-5), and a ``core_clk`` port register
+insertion delay (section 1, run full-6), and a ``core_clk`` port register
 against the ``core_clk`` figure and an AXI4-Lite one against the
-``fabric_clk`` figure. In run full-5 the ``fabric_clk`` figure is the later
-by 0.097 ns at slow and 0.030 ns at fast, so one balancing point at the top
-serves both clocks only to within that difference. These delays are
-properties of the clock tree of that run and not design constants. The
-Liberty views of each later run carry its own figures.
+``fabric_clk`` figure. In run full-6 the ``fabric_clk`` figure is the later
+by 0.003 ns at slow, and the ``core_clk`` figure the later by 0.037 ns at
+fast, so one balancing point at the top serves both clocks only to within
+those differences. These delays are properties of the clock tree of that
+run and not design constants. The Liberty views of each later run carry its
+own figures.
 
 5 Resets
 ========
@@ -154,8 +155,8 @@ reset.
 ======
 
 The block has eight scan chains from ``scan_in[N]`` to ``scan_out[N]``,
-ordered by placement, with the lengths of section 1. Chains 3 and 5 pass
-from ``fabric_clk`` to ``core_clk`` registers through a lockup latch
+ordered by placement, with the lengths of section 1. Chains 1, 3 and 5
+pass from ``fabric_clk`` to ``core_clk`` registers through a lockup latch
 (``sg13g2_dllrq_1``), which is open while ``fabric_clk`` is low. Every
 clock gate opens while ``scan_en`` is 1.
 
@@ -200,35 +201,37 @@ come from the chip.
 10 Status
 =========
 
-The block is not signed off. The figures of this note and the hand-off views
-come from the routed database of run full-5, whose whole sign-off run ended
-SIGNOFF FAIL (the record of run full-5, section 4). The repair round that
-followed on a copy of that database has had no sign-off run, and no figure
-of this note is taken from it. The open items that matter to the chip are
+The block is not signed off. The figures of this note come from run full-6,
+and the hand-off views are built from its final database, the one that its
+whole sign-off run checks. That run was still going when this was written,
+since its DRC check had not finished. Its ``rtl`` check had already failed,
+so it cannot end SIGNOFF PASS. The open items that matter to the chip are
 listed in the table below, with their detail in ``signoff/pending``.
 
 =============  ==============================================================
-Check          State in run full-5
+Check          State in run full-6
 =============  ==============================================================
-slack          setup -1.958 ns at slow (277 of 15,725 endpoints), the worst
-               path through a hold delay cell that drives 535 fF
-electrical     slew over the limit on 133 pins and capacitance on 52 pins
-               at slow (worst 834 fF, limit 300 fF)
-rtl            random simulation of the netlist gives 67 differences from
-               the RTL, first at ``a_up``, which comes from stage registers
-               of ``align`` that have no reset
+slack          setup -0.428 ns at slow (70 of 15,723 endpoints, TNS
+               -8.6 ns), and recovery -0.090 ns at slow on 11 registers
+               reset by ``core_rst_n``
+electrical     slew over the limit at tie-off inputs of bank2, 1 pin at
+               typical and 3 at fast (worst 0.458 ns at fast, limit
+               0.38 ns), none at slow
+rtl            random simulation of the netlist finds no difference from
+               the RTL, and the check failed only on a stale row that
+               ``signoff/pending`` no longer holds
 clock_tree     own check after routing: ``core_clk`` register insertion
-               3.469 ns (limit 3.0 ns) and spread 1.164 ns (limit 0.5 ns),
-               and three SRAM clocks lead their read registers by 0.501 to
-               0.510 ns (0.1 to 0.5 ns)
-fanout_routed  own check after routing: the enable registers of two clock
-               gates of ``project`` drive 37 and 36 loads (limit 32)
+               3.555 ns (limit 3.0 ns) and spread 1.089 ns (limit 0.5 ns),
+               and the bank4 SRAM clock arrives 0.089 ns after its earliest
+               read register (it must lead by 0.1 to 0.5 ns)
 =============  ==============================================================
 
-Hold is met at slow and fast in both modes. The port skew and clock-pin
-slew items of sign-off's ``clocks`` check pass, so the port timing in the
-Liberty views of run full-5 rests on a clock tree that meets its skew limit
-at the port registers. Five input ports that reach clock-gate enables miss
-setup at slow, and the views carry those misses (Ukmerge-BEV hand-off
-views, section 5). The DRC, LVS, equivalence, gate-level simulation,
-antenna, power grid, IR drop and power checks pass.
+Hold is met at slow and fast in both modes, with +0.028 ns at fast. The port
+skew and clock-pin slew items of sign-off's ``clocks`` check pass, so the
+port timing in the Liberty views of run full-6 rests on a clock tree that
+meets its skew limit at the port registers. Every port meets setup and hold
+at slow and fast, so the views carry no port miss (Ukmerge-BEV hand-off
+views, section 5). The LVS, equivalence, gate-level simulation, mutant,
+antenna, routing, power grid, IR drop and power checks pass. The project's
+own fanout, routed stage balance, four-state simulation and scan shift
+checks pass as well.
