@@ -57,6 +57,11 @@ full-5e     351295f   repair     -0.432       -7.9         +0.034        0      
             on        round,                                                                            sections 6
             full-5    GDS,                                                                              and 7
                       sign-off
+full-6      20d0bd0   routed,    -0.428       -8.6         +0.028        0         @DRC6@  @AREA6@  ``full-6.rst``
+                      repair
+                      round,
+                      GDS,
+                      sign-off
 ==========  ========  =========  ===========  ===========  ============  ========  =====  ===========  ====================
 
 The overflow of place-0 and place-1 is that of a global-route trial on the

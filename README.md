@@ -28,8 +28,10 @@ The current commit differs from run full-5e in its RTL (every lift-stage
 register of `align` and `project` is reset, for `rtl`) and in its flow
 (enable-register copies for cloned gates, SRAM clock leads cut to about
 0.4 ns, slew and load repaired with the test inputs free and on scaled
-capacitance at global route). Run full-6 builds it; its state is given
-under "Open" below.
+capacitance at global route). Run full-6 built it (flow of commit
+`20d0bd0`, equal to this commit's). Its whole sign-off run was still
+running the kit's DRC decks at this commit, and the items under "Open"
+below are its figures (`runs/full-6.rst`).
 
 ## Targets
 
@@ -86,33 +88,37 @@ hand-off views build from the Makefile and read back on run full-5
 
 Open, each with its figure in `signoff/pending`:
 
-- Setup at slow, -0.432 ns after the repair round: register-to-register
-  paths in the camera header and label statistics, and paths from the
-  AXI4-Lite address and the camera enables into clock gates that synthesis
-  added.
-- Slew and capacitance: 90 and 40 pins at slow. The worst are the scan
-  enable pins of gate clones on one scan-enable leaf net across the die,
-  which no repair buffered because `repair_design` passes over nets that
-  case analysis holds constant (found in this session; the flow and the
-  round now repair with `scan_en` and `test_mode` free), and long nets that
-  the platform's global-route parasitics put at about half the kit's
-  extracted capacitance.
-- `rtl`: 66 random differences, from stage registers of `align` without
-  reset. The RTL of this commit resets them; no sign-off run has checked it
-  yet.
-- The own clock-tree check: register insertion 3.475 ns and spread
-  1.149 ns from registers behind two nested clock gates in the label
-  statistics, and three SRAM leads of 0.501 to 0.507 ns against 0.5.
-- Fanout after routing: two clock-gate enable registers of `project` drive
-  38 and 36 loads; the flow now copies them.
+- Setup at slow, -0.428 ns after the repair round, and recovery -0.090 ns
+  on eleven registers that the reset change added to the reset tree. Most
+  setup misses start at `u_label.cell_record` in the north band, where the
+  routed clock tree came out latest; the others end at clock gates that
+  synthesis added, at bank4's data pins and in the AXI4-Lite decode.
+- Slew at typical and fast on two tie-off inputs of bank2, each driven by
+  its own tie cell (none at slow, where run full-5e had 90 slew and 40
+  capacitance pins).
+- The own clock-tree check: register insertion 3.555 ns and spread
+  1.089 ns, from the north band and registers behind nested clock gates,
+  and bank4's SRAM clock 0.089 ns after its earliest read register, since
+  its clock came out 0.38 ns later routed than on the tree.
 - Stage balance on the placed database (the CI check): grid issue 5.19 ns
   and grid read 5.10 ns against 5.22; after routing every stage passes.
+- Release 1.0 waits for a whole sign-off run that passes.
 
-Four mutants survive in the whole run of full-5e, two of the 30 drawn and two of the 20 control mutants. Two of them keep a clock gate or a memory
-enable active outside the cycles that the specification gives, with no
-effect at a port. The bench sees only the ports and the mutant check strips
-RTL assertions, so no check can catch them; the reasons are in
-`doc/verification.rst`, section 3.
+Closed in this round: `rtl` (no difference from the RTL, after the reset
+change), the routed fanout (the enable registers of cloned gates are
+copied), and slew and capacitance at slow (repair with `scan_en` and
+`test_mode` free of case analysis, which `repair_design` needs to see the
+scan enable tree, and load repair at global route on 1.4 times the
+platform's capacitance).
+
+Three mutants survive in the whole run of full-6, one of the 30 drawn and
+two of the 20 control mutants: the core reset synchronizer's first stage
+stuck at 1, an inverted constant bit in the AXI4-Lite write condition, and
+the label fetch's run flag stuck at 1. The first two were not read for
+their effect in this round. The third keeps a clock gate active outside
+the cycles that the specification gives, as in earlier runs; the bench sees
+only the ports and the mutant check strips RTL assertions, so no check can
+catch it (`doc/verification.rst`, section 3).
 
 ## Tools
 
