@@ -203,10 +203,11 @@ come from the chip.
 
 The block is not signed off. The figures of this note come from run full-6,
 and the hand-off views are built from its final database, the one that its
-whole sign-off run checks. That run was still going when this was written,
-since its DRC check had not finished. Its ``rtl`` check had already failed,
-so it cannot end SIGNOFF PASS. The open items that matter to the chip are
-listed in the table below, with their detail in ``signoff/pending``.
+whole sign-off run checks. That run ended SIGNOFF FAIL, with its ``rtl``
+check failed on a stale pending row and ``slack`` and ``electrical`` open.
+The kit's DRC deck found no violation. The open items that matter to the
+chip are listed in the table below, with their detail in
+``signoff/pending``.
 
 =============  ==============================================================
 Check          State in run full-6

@@ -133,11 +133,11 @@ Slew, pins over the limit, slow        90               0
 Capacitance, pins over the limit       40               0
 Slew, pins over, typical and fast      55 and 12        1 and 3
 ``rtl`` random differences             66               0
-DRC                                    0                running
+DRC                                    0                0
 =====================================  ===============  ===============
 
-The kit's DRC decks were still running when this record was written. The
-``rtl`` check finds no difference from the RTL in its 64 random runs of
+The run ended SIGNOFF FAIL after 1 h 56 min, with 26 checks passed, the
+kit's DRC (862 rules, 0 violations) among them. The ``rtl`` check finds no difference from the RTL in its 64 random runs of
 20,000 cycles, so the reset change closes it. The check failed only because
 the run's pending list still held the ``rtl`` row, which is now removed. With
 the other rows of that list, ``slack`` and ``electrical`` are open. LVS,

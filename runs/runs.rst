@@ -57,8 +57,8 @@ full-5e     351295f   repair     -0.432       -7.9         +0.034        0      
             on        round,                                                                            sections 6
             full-5    GDS,                                                                              and 7
                       sign-off
-full-6      20d0bd0   routed,    -0.428       -8.6         +0.028        0         not    see record   ``full-6.rst``
-                      repair                                                       done
+full-6      20d0bd0   routed,    -0.428       -8.6         +0.028        0         0      1,126,269    ``full-6.rst``
+                      repair
                       round,
                       GDS,
                       sign-off

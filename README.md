@@ -10,28 +10,18 @@ neighbour's 144-bit bus passes through in two register stages. The block is one
 flat macro on IHP SG13G2 at 115 MHz, hardened with OpenROAD-flow-scripts and the
 project's own Tcl hooks.
 
-![Routed layout of run full-5, Metal2 to TopMetal1](runs/full-5.png)
+![Routed layout of run full-6, Metal2 to TopMetal1](runs/full-6.png)
 
-The figures below come from run full-5e: run full-5, built from an empty
-build folder by the flow of commit `25e845f`, with the repair round on its
-routed database (`flow/eco.tcl` of commit `351295f`), and the whole sign-off
-run of that database from a checkout of commit `e41e167`
-(`runs/full-5.rst`, sections 6 and 7). `runs/signoff.csv` still holds the
-recorded figures of run full-5 before the round. The design is not signed
-off. The whole run ended SIGNOFF FAIL, with slack, electrical and rtl open
-under their rows and `record` failing because that run was not recorded.
-Hold is met, and 26 checks pass, among them DRC (862 rules, 0 violations),
-LVS, equiv, gatesim, antenna, routing, clocks, IR drop, power, bench,
-coverage and mutants.
-
-The current commit differs from run full-5e in its RTL (every lift-stage
-register of `align` and `project` is reset, for `rtl`) and in its flow
-(enable-register copies for cloned gates, SRAM clock leads cut to about
-0.4 ns, slew and load repaired with the test inputs free and on scaled
-capacitance at global route). Run full-6 built it (flow of commit
-`20d0bd0`, equal to this commit's). Its whole sign-off run was still
-running the kit's DRC decks at this commit, and the items under "Open"
-below are its figures (`runs/full-6.rst`).
+The figures below come from run full-6, built from an empty build folder
+by the flow of commit `20d0bd0` (its earlier stages ran at `afe76ad`, with
+equal files), whose design and flow files equal those of this commit, and
+from its whole sign-off run with `--record` (`runs/signoff.csv`,
+`runs/full-6.rst`). The design is not signed off. The whole run ended
+SIGNOFF FAIL. `rtl` failed only on its stale pending row (it found no
+difference from the RTL), which is now removed, and slack and electrical
+are open under their rows. Hold is met, and 26 checks pass, among them DRC
+(862 rules, 0 violations), LVS, equiv, gatesim, antenna, routing, clocks,
+IR drop, power, bench, coverage and mutants.
 
 ## Targets
 
@@ -41,25 +31,26 @@ below are its figures (`runs/full-6.rst`).
 | Lift latency, no contention | at most 24 cycles | 17 | bench `test=workload` |
 | Single-bank update rate | 1 per 2 cycles | 3,500 in 7,000 cycles | bench `test=single_bank` |
 | Setup at slow, placed | WNS no worse than -0.44 ns | -0.019 ns, TNS -0.02 ns (own script) | CI placement of commit `afe76ad` |
-| Setup at slow, routed | 0 ns | -0.432 ns, 71 of 15,725 endpoints, TNS -7.9 ns (-1.958 ns before the repair round) | full-5e sign-off |
-| Hold, routed | 0 ns | met at slow and fast, both modes, +0.034 ns at fast | full-5e sign-off |
-| Port skew | 0.5 ns from the mean | met (own script: core_clk port registers 2.458 to 2.741 ns, mean 2.612 ns) | full-5e sign-off, `clock_tree.tcl` |
-| Clock-pin slew | 150 ps at typical | met | full-5e sign-off |
-| Slew and capacitance limits | none over | 90 pins over slew and 40 over capacitance at slow (worst 3.92 ns on scan enable pins, 805 fF) | full-5e sign-off |
-| Stage balance | every lift stage at least 5.22 ns | routed: all 16 stages, shortest 7.95 ns (grid issue); placed: grid issue 5.19 ns, grid read 5.10 ns | full-5e (`final-checks`), CI of `afe76ad` |
-| Fanout of lift registers | at most 32 loads | placed: worst 29; routed: 38 and 36 on two clock-gate enables | CI of `afe76ad`, full-5e |
-| Starting utilization | 52% | 52.06% | full-5e |
-| Outline | about 1.6:1, die at most 2,894,110 um2 | 1.601:1, die 2,144.64 x 1,349.46 um (2,894,110 um2) | full-5e |
-| Cells | about 33,000 (ceiling 66,000) | 47,096 cells in the synthesized netlist; 65,560 placed and routed, 6,913 registers in the synthesized netlist, CAM_FIFO_DEPTH 4 | full-5e sign-off |
-| Scan | 8 chains of nearly equal length | 878 or 879 flops each, 2 lockup latches, shift simulated on the final netlist | full-5e |
-| Clock tree | register insertion 3.0 ns, spread 0.5 ns, fabric_clk within 0.25 ns, SRAM lead 0.1 to 0.5 ns | 3.475 ns, 1.149 ns, +0.093 ns, 0.475 to 0.507 ns; fanout 8 | full-5e (`clock_tree.tcl`) |
-| Routing | Metal2 to Metal5, no violation | 0 router violations, 0 antenna violations, no global-route overflow | full-5e |
-| Kit DRC | no violation | 0 (862 rules of the kit's deck) | full-5e sign-off |
-| Static IR drop | 3% per rail | 0.22% (2.67 mV) on VSS, 0.13% (1.53 mV) on VDD | full-5e sign-off |
-| Power, bench workload at typical | none given | 69.0 mW | full-5e sign-off |
-| Coverage, lines and branches | 90% | 99.2% and 98.3% | full-5e sign-off |
-| Mutants | 26 of 30, 14 of 20 control | 28 of 30 and 18 of 20 | full-5e sign-off |
-| Liberty views against flat timing | port slacks within 50 ps | 0.5 ps at most at slow and fast | full-5 hand-off views and sign-off (`make handoff-check`) |
+| Setup at slow, routed | 0 ns | -0.428 ns, 70 of 15,723 endpoints, TNS -8.6 ns; recovery -0.090 ns on 11 registers | full-6 sign-off |
+| Hold, routed | 0 ns | met at slow and fast, both modes, +0.028 ns at fast | full-6 sign-off |
+| Port skew | 0.5 ns from the mean | met (own script: core_clk port registers 2.599 to 3.241 ns, mean 2.761 ns) | full-6 sign-off, `clock_tree.tcl` |
+| Clock-pin slew | 150 ps at typical | met | full-6 sign-off |
+| Slew and capacitance limits | none over | none at slow; 1 pin at typical and 3 at fast, tie-off inputs of bank2 (`A_BIST_BM[17]`, `A_BIST_BM[18]`, `A_BIST_DIN[18]`) | full-6 sign-off |
+| Stage balance | every lift stage at least 5.22 ns | routed: all 16 stages, shortest 8.78 ns (grid issue); placed: grid issue 5.19 ns, grid read 5.10 ns | full-6 (`final-checks`), CI of `afe76ad` |
+| Fanout of lift registers | at most 32 loads | placed and routed: worst 29 | CI of `afe76ad`, full-6 |
+| RTL against the final netlist | no difference | none in 64 random runs of 20,000 cycles, the rest proved | full-6 sign-off |
+| Starting utilization | 52% | 51.84% | full-6 |
+| Outline | about 1.6:1, die at most 2,894,110 um2 | 1.601:1, die 2,144.64 x 1,349.46 um (2,894,110 um2) | full-6 |
+| Cells | about 33,000 (ceiling 66,000) | 46,386 cells in the synthesized netlist; 65,081 placed and routed, 6,913 registers, CAM_FIFO_DEPTH 4 | full-6 sign-off |
+| Scan | 8 chains of nearly equal length | 878 to 880 flops each, 3 lockup latches, shift simulated on the final netlist | full-6 |
+| Clock tree | register insertion 3.0 ns, spread 0.5 ns, fabric_clk within 0.25 ns, SRAM lead 0.1 to 0.5 ns | 3.555 ns, 1.089 ns, +0.022 ns, -0.089 ns (bank4) and 0.370 to 0.410 ns (the other seven); fanout 8 | full-6 (`clock_tree.tcl`) |
+| Routing | Metal2 to Metal5, no violation | 0 router violations, 0 antenna violations, no global-route overflow | full-6 |
+| Kit DRC | no violation | 0 (862 rules of the kit's deck) | full-6 sign-off |
+| Static IR drop | 3% per rail | 0.18% (2.17 mV) on VSS, 0.20% (2.34 mV) on VDD | full-6 sign-off |
+| Power, bench workload at typical | none given | 71.4 mW | full-6 sign-off |
+| Coverage, lines and branches | 90% | 99.2% and 98.3% | full-6 sign-off |
+| Mutants | 26 of 30, 14 of 20 control | 29 of 30 and 18 of 20 | full-6 sign-off |
+| Liberty views against flat timing | port slacks within 50 ps | 0.5 ps at most at slow and fast | full-6 hand-off views and sign-off (`make handoff-check`) |
 
 ## What is closed and what is open
 
