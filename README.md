@@ -74,7 +74,7 @@ the trunk, `fabric_clk` padded at its root, SRAM clocks led by 0.36 to
 hold repaired in a pass of its own, routing without `-allow_congestion`,
 antenna repair, a repair round on the routed and extracted database
 (`flow/eco.tcl`) that `make final` runs, and fill without decap. The
-hand-off views build from the Makefile and read back on run full-5
+hand-off views build from the Makefile and read back on run full-6
 (`doc/handoff.rst`), and the integration notes are in `doc/integration.rst`.
 
 Open, each with its figure in `signoff/pending`:
@@ -141,5 +141,5 @@ checks (`scripts/`) each print PASS or FAIL with their figures, and
 `scripts/own_checks.py` holds their misses to `signoff/pending`. Placement
 runs at 4 threads, the clock tree and finishing at 8, and routing and the
 repair round at 12 (at 6 and 8 up to run full-5), so that each stage
-repeats. The hand-off views were last built and read back on run full-5,
-before the repair round (`doc/handoff.rst`).
+repeats. The hand-off views were last built and read back on run full-6
+(`doc/handoff.rst`).
