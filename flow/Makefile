@@ -25,14 +25,16 @@ cts: place
 route: cts
 	$(ORFS) NUM_CORES=12 $@
 
-# Repair round on the routed and extracted design (eco.tcl, which leaves a
-# database alone that it has repaired already), then fill, the final stage
-# and the GDS. The round routes every signal net again on the kept guides,
-# at 12 threads.
+# Two repair rounds on the routed and extracted design (eco.tcl, which
+# leaves a round alone that it has run on the same database already), then
+# fill, the final stage and the GDS. Each round routes every signal net
+# again on the kept guides, at 12 threads.
 final eco: route
-	RESULTS=$(RESULTS_DIR) openroad -exit -no_init -threads 12 $(CURDIR)/eco.tcl \
-	    2>&1 | tee $(WORK_HOME)/logs/ihp-sg13g2/bev_fusion/base/5_2_route_eco.log; \
-	    test $${PIPESTATUS[0]} -eq 0
+	for round in 1 2; do \
+	    ECO_ROUND=$$round RESULTS=$(RESULTS_DIR) openroad -exit -no_init -threads 12 $(CURDIR)/eco.tcl \
+	        2>&1 | tee $(WORK_HOME)/logs/ihp-sg13g2/bev_fusion/base/5_2_route_eco$$round.log; \
+	    test $${PIPESTATUS[0]} -eq 0 || exit 1; \
+	done
 	$(ORFS) NUM_CORES=8 do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
 
 # The final stage without the repair round (runs full-2 to full-5)

@@ -1,15 +1,19 @@
 # ============================================================================
-# eco.tcl                      Repair round on the routed database
+# eco.tcl                      Repair rounds on the routed database
 # ============================================================================
-# Usage: RESULTS=<results folder> openroad -exit -no_init -threads 12 flow/eco.tcl
+# Usage: ECO_ROUND=1|2 RESULTS=<results folder> \
+#            openroad -exit -no_init -threads 12 flow/eco.tcl
 #
-# Runs between detailed routing (5_2_route.odb) and fill. The router's
-# database is kept as 5_2_route_before_eco.odb, so that a second round starts
-# from the router's result again; the repaired design replaces 5_2_route.odb.
-# On the extracted wires at slow and fast it repairs slew and load, then
-# setup, then hold in both modes, and moves only new and resized cells. It
-# then routes every signal net again on the kept and the new guides, at the
-# thread count that the caller pins.
+# Runs between detailed routing and fill, in two rounds. Round 1 starts from
+# the router's database, kept as 5_2_route_before_eco.odb, and writes
+# 5_2_route_eco1.odb; round 2 starts from that and writes 5_2_route.odb. On
+# the extracted wires at slow and fast a round sizes cells on the paths that
+# miss setup or recovery, then repairs slew and load and hold in both modes,
+# moves each SRAM tie cell beside its pin, and moves only new, resized and
+# moved cells. It then routes every signal net again on the kept and the new
+# guides, at the thread count that the caller pins. The second round repairs
+# what the first round's routing changed: run full-6 lost 0.45 ns between the
+# repair's own figure and sign-off's.
 
 set root    [file normalize [file join [file dirname [info script]] ..]]
 set results $::env(RESULTS)
@@ -32,28 +36,61 @@ foreach macro $macros {
     read_liberty -corner fast $kit/sg13g2_sram/lib/${macro}_fast_1p32V_m55C.lib
 }
 
-# The repaired database carries the checksum of this script as a property.
-# A router's database has none: it is kept and repaired. A database repaired
-# by this same script is left alone; one repaired by an older script is
-# repaired again from the router's database that was kept.
-set routed $results/5_2_route.odb
-set start  $results/5_2_route_before_eco.odb
-set script [lindex [exec md5sum [info script]] 0]
-set probe  $results/eco_mark.tcl
-set handle [open $probe w]
-puts $handle "read_db $routed"
-puts $handle {set mark [odb::dbStringProperty_find [ord::get_db_block] eco_script]}
-puts $handle {puts "ECO_MARK [expr {$mark eq {NULL} ? {none} : [$mark getValue]}]"}
-close $handle
-if {![regexp {ECO_MARK (\S+)} [exec openroad -exit -no_init $probe 2>@1] -> mark]} {
-    utl::error FLW 977 "Could not read the mark of $routed"
+# Each round's database carries a mark as a property: the checksum of this
+# script, the round and the mark of the database that the round started
+# from. A router's database has none. A round whose output carries the mark
+# that it would write now is not run again; after a new route, or with a
+# changed script, both rounds run again from the router's database.
+set round   [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+if {$round ni {1 2}} {
+    utl::error FLW 970 "ECO_ROUND must be 1 or 2, not '$round'"
 }
-if {$mark eq $script} {
-    utl::info FLW 976 "The routed database was repaired by this script already"
+set routed  $results/5_2_route.odb
+set router  $results/5_2_route_before_eco.odb
+set first   $results/5_2_route_eco1.odb
+set script  [lindex [exec md5sum [info script]] 0]
+
+proc mark_of {odb} {
+    if {![file exists $odb]} {
+        return missing
+    }
+    set probe $::results/eco_mark.tcl
+    set handle [open $probe w]
+    puts $handle "read_db $odb"
+    puts $handle {set mark [odb::dbStringProperty_find [ord::get_db_block] eco_script]}
+    puts $handle {puts "ECO_MARK [expr {$mark eq {NULL} ? {none} : [$mark getValue]}]"}
+    close $handle
+    if {![regexp {ECO_MARK (\S+)} [exec openroad -exit -no_init $probe 2>@1] -> mark]} {
+        utl::error FLW 977 "Could not read the mark of $odb"
+    }
+    return $mark
+}
+proc next_mark {round input_mark} {
+    lindex [exec md5sum << "$::script $round $input_mark"] 0
+}
+
+set routed_mark [mark_of $routed]
+if {$routed_mark eq "none"} {
+    # A new route: keep the router's database, and let no older first
+    # round stand.
+    file copy -force $routed $router
+    file delete -force $first
+}
+if {$round == 1} {
+    set start  $router
+    set output $first
+} else {
+    set start  $first
+    set output $routed
+}
+set start_mark [expr {$round == 1 ? "router" : [mark_of $start]}]
+if {$start_mark in {missing none}} {
+    utl::error FLW 971 "Round $round has no start database ($start: $start_mark)"
+}
+set mark [next_mark $round $start_mark]
+if {[file exists $output] && [mark_of $output] eq $mark} {
+    utl::info FLW 976 "Round $round was run on this database by this script already"
     exit
-}
-if {$mark eq "none"} {
-    file copy -force $routed $start
 }
 read_db $start
 
@@ -65,12 +102,16 @@ set_dont_use [list sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 \
                   sg13g2_decap_4 sg13g2_decap_8 sg13g2_fill_1 sg13g2_fill_2 \
                   sg13g2_antennanp]
 
-# Parasitics as in the hand-off views (doc/handoff.rst, section 2): the
-# kit's nominal OpenRCX rules, the cuts with the resistances of the kit's
-# technology LEF (the platform's LEF gives them none), and capacitance scaled
-# by 1.12 at slow and 0.88 at fast, as in sign-off's parasitic corners. The
-# cut resistances are set back afterwards, so that the database keeps its
-# own. adjust_rc scales from the extracted values, not from the last scaling.
+# Parasitics as in sign-off's parasitic corners: the kit's nominal OpenRCX
+# rules, the cuts with the resistances of the kit's technology LEF (the
+# platform's LEF gives them none), one extraction, and capacitance scaled by
+# 1.12 at slow and 0.88 at fast through the unit in each corner's SPEF
+# header. The cut resistances are set back afterwards, so that the database
+# keeps its own. adjust_rc is not used: it scales against the factor that it
+# was last given, even across extractions, so that the second extraction of
+# a session came out 1/0.88 times too large at both corners (runs/full-6.rst,
+# section on the repair round).
+set ::corner_spefs {}
 proc extract {name} {
     set file [open $::kit/sg13g2_stdcell/lef/sg13g2_tech.lef]
     set layer ""
@@ -96,14 +137,37 @@ proc extract {name} {
         dict set kept $layer [$db_layer getResistance]
         $db_layer setResistance $ohms
     }
-    extract_parasitics -ext_model_file $::kit/../libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-    foreach {corner factor} {slow 1.12 fast 0.88} {
-        adjust_rc -cc_factor $factor -gndc_factor $factor
-        write_spef $::results/${name}_$corner.spef
-        read_spef -corner $corner $::results/${name}_$corner.spef
+    if {![info exists ::process_corner]} {
+        define_process_corner -ext_model_index 0 nominal
+        set ::process_corner nominal
     }
+    extract_parasitics -ext_model_file $::kit/../libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+    set raw $::results/${name}.spef
+    write_spef $raw
     dict for {layer ohms} $kept {
         [$tech findLayer $layer] setResistance $ohms
+    }
+    set handle [open $raw]
+    set text [read $handle]
+    close $handle
+    file delete $raw
+    if {[regsub {\n\*C_UNIT 1 PF\n} $text "\n*C_UNIT @ PF\n" text] != 1} {
+        utl::error FLW 969 "No '*C_UNIT 1 PF' line in the extracted SPEF $raw"
+    }
+    set ::corner_spefs {}
+    foreach {corner factor} {slow 1.12 fast 0.88} {
+        set spef $::results/${name}_$corner.spef
+        set handle [open $spef w]
+        puts -nonewline $handle [string map [list "*C_UNIT @ PF" "*C_UNIT $factor PF"] $text]
+        close $handle
+        dict set ::corner_spefs $corner $spef
+    }
+    unset text
+    read_corner_spefs
+}
+proc read_corner_spefs {} {
+    dict for {corner spef} $::corner_spefs {
+        read_spef -corner $corner $spef
     }
 }
 
@@ -117,16 +181,21 @@ proc summary {title} {
 
 # The repair runs inside an incremental global route, which keeps the
 # router's guides and gives new ones to the nets that the repair makes or
-# changes. Setup is repaired by sizing and pin swaps alone: with parasitics
-# from extraction, its rebuffering, cloning and buffer removal build trees
-# from global routes and stop at RSZ-0074 (a route found to 1 of 3 pins) on
-# the routed database, and without the incremental route the router's net
-# callbacks crash (getPinGridPositions, addDirtyNet). Hold and load repair
-# insert buffers. Nets that the repair makes are estimated from placement;
-# every other net keeps its extracted parasitics.
-estimate_parasitics -placement
-extract 5_2_route_eco_before
-summary "Before the repair round"
+# changes; without it the router's net callbacks crash (addDirtyNet in
+# swapMaster, getPinGridPositions).
+#
+# Setup and recovery are repaired first, by sizing alone and with no
+# parasitic estimate in force, so that a resized cell's nets keep their
+# extracted wires: sizing changes no net and no pin name. Run full-6's round
+# sized with placement estimates in force, which replace the wires of every
+# net that a resized cell touches; its setup figure rose from -1.673 to
+# -0.753 ns in ten moves, and ended at +0.022 ns where sign-off found
+# -0.428. Rebuffering, cloning and buffer removal on extracted parasitics
+# stop at RSZ-0074 (a route found to 1 of 3 pins) on the routed database.
+# Pin swaps are left out, since a swapped pin would carry its old net's
+# extracted wire.
+extract 5_2_route_eco${round}_before
+summary "Round $round: before the repair"
 
 # ----------------------------------------------------------------------------
 # Repair
@@ -137,6 +206,17 @@ set before {}
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
+
+set_routing_layers -signal Metal2-Metal5
+global_route -start_incremental
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -sequence "sizeup" -phases "LEGACY" -verbose
+summary "Round $round: after setup sizing on the extracted wires"
+
+# Hold and load repair insert buffers, whose nets are estimated from
+# placement. Estimating replaces every net's parasitics, so the extracted
+# ones are read again after it: the sizing changed no wire.
+estimate_parasitics -placement
+read_corner_spefs
 
 # repair_design passes over nets that case analysis holds constant, so under
 # the functional constraints it never buffered the scan enable tree: in run
@@ -151,10 +231,7 @@ proc repair_electrical {} {
     set_case_analysis 0 [get_ports test_mode]
 }
 
-set_routing_layers -signal Metal2-Metal5
-global_route -start_incremental
 repair_electrical
-repair_timing -setup -setup_margin 0.02 -repair_tns 100 -sequence "sizeup,swap" -phases "LEGACY" -verbose
 repair_timing -hold -hold_margin 0.03 -verbose
 # Hold of the shift mode in a pass of its own, as at global route; then the
 # functional constraints again for the summary
@@ -165,6 +242,10 @@ read_sdc $root/constraints/bev_fusion_func.sdc
 set_propagated_clock [all_clocks]
 # Slew and load again for the hold buffers
 repair_electrical
+
+# Each SRAM tie-off input gets its tie cell beside the pin (flow/tie_cells.tcl)
+source $root/flow/tie_cells.tcl
+place_macro_ties 20.0
 
 # Only new and resized cells move: the others are locked while the rows are
 # legalised, and placed again after.
@@ -203,7 +284,7 @@ foreach net [$block getNets] {
     }
 }
 utl::info FLW 975 "[llength $changed] cells new, resized or moved; wires of $cleared nets cleared"
-global_route -end_incremental -congestion_report_file $results/congestion_eco.rpt
+global_route -end_incremental -congestion_report_file $results/congestion_eco${round}.rpt
 
 # A net without guides would be left open by the router (7,870 open nets on
 # run full-1's database, apparently since only the changed nets had
@@ -220,20 +301,24 @@ if {[llength $unguided] > 0} {
     utl::error FLW 974 "[llength $unguided] nets have no route guides, first [lrange $unguided 0 4]"
 }
 
-detailed_route -output_drc $results/5_2_route_eco_drc.rpt -verbose 1
+detailed_route -output_drc $results/5_2_route_eco${round}_drc.rpt -verbose 1
 # Rerouted nets can break antenna rules again.
 set rounds 0
 while {[check_antennas] && $rounds < 3} {
     repair_antennas
-    detailed_route -output_drc $results/5_2_route_eco_drc.rpt -verbose 1
+    detailed_route -output_drc $results/5_2_route_eco${round}_drc.rpt -verbose 1
     incr rounds
 }
 if {![design_is_routed]} {
     utl::error FLW 973 "The repair round left unrouted nets"
 }
 global_connect
-odb::dbStringProperty_create $block eco_script $script
-write_db $routed
+set property [odb::dbStringProperty_find $block eco_script]
+if {$property ne "NULL"} {
+    odb::dbProperty_destroy $property
+}
+odb::dbStringProperty_create $block eco_script $mark
+write_db $output
 
-extract 5_2_route_eco_after
-summary "After the repair round"
+extract 5_2_route_eco${round}_after
+summary "Round $round: after the repair and routing"
