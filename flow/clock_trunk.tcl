@@ -11,7 +11,8 @@
 
 source [file join [file dirname [info script]] clock_regions.tcl]
 set ::buffer    [[ord::get_db] findMaster sg13g2_buf_16]
-set gate_master sg13g2_slgcp_1
+set ::gate_master sg13g2_slgcp_1
+set gate_master $::gate_master
 
 # Longest trunk wire between two buffers, in um
 set ::trunk_step 400
@@ -68,11 +69,55 @@ proc sink_centre {sinks} {
     return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
 }
 
+# The tree builder moves the driver of each net on its list to the root of
+# that net's tree, near the centre of its sinks. A clock gate therefore ends
+# up among its registers, whatever else it clocks: on run full-6 the gate
+# u_label.u_fetch.u_gate_control, placed beside the statistics SRAM in the
+# north band, moved to its twelve registers in the south band (y 469 um)
+# after it had been given to the north hub. The north hub's tree then
+# spanned y 469 to 1,319 um, and the builder moved the hub itself to the
+# middle of that span, in the spine channel (1,303, 892 um): the north
+# band's west half, bank4's clock among it, was clocked through the channel
+# around bank4, 0.46 ns later than the east half. A gate with registers is
+# therefore moved to their centre here, before it is given to a region.
+proc register_centre {gate} {
+    set gclk [[$gate findITerm GCLK] getNet]
+    if {$gclk eq "NULL"} {
+        return ""
+    }
+    set sum_x 0
+    set sum_y 0
+    set count 0
+    foreach iterm [$gclk getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set master [[$iterm getInst] getMaster]
+        if {[$master isBlock] || ![$master isSequential] || [$master getName] eq $::gate_master} continue
+        lassign [[$iterm getInst] getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+        incr count
+    }
+    if {$count == 0} {
+        return ""
+    }
+    return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+}
+
+set ::gates_moved 0
 proc region_sinks {net} {
     set sinks {west {} south {} north {}}
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
-        lassign [[$iterm getInst] getLocation] x y
+        set inst [$iterm getInst]
+        lassign [$inst getLocation] x y
+        if {[[$inst getMaster] getName] eq $::gate_master} {
+            set centre [register_centre $inst]
+            if {$centre ne "" && [clock_region {*}$centre] ne [clock_region $x $y]} {
+                lassign $centre x y
+                $inst setLocation $x $y
+                incr ::gates_moved
+            }
+        }
         dict lappend sinks [clock_region $x $y] $iterm
     }
     return $sinks
@@ -146,6 +191,8 @@ set junction_y [expr {($::south_top + $::spine_bottom) / 2}]
 set root_net [add_buffer clktrunk_core_root $clock_net $::gap_x [expr {[$pin_box yMax] + 5 * $::dbu}]]
 set junction [add_run clktrunk_core_up $root_net \
     [list [list $::gap_x [expr {[$pin_box yMax] + 5 * $::dbu}]] [list $::gap_x $junction_y]]]
+
+utl::info FLW 983 "$::gates_moved clock gates moved to their registers' region"
 
 set hubs {}
 foreach region {south north west} {
