@@ -371,8 +371,10 @@ Every clock gate is open in the cycles in which the registers behind it must
 load, and closed in every other cycle of the functional mode. A register
 behind a closed gate holds its value. The gates that the RTL places are
 listed by register group in the table below. Synthesis adds one gate for each
-further group of at least four registers that share a load enable, and that
-gate is open exactly when the enable is 1.
+further group of at least four registers that share a load enable and that no
+gate of the RTL clocks, and that gate is open exactly when the enable is 1.
+A register behind a gate of the RTL takes any further load enable of its own
+through a hold multiplexer, so that no clock passes two gates.
 
 ==================================  ===========================================================
 Register group                      Gate open in a cycle in which

@@ -28,7 +28,17 @@ opt -purge
 # Registers that share an enable get one sg13g2_slgcp_1 in place of their
 # hold muxes. The gates that the RTL instantiates already have their test
 # enable, so only the new ones are tied to scan_en here.
+#
+# Registers that a gate of the RTL clocks already keep their own enable as a
+# hold mux. On run full-6 a second gate behind the first clocked its
+# registers up to 0.7 ns after the mean of all registers (two gate delays
+# and a second leaf tree), and its enable check, against a clock that the
+# first gate had already delayed, ended the worst setup path (-0.428 ns,
+# into the gate behind a camera's position gate).
 set rtl_gates [tee -q -s result.string select -list t:sg13g2_slgcp_1]
+select -set behind_rtl_gates t:sg13g2_slgcp_1 %co2:+\[GCLK,C\] t:\$_*DFF* %i
+tee -q -o $::env(REPORTS_DIR)/synth_behind_rtl_gates.txt select -count @behind_rtl_gates
+dffunmap -ce-only @behind_rtl_gates
 clockgate -pos sg13g2_slgcp_1 GATE:CLK:GCLK -min_net_size $::env(CLOCK_GATE_MIN_REGISTERS)
 
 yosys cd $::env(DESIGN_NAME)
