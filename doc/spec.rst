@@ -265,9 +265,12 @@ in Ukmerge-BEV ports and registers, section 4.
 object stream. ``fabric_clk`` (17.40 ns) runs the AXI4-Lite slave. Both come
 from one source with aligned rising edges and are timed as synchronous
 clocks. A register access crosses between them by a four-phase handshake. The
-fabric side raises a request level with the address and data held stable, the
-core performs the access and raises an acknowledge level with the response
-and read data, the fabric side drops the request, and the core then drops the
+fabric side loads the direction and address, and for a write the data, at the
+fabric edge that accepts the transfer, and raises a request level at that
+edge. They stay unchanged until the next transfer is accepted. A write with
+byte strobes other than 0xF raises no request and is refused at once. The core
+performs the access and raises an acknowledge level with the response and
+read data, the fabric side drops the request, and the core then drops the
 acknowledge. A write takes effect at the core edge that raises the
 acknowledge.
 
@@ -278,8 +281,12 @@ Each reset is active low and is released through a two-stage synchronizer in
 its own domain. ``core_rst_n`` asserts asynchronously for the datapath.
 ``fabric_rst_n`` is synchronized on assertion too, and the AXI4-Lite slave and
 every register that feeds the crossing are reset synchronously, so no
-register at the crossing changes except on a clock edge. Each domain sees the
-other reset through a two-stage synchronizer of its own.
+register at the crossing changes except on a clock edge. On the core side
+these are the acknowledge, its response and the read data. The core reset
+clears them through a two-stage synchronizer of its own, at the third core
+edge after the assertion, and the core answers a request only when both this
+synchronizer and the datapath reset are released. Each domain sees the other
+reset through a two-stage synchronizer of its own.
 
 The effect of each reset alone is listed in the table below.
 

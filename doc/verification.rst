@@ -148,53 +148,154 @@ CAM_ENABLE as a header arrives         headers dropped from a disabled camera's 
 3 Mutants
 =========
 
-The mutant check of ``signoff run signoff/bev_fusion.toml --only
-lock,design,bench,coverage,mutants -j 3`` on commit ``f0ba4b0`` caught 28 of
-the 30 drawn mutants and 18 of the 20 in control logic, against bars of 26
-and 14. The same run gave 99.2% line and 98.3% branch coverage.
+The mutant check of run full-6's whole sign-off caught 29 of the 30 drawn
+mutants and 18 of the 20 in control logic, against bars of 26 and 14. The
+same run gave 99.2% line and 98.3% branch coverage.
 
-Run full-2 left five survivors. The read-data mutant of the AXI4-Lite slave
-is now caught, because Ukmerge-BEV ports and registers, section 5, gives
-``csr_rdata`` outside a response and the directed run checks it in every
-cycle of a read cut by a core reset. The other four were read against the
-RTL again, and none changes a port. The reasons are given in the table
-below.
+3.1 Survivors
+-------------
+
+Three mutants survive run full-6. Each was read against the RTL and the
+specification, and none of them changes a port in any cycle. What each one
+changes is given in the table below.
 
 =============================================  ===============================================================
-Mutant                                         Reason
+Mutant                                         Change
 =============================================  ===============================================================
-``u_label.equiv_men`` stuck at 1               The equivalence memory is read in cycles without a request,
-                                               which breaks its enable rule (specification, section 7). Every
-                                               value is used from ``equiv_value`` in the cycle after its
-                                               read, before an extra read can replace it. A later use would
-                                               need a link that waits for the statistics port, and that
-                                               cannot occur because the statistics fetch ends two cycles
-                                               after the cell before the link, while the link reaches its
-                                               second root four cycles after it starts at the earliest.
-``u_label.u_fetch.run`` stuck at 1             The clock gate of the grid fetch stays open outside a scan,
-                                               which breaks its gate rule (specification, section 5.5).
-                                               Every register of the fetch then loads its own idle value
-                                               again.
-``u_axil.x_we``, the ``WRITE_ACCEPT`` match    ``x_we`` is set one cycle early, in ``IDLE`` with both write
-replaced by ``IDLE``                           valids high, and is left unchanged in ``WRITE_ACCEPT``. Every
-                                               transfer sets ``x_we`` for itself before it raises ``x_req``,
-                                               and ``x_we`` is used only by the transfer in progress.
-``u_core_srst.stage1`` stuck at 1              The synchronous core reset of ``x_ack``, ``x_err`` and
-                                               ``x_rdata`` is lost. ``x_ack`` follows ``x_req`` down in any
-                                               case, and ``x_err`` and ``x_rdata`` are read only with
-                                               ``x_ack``. While the core reset is asserted, the datapath
-                                               reset already blocks every new request. With ``test_mode`` at
-                                               1 the datapath reset is released two cycles before the
-                                               synchronous reset, but the fabric side raises no request
-                                               until it sees the core out of reset two fabric cycles later.
+22, ``u_core_srst.stage1`` stuck at 1          The core side of the crossing loses its synchronized core
+                                               reset. ``x_ack``, ``x_err`` and ``x_rdata`` are no longer
+                                               cleared at the third core edge after the assertion, and
+                                               ``srst_n`` no longer holds back a request. ``x_ack`` still
+                                               falls, because it follows ``x_req``, which the fabric side
+                                               drops at the first fabric edge that sees the acknowledge or
+                                               the core reset. An acknowledge raised before the assertion
+                                               is seen by the fabric side one or two core edges later,
+                                               before the third edge, so both designs give the same
+                                               response. ``x_err`` and ``x_rdata`` are loaded with every
+                                               acknowledge and read only with it. The datapath reset blocks
+                                               every request while the core reset is asserted. With
+                                               ``test_mode`` at 1 it is released two core cycles before
+                                               ``srst_n``, but the fabric side raises no request until it
+                                               sees the core out of reset, two fabric cycles after the
+                                               release.
+92, bit 0 of the ``WRITE_ACCEPT`` constant     The ``WRITE_ACCEPT`` match in the logic of ``x_we`` becomes
+inverted in the logic of ``u_axil.x_we``       the ``IDLE`` match. ``x_we`` is then set in ``IDLE`` whenever
+                                               both write valids are high outside a core reset, which
+                                               includes the edge that enters ``WRITE_ACCEPT`` one fabric
+                                               edge before the write is accepted, and it is left unchanged
+                                               in ``WRITE_ACCEPT``. The direction still holds the right
+                                               value from the edge that raises ``x_req`` until the
+                                               transfer ends, because a read clears it in ``READ_ACCEPT``. The
+                                               core reads ``x_we`` only with ``x_req`` high and the fabric
+                                               side only in ``RELEASE``.
+95, ``u_label.u_fetch.run`` stuck at 1         ``run`` is one net of the label unit after flattening, so
+                                               the mutant holds open all five clock gates on it: the label
+                                               control, the grid fetch, the scan, the statistics and the
+                                               resolve. Outside a scan and its records, every register
+                                               behind these gates has its own value as its next state,
+                                               because no scan starts, no grid word arrives, no cell is
+                                               done and no record is loaded.
 =============================================  ===============================================================
 
-The first two break a rule of the specification, but only in cycles whose
-extra loads and reads reach no port. The testbench sees only the ports,
-because the same runs simulate the synthesized and the final netlists, in
-which a clock gate's or a macro's enable of the RTL has no name to check
-against. An assertion on these enables can therefore not be written in the
-testbench, and none is written in the RTL, which stays as frozen.
+The specification gives the behaviour that two of them change, and the
+places are listed in the table below.
+
+=============================================  ===============================================================
+Mutant                                         Specification
+=============================================  ===============================================================
+22                                             Ukmerge-BEV bird's-eye-view fusion engine, section 5.2: the
+                                               core reset clears the acknowledge, its response and the read
+                                               data at the third core edge after the assertion. The mutant
+                                               breaks this, but the ports do not show it, because the
+                                               acknowledge also falls with the request.
+92                                             Section 5.1 of the same document: the direction is loaded at
+                                               the fabric edge that accepts the transfer. The mutant loads
+                                               it one fabric edge early, while no request is raised.
+95                                             Section 5.5 of the same document: the label unit control,
+                                               including the grid fetch, is clocked from the cycle that
+                                               starts a scan until the edge that hands over the last record,
+                                               and while the core reset is asserted.
+=============================================  ===============================================================
+
+The testbench checks only the ports, and at the ports the three mutants
+cannot be told from the RTL. Their internal signals cannot be checked
+either. The mutant check simulates each mutant as one flat netlist of the
+RTL, read without its assertions, in which the crossing registers and the
+clock gates keep only flattened names. The same runs simulate the
+synthesized and the final netlists, in which the gates are cloned and
+renamed, and a bench under sign-off makes no reference into the design. The
+three stay as survivors, which the bars allow for. No check was added to the
+testbench for them, so no new check had to be seen failing.
+
+3.2 Side-by-side simulation
+---------------------------
+
+Each survivor was put by hand into a copy of the RTL outside the
+repository, together with mutant 106 of the same draw (``u_axil.x_we``
+stuck at 1), which the mutant check catches, as a control. The edits are
+listed in the table below.
+
+=======  ======================================================================================
+Mutant   Edit of the copy
+=======  ======================================================================================
+22       ``sync2`` copy for ``u_core_srst`` with ``stage1 <= 1'b1``
+92       ``axil_slave`` copy with ``x_we <= 1'b1`` moved from ``WRITE_ACCEPT`` into ``IDLE``,
+         under ``!(core_in_reset | ~awvalid | ~wvalid)``
+95       ``label`` copy with ``assign run = 1'b1``
+106      ``axil_slave`` copy with its ``x_we`` output tied to 1
+=======  ======================================================================================
+
+A copy of the testbench instantiates the RTL and the four copies side by
+side and drives all five with the same inputs, its drivers following the
+RTL alone. At every falling core edge it compares the 263 output bits of
+each copy with those of the RTL. It was built with the kit's SRAM models
+and a latch model of ``sg13g2_slgcp_1``, and each of the ten runs of the
+testbench was started with the start state of the mutant check:
+
+.. code-block:: sh
+
+   verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+       --top-module bev_fusion_tb -j 3 -o side_by_side gate_model.sv \
+       RM_IHPSG13_1P_256x16_c2_bm_bist.v RM_IHPSG13_1P_256x64_c2_bm_bist.v \
+       RM_IHPSG13_1P_512x64_c2_bm_bist.v RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+       rtl/*.sv MUTANT_COPIES side_by_side_tb.sv
+   side_by_side RUN_PLUSARGS +period_ns=8.7 +verilator+seed+1 +verilator+rand+reset+1
+
+The results are listed in the table below. Every run ended with BENCH PASS.
+
+===============================================================================  =========  ===============  ==================
+Run                                                                              Cycles     Differences      Control 106,
+                                                                                            of 22, 92, 95    first difference
+===============================================================================  =========  ===============  ==================
+``test=workload +case=workload``                                                 141,549    0, 0, 0          cycle 587
+``test=single_bank +case=single_bank +window=7000``                              22,445     0, 0, 0          cycle 587
+``test=cases +case=smoke,r1_staggered,r4_frames``                                148,167    0, 0, 0          cycle 539
+``test=cases +case=r5_objects,r6_calibration +ready=random +seed=3``             102,401    0, 0, 0          cycle 587
+``test=cases +case=review_cases,random +ready=random +gaps=random +seed=5``      101,545    0, 0, 0          cycle 587
+``test=crossing +seed=11``                                                       24,841     0, 0, 0          cycle 539
+``test=crossing +seed=12 +axi=random``                                           28,067     0, 0, 0          cycle 539
+``test=resets +case=smoke +seed=13 +ready=random``                               184,292    0, 0, 0          cycle 539
+``test=resets +case=random +seed=17``                                            335,562    0, 0, 0          cycle 587
+``test=directed +seed=19``                                                       121,593    0, 0, 0          cycle 549
+===============================================================================  =========  ===============  ==================
+
+The three survivors differ from the RTL in none of the 1,210,462 compared
+cycles, among them a core reset, a fabric reset and both in every cycle of
+a write and of a read, and a core reset with ``test_mode`` at 1. The
+control differs in every run.
+
+The same comparison from random start states (``+verilator+rand+reset+2``,
+seeds 2 and 3) is not used as evidence. With seed 3 the copy in the place
+of mutant 92 differs from the RTL from cycle 553 on, and it still differs
+with the unchanged ``axil_slave`` put back. When the simulator starts with
+the core's datapath reset already low, a register with an asynchronous
+reset sees no reset edge, and one behind a closed clock gate keeps its
+start value. Here the lane's ``l_valid`` and the last valid flag of
+``project`` kept a 1, beats of cameras 3 and 1 retired that had never been
+granted, and their counts of pixels in flight wrapped, which held a write of
+EPOCH_PERIOD. Silicon resets these registers by level.
+With the all-ones start of the mutant check every register sees its reset
+edge.
 
 4 Gate-level and implementation checks
 ======================================

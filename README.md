@@ -105,11 +105,12 @@ platform's capacitance).
 Three mutants survive in the whole run of full-6, one of the 30 drawn and
 two of the 20 control mutants: the core reset synchronizer's first stage
 stuck at 1, an inverted constant bit in the AXI4-Lite write condition, and
-the label fetch's run flag stuck at 1. The first two were not read for
-their effect in this round. The third keeps a clock gate active outside
-the cycles that the specification gives, as in earlier runs; the bench sees
-only the ports and the mutant check strips RTL assertions, so no check can
-catch it (`doc/verification.rst`, section 3).
+the label unit's run enable stuck at 1. None of them changes a port. Side by
+side with the RTL through the ten bench runs, they gave no output difference
+in 1,210,462 cycles, while a caught mutant differed in every run. They
+change only the crossing's reset and the time at which it loads the
+direction, and the label unit's clock gates, which the bench cannot see
+(Ukmerge-BEV verification plan, section 3).
 
 ## Tools
 
