@@ -150,7 +150,19 @@ CAM_ENABLE as a header arrives         headers dropped from a disabled camera's 
 
 The mutant check of run full-6's whole sign-off caught 29 of the 30 drawn
 mutants and 18 of the 20 in control logic, against bars of 26 and 14. The
-same run gave 99.2% line and 98.3% branch coverage.
+same run gave 99.2% line and 98.3% branch coverage. ``signoff run
+signoff/bev_fusion.toml --only lock,design,bench,mutants -j 3`` on commit
+``d56fe23`` gave the same counts with the same three survivors, after all
+ten bench runs passed. Its lines are given below.
+
+.. code-block:: text
+
+   PASS  bench        14 of 14 items passed, 498 s
+   PASS  mutants      2 of 2 items passed, 1012 s
+           note: survivor 22 (all): rtl/sync2.sv:14: u_core_srst.stage1 stuck at 1
+           note: survivor 92 (control): rtl/axil_slave.sv:98: bit 0 of a constant inverted in
+                 'if (core_in_reset | ~awvalid | ~wvalid) begin', in the logic of u_axil.x_we
+           note: survivor 95 (control): rtl/label.sv:43: u_label.u_fetch.run stuck at 1
 
 3.1 Survivors
 -------------
