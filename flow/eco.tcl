@@ -69,12 +69,16 @@ proc next_mark {round input_mark} {
     lindex [exec md5sum << "$::script $round $input_mark"] 0
 }
 
+# Until round 2 has written it, 5_2_route.odb is the router's database and
+# has no mark. Round 1 keeps a copy of it; if that differs from the copy
+# kept before, the route is new and no older first round stands.
 set routed_mark [mark_of $routed]
-if {$routed_mark eq "none"} {
-    # A new route: keep the router's database, and let no older first
-    # round stand.
-    file copy -force $routed $router
-    file delete -force $first
+if {$round == 1 && $routed_mark eq "none"} {
+    if {![file exists $router] ||
+        [lindex [exec md5sum $router] 0] ne [lindex [exec md5sum $routed] 0]} {
+        file copy -force $routed $router
+        file delete -force $first
+    }
 }
 if {$round == 1} {
     set start  $router
