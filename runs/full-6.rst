@@ -112,6 +112,11 @@ After the round                         setup -1.000 ns, TNS -146.8 ns; hold
 After the round, the flow's report      setup -0.06 ns, TNS -0.06 ns
 ======================================  ======================================
 
+The figure after the round is wrong: its extraction came out 1/0.88 times
+too large at both corners, because ``adjust_rc`` scales against the factor
+that it was given last, even across extractions (``full-6r.rst``,
+section 2). Sign-off's -0.428 ns is the design's figure.
+
 5 Whole sign-off run
 ====================
 

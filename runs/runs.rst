@@ -62,6 +62,14 @@ full-6      20d0bd0   routed,    -0.428       -8.6         +0.028        0      
                       round,
                       GDS,
                       sign-off
+full-6r     d1c2043   second     -0.094       -0.42        +0.031        0         0      1,126,650    ``full-6r.rst``
+            on        repair
+            full-6    round,
+                      GDS,
+                      sign-off
+full-7      dab4eac   cts        -0.118 own   -0.81 own    +0.05 own     not run   not    not kept     ``full-7.rst``
+full-7      055dc83   global     -0.01 flow   -0.01 flow   +0.05 flow    see       not    not kept     ``full-7.rst``
+                      route                                              record    run
 ==========  ========  =========  ===========  ===========  ============  ========  =====  ===========  ====================
 
 The overflow of place-0 and place-1 is that of a global-route trial on the

@@ -10,18 +10,29 @@ neighbour's 144-bit bus passes through in two register stages. The block is one
 flat macro on IHP SG13G2 at 115 MHz, hardened with OpenROAD-flow-scripts and the
 project's own Tcl hooks.
 
-![Routed layout of run full-6, Metal2 to TopMetal1](runs/full-6.png)
+![Routed layout of run full-6r, Metal2 to TopMetal1](runs/full-6r.png)
 
-The figures below come from run full-6, built from an empty build folder
-by the flow of commit `20d0bd0` (its earlier stages ran at `afe76ad`, with
-equal files), whose design and flow files equal those of this commit, and
-from its whole sign-off run with `--record` (`runs/signoff.csv`,
-`runs/full-6.rst`). The design is not signed off. The whole run ended
-SIGNOFF FAIL. `rtl` failed only on its stale pending row (it found no
-difference from the RTL), which is now removed, and slack and electrical
-are open under their rows. Hold is met, and 26 checks pass, among them DRC
-(862 rules, 0 violations), LVS, equiv, gatesim, antenna, routing, clocks,
-IR drop, power, bench, coverage and mutants.
+The figures below come from run full-6r: run full-6's design and flow
+(commit `20d0bd0`, earlier stages at `afe76ad` with equal files), and a
+second repair round on its routed database by the round of commit
+`d1c2043`, with its whole sign-off run (`--record`, `runs/signoff.csv`,
+`runs/full-6r.rst`). The design is not signed off. The whole run ended
+SIGNOFF FAIL: `electrical` failed only on its stale pending row (every one
+of its items passed), which is now removed, and `slack` is open under its
+row (setup -0.094 ns on 8 endpoints). Hold and recovery are met, and 27
+checks pass, among them DRC (862 rules, 0 violations), LVS, equiv,
+gatesim, rtl, antenna, routing, clocks, IR drop, power, bench, coverage
+and mutants.
+
+This commit's flow differs from run full-6r's in synthesis (no clock gate
+behind a gate of the RTL), the clock trunk (gates given to their
+registers' region), placement (SRAM tie cells beside their pins), the
+global-route hook (clock nets on placement parasitics) and the repair
+rounds (two, from `make final`). Run full-7, at this flow, was not finished
+when these figures were written: its clock-tree database meets every
+clock-tree target on placement parasitics, and its global-route stage
+ended at setup -0.01 ns and hold +0.05 ns on its own estimates
+(`runs/full-7.rst`). Nothing of it is signed off.
 
 ## Targets
 
@@ -30,27 +41,27 @@ IR drop, power, bench, coverage and mutants.
 | Sustained grid updates in 40,000 cycles | at least 20,000 | 34,348 | bench `test=workload` |
 | Lift latency, no contention | at most 24 cycles | 17 | bench `test=workload` |
 | Single-bank update rate | 1 per 2 cycles | 3,500 in 7,000 cycles | bench `test=single_bank` |
-| Setup at slow, placed | WNS no worse than -0.44 ns | -0.019 ns, TNS -0.02 ns (own script) | CI placement of commit `afe76ad` |
-| Setup at slow, routed | 0 ns | -0.428 ns, 70 of 15,723 endpoints, TNS -8.6 ns; recovery -0.090 ns on 11 registers | full-6 sign-off |
-| Hold, routed | 0 ns | met at slow and fast, both modes, +0.028 ns at fast | full-6 sign-off |
-| Port skew | 0.5 ns from the mean | met (own script: core_clk port registers 2.599 to 3.241 ns, mean 2.761 ns) | full-6 sign-off, `clock_tree.tcl` |
-| Clock-pin slew | 150 ps at typical | met | full-6 sign-off |
-| Slew and capacitance limits | none over | none at slow; 1 pin at typical and 3 at fast, tie-off inputs of bank2 (`A_BIST_BM[17]`, `A_BIST_BM[18]`, `A_BIST_DIN[18]`) | full-6 sign-off |
-| Stage balance | every lift stage at least 5.22 ns | routed: all 16 stages, shortest 8.78 ns (grid issue); placed: grid issue 5.19 ns, grid read 5.10 ns | full-6 (`final-checks`), CI of `afe76ad` |
-| Fanout of lift registers | at most 32 loads | placed and routed: worst 29 | CI of `afe76ad`, full-6 |
-| RTL against the final netlist | no difference | none in 64 random runs of 20,000 cycles, the rest proved | full-6 sign-off |
-| Starting utilization | 52% | 51.84% | full-6 |
-| Outline | about 1.6:1, die at most 2,894,110 um2 | 1.601:1, die 2,144.64 x 1,349.46 um (2,894,110 um2) | full-6 |
-| Cells | about 33,000 (ceiling 66,000) | 46,386 cells in the synthesized netlist; 65,081 placed and routed, 6,913 registers, CAM_FIFO_DEPTH 4 | full-6 sign-off |
-| Scan | 8 chains of nearly equal length | 878 to 880 flops each, 3 lockup latches, shift simulated on the final netlist | full-6 |
-| Clock tree | register insertion 3.0 ns, spread 0.5 ns, fabric_clk within 0.25 ns, SRAM lead 0.1 to 0.5 ns | 3.555 ns, 1.089 ns, +0.022 ns, -0.089 ns (bank4) and 0.370 to 0.410 ns (the other seven); fanout 8 | full-6 (`clock_tree.tcl`) |
-| Routing | Metal2 to Metal5, no violation | 0 router violations, 0 antenna violations, no global-route overflow | full-6 |
-| Kit DRC | no violation | 0 (862 rules of the kit's deck) | full-6 sign-off |
-| Static IR drop | 3% per rail | 0.18% (2.17 mV) on VSS, 0.20% (2.34 mV) on VDD | full-6 sign-off |
-| Power, bench workload at typical | none given | 71.4 mW | full-6 sign-off |
-| Coverage, lines and branches | 90% | 99.2% and 98.3% | full-6 sign-off |
-| Mutants | 26 of 30, 14 of 20 control | 29 of 30 and 18 of 20 | full-6 sign-off |
-| Liberty views against flat timing | port slacks within 50 ps | 0.5 ps at most at slow and fast | full-6 hand-off views and sign-off (`make handoff-check`) |
+| Setup at slow, placed | WNS no worse than -0.44 ns | -0.075 ns, TNS -0.34 ns (own script) | CI placement of commit `757da17` |
+| Setup at slow, routed | 0 ns | -0.094 ns, 8 of 15,723 endpoints, TNS -0.42 ns; recovery met | full-6r sign-off |
+| Hold, routed | 0 ns | met at slow and fast, both modes, +0.031 ns at fast | full-6r sign-off |
+| Port skew | 0.5 ns from the mean | met: core_clk 0.412 ns at slow, fabric_clk 0.018 ns | full-6r sign-off |
+| Clock-pin slew | 150 ps at typical | 43 ps | full-6r sign-off |
+| Slew, capacitance and fanout limits | none over | none at slow, typical or fast, in either mode | full-6r sign-off |
+| Stage balance | every lift stage at least 5.22 ns | routed: all 16 stages, shortest 8.82 ns (grid issue); placed: grid issue 4.20 ns, grid read 5.20 ns | full-6r (`final-checks`), CI of `757da17` |
+| Fanout of lift registers | at most 32 loads | placed: worst 28; routed: worst 29 | CI of `757da17`, full-6r |
+| RTL against the final netlist | no difference | none in the random runs, the rest proved | full-6r sign-off |
+| Starting utilization | 52% | 51.84% | full-6r |
+| Outline | about 1.6:1, die at most 2,894,110 um2 | 1.601:1, die 2,144.64 x 1,349.46 um (2,894,110 um2) | full-6r |
+| Cells | about 33,000 (ceiling 66,000) | 46,386 cells in the synthesized netlist, 6,913 registers, CAM_FIFO_DEPTH 4; 46,654 at this commit's synthesis | full-6r sign-off; full-7 |
+| Scan | 8 chains of nearly equal length | 878 to 880 flops each, 3 lockup latches, shift simulated on the final netlist | full-6r |
+| Clock tree | register insertion 3.0 ns, spread 0.5 ns, fabric_clk within 0.25 ns, SRAM lead 0.1 to 0.5 ns | routed: 3.556 ns, 1.072 ns, +0.008 ns, -0.082 ns (bank4) and 0.368 to 0.412 ns (the other seven); at this commit's flow, on the clock-tree database only: 2.809 ns, 0.424 ns, +0.035 ns, 0.333 to 0.448 ns | full-6r (`clock_tree.tcl`); full-7 clock-tree database |
+| Routing | Metal2 to Metal5, no violation | 0 router violations, 0 antenna violations, no global-route overflow | full-6r |
+| Kit DRC | no violation | 0 (862 rules of the kit's deck) | full-6r sign-off |
+| Static IR drop | 3% per rail | 0.18% (2.17 mV) on VSS, 0.20% (2.34 mV) on VDD | full-6r sign-off |
+| Power, bench workload at typical | none given | 71.4 mW | full-6r sign-off |
+| Coverage, lines and branches | 90% | 99.2% and 98.3% | full-6r sign-off |
+| Mutants | 26 of 30, 14 of 20 control | 29 of 30 and 18 of 20 | full-6r sign-off |
+| Liberty views against flat timing | port slacks within 50 ps | 0.5 ps at most at slow and fast | full-6r hand-off views and sign-off (`make handoff-check`) |
 
 ## What is closed and what is open
 
@@ -72,45 +83,52 @@ hubs placed by query, leaf trees by the tree builder, region balancing at
 the trunk, `fabric_clk` padded at its root, SRAM clocks led by 0.36 to
 0.45 ns), `scan_en` held at 0 for the timing repairs with the shift mode's
 hold repaired in a pass of its own, routing without `-allow_congestion`,
-antenna repair, a repair round on the routed and extracted database
-(`flow/eco.tcl`) that `make final` runs, and fill without decap. The
-hand-off views build from the Makefile and read back on run full-6
-(`doc/handoff.rst`), and the integration notes are in `doc/integration.rst`.
+antenna repair, two repair rounds on the routed and extracted database
+(`flow/eco.tcl`) that `make final` runs, and fill without decap. In this
+commit's flow, synthesis puts no clock gate behind a gate of the RTL, each
+clock gate is given to its registers' region before the hubs are placed,
+the SRAM tie cells sit beside their pins, and the global-route hook times
+the clock nets on placement parasitics. The hand-off views build from the
+Makefile and read back on run full-6r (`doc/handoff.rst`), and the
+integration notes are in `doc/integration.rst`.
 
 Open, each with its figure in `signoff/pending`:
 
-- Setup at slow, -0.428 ns after the repair round, and recovery -0.090 ns
-  on eleven registers that the reset change added to the reset tree. Most
-  setup misses start at `u_label.cell_record` in the north band, where the
-  routed clock tree came out latest; the others end at clock gates that
-  synthesis added, at bank4's data pins and in the AXI4-Lite decode.
-- Slew at typical and fast on two tie-off inputs of bank2, each driven by
-  its own tie cell (none at slow, where run full-5e had 90 slew and 40
-  capacitance pins).
-- The own clock-tree check: register insertion 3.555 ns and spread
-  1.089 ns, from the north band and registers behind nested clock gates,
-  and bank4's SRAM clock 0.089 ns after its earliest read register, since
-  its clock came out 0.38 ns later routed than on the tree.
-- Stage balance on the placed database (the CI check): grid issue 5.19 ns
-  and grid read 5.10 ns against 5.22; after routing every stage passes.
+- Setup at slow, -0.094 ns on 8 endpoints after the second repair round
+  (run full-6r): two enables of clock gates that synthesis placed behind
+  gates of the RTL, three of bank4's data pins, the statistics SRAM's
+  memory enable and two output registers of `project`. Sizing on the
+  extracted wires could not close them. This commit's synthesis removes
+  the gates behind gates; its run, full-7, is not yet routed.
+- The own clock-tree check on the routed design (run full-6r): register
+  insertion 3.556 ns and spread 1.072 ns, from registers behind those
+  gates, and bank4's SRAM clock 0.082 ns after its earliest read register,
+  because the north hub's tree was rooted in the spine channel. With both
+  causes removed, run full-7's clock-tree database meets every target on
+  placement parasitics; the routed figures are still to come.
+- Stage balance on the placed database (the CI check): grid issue 4.20 ns
+  and grid read 5.20 ns against 5.22 in CI of `757da17`; after routing
+  every stage passes (8.82 ns the shortest).
 - Release 1.0 waits for a whole sign-off run that passes.
 
-Closed in this round: `rtl` (no difference from the RTL, after the reset
-change), the routed fanout (the enable registers of cloned gates are
-copied), and slew and capacitance at slow (repair with `scan_en` and
-`test_mode` free of case analysis, which `repair_design` needs to see the
-scan enable tree, and load repair at global route on 1.4 times the
-platform's capacitance).
+Closed in this round: `electrical` (no slew, capacitance or fanout miss at
+any corner in run full-6r: the SRAM tie cells moved beside their pins) and
+recovery (sized on the extracted wires). The repair round now sees
+sign-off's figures: its extraction scaled each corner through the SPEF's
+unit instead of `adjust_rc`, which had made run full-6's second extraction
+1/0.88 times too large, and setup is sized with the extracted wires kept
+on resized cells (`runs/full-6r.rst`, section 2).
 
-Three mutants survive in the whole run of full-6, one of the 30 drawn and
-two of the 20 control mutants: the core reset synchronizer's first stage
-stuck at 1, an inverted constant bit in the AXI4-Lite write condition, and
-the label unit's run enable stuck at 1. None of them changes a port. Side by
-side with the RTL through the ten bench runs, they gave no output difference
-in 1,210,462 cycles, while a caught mutant differed in every run. They
-change only the crossing's reset and the time at which it loads the
-direction, and the label unit's clock gates, which the bench cannot see
-(Ukmerge-BEV verification plan, section 3).
+Three mutants survive in the whole run of full-6r, as in full-6, one of
+the 30 drawn and two of the 20 control mutants: the core reset
+synchronizer's first stage stuck at 1, an inverted constant bit in the
+AXI4-Lite write condition, and the label unit's run enable stuck at 1.
+None of them changes a port. Side by side with the RTL through the ten
+bench runs, they gave no output difference in 1,210,462 cycles, while a
+caught mutant differed in every run. They change only the crossing's reset
+and the time at which it loads the direction, and the label unit's clock
+gates, which the bench cannot see (Ukmerge-BEV verification plan,
+section 3).
 
 ## Tools
 
@@ -130,7 +148,7 @@ are the kit's.
 | `make cases` | regenerate `tests/cases/` from the reference model |
 | `make bench` | `signoff run signoff/bev_fusion.toml --only lock,design,bench` |
 | `make place` | synthesis, floorplan and placement in `build/flow` |
-| `make final` | the clock tree, routing, the repair round on the routed database (`flow/eco.tcl`), fill and GDS; `make -C flow final-noeco` stops short of the round |
+| `make final` | the clock tree, routing, two repair rounds on the routed database (`flow/eco.tcl`), fill and GDS; `make -C flow final-noeco` stops short of the rounds |
 | `make signoff` | the whole flow and the whole sign-off run |
 | `make handoff` | GDS, LEF, Liberty and SPEF at slow and fast, netlists and the integration SDC in `build/handoff`, from the routed database (`doc/handoff.rst`) |
 | `make handoff-check` | reads every view back; the Liberty check needs a sign-off run of the same database (`SIGNOFF_OUT`, default `build/signoff/bev_fusion`) |
@@ -142,5 +160,5 @@ checks (`scripts/`) each print PASS or FAIL with their figures, and
 `scripts/own_checks.py` holds their misses to `signoff/pending`. Placement
 runs at 4 threads, the clock tree and finishing at 8, and routing and the
 repair round at 12 (at 6 and 8 up to run full-5), so that each stage
-repeats. The hand-off views were last built and read back on run full-6
+repeats. The hand-off views were last built and read back on run full-6r
 (`doc/handoff.rst`).
