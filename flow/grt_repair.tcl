@@ -51,9 +51,6 @@ proc scale_capacitance {factor} {
 }
 
 source $::env(FLOW_SCRIPTS)/repair_electrical.tcl
-# Setup and hold are repaired with the clock nets on placement parasitics
-# and the other nets on global routes (flow/clock_parasitics.tcl)
-source $::env(FLOW_SCRIPTS)/clock_parasitics.tcl
 
 # The reroutes between repairs may leave overflow (run full-6 stopped at
 # GRT-0116 after 722 setup buffers); the stage's own global route after this
@@ -74,7 +71,7 @@ estimate_parasitics -global_routing
 repair_electrical
 reroute
 scale_capacitance 1.0
-clock_parasitics_from_placement
+estimate_parasitics -global_routing
 
 repair_timing_helper -setup
 reroute
@@ -84,7 +81,7 @@ estimate_parasitics -global_routing
 repair_electrical
 reroute
 scale_capacitance 1.0
-clock_parasitics_from_placement
+estimate_parasitics -global_routing
 
 # ----------------------------------------------------------------------------
 # Hold in both modes
@@ -92,7 +89,7 @@ clock_parasitics_from_placement
 
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 read_sdc $::env(SHIFT_SDC)
-clock_parasitics_from_placement
+estimate_parasitics -global_routing
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 read_sdc $::env(TIMING_SDC)
 reroute
@@ -105,7 +102,7 @@ estimate_parasitics -global_routing
 repair_electrical
 reroute
 scale_capacitance 1.0
-clock_parasitics_from_placement
+estimate_parasitics -global_routing
 
 report_worst_slack -max
 report_worst_slack -min

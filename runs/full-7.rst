@@ -34,8 +34,8 @@ centre before it is given to a region      driver to the root of its tree; run f
 SRAM tie cells beside their pins after     bank2's tie cells stood up to 1,349 um from
 global placement                           their pins (run full-6)
 (``flow/place_scan.tcl``)
-Global-route hook: clock nets on           section 3
-placement parasitics for setup and hold
+Global-route hook: clock nets on           section 3; taken back after
+placement parasitics for setup and hold    routing (section 4)
 Two repair rounds on the routed database   ``runs/full-6r.rst``
 =========================================  =============================================
 
@@ -102,9 +102,11 @@ that hold repair; it wrote no database.
 
 In run full-6 too, the global-route estimate of the north mean was 0.24 ns
 late against the placement estimate, and the placement estimate came
-within 0.04 ns of the routed value. The hook now repairs setup and hold
-with every net of the clock network on placement parasitics and every
-other net on global routes (``flow/clock_parasitics.tcl``). It was tried
+within 0.04 ns of the routed value. Taking the estimate for an artifact,
+the hook was changed at ``055dc83`` to repair setup and hold with every
+net of the clock network on placement parasitics and every other net on
+global routes (``flow/clock_parasitics.tcl`` of that commit; section 4
+shows that the estimate was right in this run). It was tried
 on this database in a session of its own, with the hook's layer settings
 and two corners. There the router's estimate was less late than in the
 flow's start (bank4's clock 2.481 ns, against 2.333 ns on placement), and
@@ -139,6 +141,47 @@ Stage's own global route                  no overflow; 134 diodes for 142
 ========================================  =========================================
 
 Run full-6 left this stage at setup -0.45 ns (TNS -12.5 ns) and hold
--0.07 ns. Detailed routing, the two repair rounds and the final stage had
-not ended when this record was written; the figures of the routed design
-are not known yet.
+-0.07 ns.
+
+4 Detailed route
+================
+
+Detailed routing ended with no violation after one antenna round. The
+routed design, extracted by the first repair round
+(``5_2_route_eco1_before_slow.spef``), showed that the router's estimate
+had been right: the detailed router followed the detouring guides, and
+the trunk segment from ``clktrunk_core_north_0`` to
+``clktrunk_core_north_1`` took 0.70 ns (0.769 to 1.467 ns), against
+0.145 ns in run full-6. The north band came out late, as the global
+route had said. The own clock-tree check on that database gave the
+figures below.
+
+===================================  ===========  ===========  ==========
+Figure, routed and extracted         full-6       full-7       target
+===================================  ===========  ===========  ==========
+core_clk register insertion, max     3.555 ns     3.301 ns     3.0 ns
+core_clk register spread             1.089 ns     1.058 ns     0.5 ns
+core_clk mean, south / north / west  2.915 /      2.640 /
+                                     2.952 /      3.228 /
+                                     2.733 ns     2.589 ns
+fabric_clk mean against core_clk     +0.022 ns    -0.177 ns    0.25 ns
+SRAM clock leads                     -0.089 to    0.338 to     0.1 to
+                                     0.410 ns     0.488 ns     0.5 ns
+===================================  ===========  ===========  ==========
+
+The gates behind gates are gone and every SRAM lead is met, but the north
+band is 0.59 ns after the south. The first repair round began at setup
+-1.429 ns (TNS -150.2 ns) and hold -0.426 ns, with slew up to 4.38 ns at
+``u_grid.bank_capture`` outputs and their loads, none of which the
+global-route hook had seen. Setup sizing on the extracted wires reached
+-1.040 ns (TNS -9.2 ns). The repair rounds and the final stage had not
+ended when this record was written.
+
+Timing the clock nets on placement parasitics at global route hid a delay
+that was real in this run, so the hook's change of ``055dc83`` is taken
+back (the hook again times every net on global routes). The cause to
+remove is the detour itself: the north trunk's path through the spine
+channel, whose capacity the router found used up in this run and not in
+run full-6. Why it was used up (the moved tie cells at bank4 and bank5's
+north edge, logic placed in the channel, or the hold multiplexers) was
+not found. The slew at the bank capture outputs was not read either.

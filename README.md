@@ -26,13 +26,15 @@ and mutants.
 
 This commit's flow differs from run full-6r's in synthesis (no clock gate
 behind a gate of the RTL), the clock trunk (gates given to their
-registers' region), placement (SRAM tie cells beside their pins), the
-global-route hook (clock nets on placement parasitics) and the repair
-rounds (two, from `make final`). Run full-7, at this flow, was not finished
-when these figures were written: its clock-tree database meets every
-clock-tree target on placement parasitics, and its global-route stage
-ended at setup -0.01 ns and hold +0.05 ns on its own estimates
-(`runs/full-7.rst`). Nothing of it is signed off.
+registers' region), placement (SRAM tie cells beside their pins) and the
+repair rounds (two, from `make final`). Run full-7 used these changes, with
+a global-route hook that timed the clock nets on placement parasitics,
+which is now taken back. Its clock-tree database met every clock-tree
+target on placement parasitics. Once routed, the north trunk's detour
+through the spine channel put the north band 0.59 ns late, and its first
+repair round began at setup -1.429 ns and hold -0.426 ns
+(`runs/full-7.rst`). It had not finished when these figures were written,
+and nothing of it is signed off.
 
 ## Targets
 
@@ -54,7 +56,7 @@ ended at setup -0.01 ns and hold +0.05 ns on its own estimates
 | Outline | about 1.6:1, die at most 2,894,110 um2 | 1.601:1, die 2,144.64 x 1,349.46 um (2,894,110 um2) | full-6r |
 | Cells | about 33,000 (ceiling 66,000) | 46,386 cells in the synthesized netlist, 6,913 registers, CAM_FIFO_DEPTH 4; 46,654 at this commit's synthesis | full-6r sign-off; full-7 |
 | Scan | 8 chains of nearly equal length | 878 to 880 flops each, 3 lockup latches, shift simulated on the final netlist | full-6r |
-| Clock tree | register insertion 3.0 ns, spread 0.5 ns, fabric_clk within 0.25 ns, SRAM lead 0.1 to 0.5 ns | routed: 3.556 ns, 1.072 ns, +0.008 ns, -0.082 ns (bank4) and 0.368 to 0.412 ns (the other seven); at this commit's flow, on the clock-tree database only: 2.809 ns, 0.424 ns, +0.035 ns, 0.333 to 0.448 ns | full-6r (`clock_tree.tcl`); full-7 clock-tree database |
+| Clock tree | register insertion 3.0 ns, spread 0.5 ns, fabric_clk within 0.25 ns, SRAM lead 0.1 to 0.5 ns | routed: 3.556 ns, 1.072 ns, +0.008 ns, -0.082 ns (bank4) and 0.368 to 0.412 ns (the other seven); run full-7: 2.809 ns, 0.424 ns, +0.035 ns, 0.333 to 0.448 ns on its clock-tree database, and 3.301 ns, 1.058 ns, -0.177 ns, 0.338 to 0.488 ns routed, before its repair rounds | full-6r (`clock_tree.tcl`); full-7 |
 | Routing | Metal2 to Metal5, no violation | 0 router violations, 0 antenna violations, no global-route overflow | full-6r |
 | Kit DRC | no violation | 0 (862 rules of the kit's deck) | full-6r sign-off |
 | Static IR drop | 3% per rail | 0.18% (2.17 mV) on VSS, 0.20% (2.34 mV) on VDD | full-6r sign-off |
@@ -87,8 +89,7 @@ antenna repair, two repair rounds on the routed and extracted database
 (`flow/eco.tcl`) that `make final` runs, and fill without decap. In this
 commit's flow, synthesis puts no clock gate behind a gate of the RTL, each
 clock gate is given to its registers' region before the hubs are placed,
-the SRAM tie cells sit beside their pins, and the global-route hook times
-the clock nets on placement parasitics. The hand-off views build from the
+and the SRAM tie cells sit beside their pins. The hand-off views build from the
 Makefile and read back on run full-6r (`doc/handoff.rst`), and the
 integration notes are in `doc/integration.rst`.
 
@@ -99,13 +100,16 @@ Open, each with its figure in `signoff/pending`:
   gates of the RTL, three of bank4's data pins, the statistics SRAM's
   memory enable and two output registers of `project`. Sizing on the
   extracted wires could not close them. This commit's synthesis removes
-  the gates behind gates; its run, full-7, is not yet routed.
+  the gates behind gates; run full-7 with it is not yet repaired.
 - The own clock-tree check on the routed design (run full-6r): register
   insertion 3.556 ns and spread 1.072 ns, from registers behind those
   gates, and bank4's SRAM clock 0.082 ns after its earliest read register,
   because the north hub's tree was rooted in the spine channel. With both
-  causes removed, run full-7's clock-tree database meets every target on
-  placement parasitics; the routed figures are still to come.
+  causes removed, run full-7's clock-tree database met every target on
+  placement parasitics, but routed it gave 3.301 ns and 1.058 ns: the north
+  trunk's segment through the spine channel took a 0.70 ns detour
+  (0.145 ns in run full-6), and the cause of the channel's congestion is
+  not yet found.
 - Stage balance on the placed database (the CI check): grid issue 4.20 ns
   and grid read 5.20 ns against 5.22 in CI of `757da17`; after routing
   every stage passes (8.82 ns the shortest).
