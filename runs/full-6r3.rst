@@ -93,3 +93,44 @@ scan rules, stage balance (shortest stage 8.72 ns), fanout (worst 29),
 four-state simulation and the scan shift pass; the clock-tree check fails
 with run full-6's tree (insertion 3.564 ns, spread 1.075 ns, bank4's SRAM
 clock 0.086 ns after its earliest read register), under its pending row.
+
+3 Stage balance measured again
+==============================
+
+The stage-balance script read the data arrival of each stage's worst path
+and took off the path end's source latency. With the clock tree
+propagated, that latency is 0 and the arrival holds the launching
+register's whole insertion delay, so every routed stage read about 2.5 to
+3 ns long (the shortest, grid issue, 8.72 ns, over 100% of the period).
+The script now keeps the clocks ideal on every database
+(``scripts/stage_balance.tcl``), so that an arrival is the data path alone,
+with the extracted wires where a SPEF is given. It fails when a clock is
+propagated. On the placed database the figures are unchanged.
+
+The table below gives the routed database of run full-6r3b (``6_final.odb``
+with its SPEF, slow corner), read with the script before and after the
+change.
+
+===========  =============  ==============
+Stage        before (ns)    after (ns)
+===========  =============  ==============
+lane         9.70           7.17
+align 2      9.37           6.81
+divide 1     9.28           6.50
+divide 6     9.39           6.60
+grid issue   8.72           5.90
+grid read    9.15           6.36
+capture      9.60           7.09
+===========  =============  ==============
+
+Every stage still passes after routing: the shortest is grid issue at
+5.90 ns (67.9% of 8.70 ns) against the 5.22 ns floor. The routed figures
+in the records of runs full-5 to full-6r3b were read with the old script
+and are too long by the same amount. The placed check of run full-8's
+database gives grid issue 4.20 ns and grid read 5.20 ns, as before.
+
+::
+
+    grid issue  d_qy[7]_reg                          u_grid.issue_mark_reg                  844     5.90    67.9  ok
+    grid read   u_grid.issue_row[6]_reg              u_grid.bank4.u_macro/A_ADDR[5]         840     6.36    73.1  ok
+    PASS stage_balance: 16 stages at or above 5.22 ns, shortest grid issue at 5.90 ns (67.9 %)

@@ -42,11 +42,13 @@ foreach master [dict keys $macro_masters] {
     read_liberty $library
 }
 
-# The functional mode holds scan idle. Clocks propagate once the tree is built.
-if {[llength [get_cells -quiet clkbuf_*]] > 0} {
-    set ::clock_tree_built 1
-}
+# The functional mode holds scan idle. Clocks stay ideal, also once the tree
+# is built, so that an arrival is the data path alone: a propagated clock
+# puts the launching register's insertion delay (about 3 ns) into it.
 read_sdc $root/constraints/bev_fusion_func.sdc
+if {[llength [all_clocks]] == 0 || [get_property [lindex [all_clocks] 0] is_propagated]} {
+    fail "clocks are not ideal"
+}
 
 # The stage delay is the Liberty delay, so the OCV derate is taken out.
 unset_timing_derate
@@ -240,7 +242,7 @@ set stages {
 }
 
 # The data path delay runs from the launching clock pin to the data pin,
-# without setup and without the clock's own latency.
+# without setup.
 proc worst_path {from to} {
     set worst ""
     foreach path_end [find_timing_paths -from $from -to $to -path_delay max \

@@ -51,7 +51,7 @@ checkout, and is therefore not made.
 | Port skew | 0.5 ns from the mean | met: core_clk 0.419 ns at slow | full-6r3b sign-off |
 | Clock-pin slew | 150 ps at typical | 43 ps | full-6r3b sign-off |
 | Slew, capacitance and fanout limits | none over | none at slow, typical or fast, in either mode | full-6r3b sign-off |
-| Stage balance | every lift stage at least 5.22 ns after routing | routed: all 16 stages, shortest 8.72 ns (grid issue); placed (CI's early check): grid issue 4.20 ns, grid read 5.20 ns | full-6r3b (`final-checks`), CI of `757da17` |
+| Stage balance | every lift stage at least 5.22 ns after routing | routed: all 16 stages, shortest 5.90 ns (grid issue, 67.9%); placed (CI's early check): grid issue 4.20 ns, grid read 5.20 ns | full-6r3b (`stage_balance.tcl` of `HEAD`, `runs/full-6r3.rst` section 3), CI of `757da17` |
 | Fanout of lift registers | at most 32 loads | placed: worst 28; routed: worst 29 | CI of `757da17`, full-6r3b |
 | RTL against the final netlist | no difference | none in the random runs, the rest proved | full-6r3b sign-off |
 | Starting utilization | 52% | 51.84% | full-6r3b |
@@ -116,8 +116,9 @@ Open, each with its figure in `signoff/pending` as a project row:
   but the register spread, 0.511 ns for 0.5 ns (`runs/full-8.rst`).
 - Stage balance on the placed database (CI's early check): grid issue
   4.20 ns and grid read 5.20 ns against 5.22 ns. The requirement holds the
-  stages after routing, where every stage passes (8.72 ns the shortest, run
-  full-6r3b). Counting 2,000 paths in place of 50 gave the same 4.20 ns on
+  stages after routing, where every stage passes (5.90 ns the shortest, run
+  full-6r3b, measured with clocks ideal; the routed figures before this
+  commit held the launching register's clock insertion delay). Counting 2,000 paths in place of 50 gave the same 4.20 ns on
   run full-8's placement, so it is not a sampling fault of the script; its
   cause was not found.
 - Run full-8: setup -0.876 ns after its first repair round, on a chain of
