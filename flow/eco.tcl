@@ -7,8 +7,8 @@
 # Runs between detailed routing and fill, in two rounds. Round 1 starts from
 # the router's database, kept as 5_2_route_before_eco.odb, and writes
 # 5_2_route_eco1.odb; round 2 starts from that and writes 5_2_route.odb. On
-# the extracted wires at slow and fast a round sizes cells on the paths that
-# miss setup or recovery, then repairs slew and load and hold in both modes,
+# the extracted wires at slow and fast a round delays early clock roots,
+# sizes cells on the paths that miss setup or recovery, then repairs slew and load and hold in both modes,
 # moves each SRAM tie cell beside its pin, and moves only new, resized and
 # moved cells. It then routes every signal net again on the kept and the new
 # guides, at the thread count that the caller pins. The second round repairs
@@ -247,6 +247,13 @@ foreach inst [$block getInsts] {
 
 set_routing_layers -signal Metal2-Metal5
 global_route -start_incremental
+
+# Early clock roots get delay ahead of the setup repair (flow/clock_outliers.tcl).
+# A budget of 0.40 ns leaves 0.1 ns of the 0.5 ns register spread target to
+# the rerouting of the round.
+source $root/flow/clock_outliers.tcl
+pad_early_roots 0.40 0.10 eco${round}
+
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -sequence "sizeup" -phases "LEGACY" -verbose
 summary "Round $round: after setup sizing on the extracted wires"
 
