@@ -362,6 +362,13 @@ level of the clock gates, about 0.45 to 0.5 ns ahead of the registers that
 capture its read data. It moves higher in its branch only if it would lead
 by less than 0.36 ns.
 
+After routing, each repair round reads the arrivals on the extracted wires.
+A gate or leaf buffer whose earliest ``core_clk`` register comes more than
+0.40 ns before the latest ``core_clk`` register gets buffers in series at
+its clock input, one for each 0.10 ns of the shortfall and at most three.
+The remaining 0.1 ns of the spread target is left to the rerouting of the
+round.
+
 The targets after routing at slow are a ``core_clk`` register insertion
 delay of at most 3.0 ns, a spread of at most 0.5 ns over all ``core_clk``
 registers, a ``fabric_clk`` mean within 0.25 ns of ``core_clk``'s, and an

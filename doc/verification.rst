@@ -328,8 +328,8 @@ Script                     Checks                                           Seen
 ``stage_balance.tcl``      every lift stage from acceptance to the grid     run full-2's routed database before the
                            read holds at least 60% of the period (5.22      stage groups took in the cloned clock gates
                            ns) of Liberty delay at slow, the grid read      (no path found for project stage 2), and run
-                           ending at the banks' request and write pins      full-2's placed database, whose grid read
-                                                                            held 2.86 ns
+                           ending at the banks' request and write pins,     full-2's placed database, whose grid read
+                           measured with ideal clocks                       held 2.86 ns
 ``fanout.tcl``             no lift register above 32 loads through          the placed database before cloning
                            buffers and inverters                            (45 registers over)
 ``clock_tree.tcl``         core_clk insertion delay at most 3.0 ns and      the tree as built, before the SRAM clock pins
