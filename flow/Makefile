@@ -25,12 +25,13 @@ cts: place
 route: cts
 	$(ORFS) NUM_CORES=12 $@
 
-# Two repair rounds on the routed and extracted design (eco.tcl, which
-# leaves a round alone that it has run on the same database already), then
-# fill, the final stage and the GDS. Each round routes every signal net
-# again on the kept guides, at 12 threads.
+# Three repair rounds on the routed and extracted design (eco.tcl, which
+# leaves a round alone that it has run on the same database already, and
+# writes a round with nothing to repair unchanged), then fill, the final
+# stage and the GDS. Each round routes every signal net again on the kept
+# guides, at 12 threads.
 final eco: route
-	for round in 1 2; do \
+	for round in 1 2 3; do \
 	    ECO_ROUND=$$round RESULTS=$(RESULTS_DIR) openroad -exit -no_init -threads 12 $(CURDIR)/eco.tcl \
 	        2>&1 | tee $(WORK_HOME)/logs/ihp-sg13g2/bev_fusion/base/5_2_route_eco$$round.log; \
 	    test $${PIPESTATUS[0]} -eq 0 || exit 1; \

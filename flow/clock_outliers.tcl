@@ -11,11 +11,8 @@
 # core_clk register gets buffers in series at its clock input, one for each
 # step of the shortfall, at most three. Sourced by the repair round inside
 # its incremental global route, before the setup repair.
-proc pad_early_roots {budget step tag} {
-    set block  [ord::get_db_block]
-    set master [[ord::get_db] findMaster sg13g2_buf_2]
 
-    # Earliest register of each root, latest register overall
+proc early_roots {budget} {
     set earliest {}
     set latest   ""
     set lowest   ""
@@ -47,12 +44,35 @@ proc pad_early_roots {budget step tag} {
         utl::error FLW 948 "no core_clk registers found for the clock outlier pass"
     }
 
-    set floor [expr {$latest - $budget}]
-    set roots   0
-    set buffers 0
+    set ::early_range [list $lowest $latest [expr {$latest - $budget}]]
+    set found {}
     dict for {name entry} $earliest {
         lassign $entry arrival driver
-        if {$arrival >= $floor} continue
+        if {$arrival < $latest - $budget} {
+            lappend found [list $name $arrival $driver]
+        }
+    }
+
+    # Outliers are a few roots. Many early roots mean a tree out of balance
+    # (run full-6r3b's tree gave 1,792 at this budget), which delay at the
+    # roots must not paper over.
+    if {[llength $found] > 50} {
+        utl::warn FLW 964 "[llength $found] early clock roots, too many for outliers: none is delayed"
+        return {}
+    }
+    return $found
+}
+
+proc pad_early_roots {budget step tag} {
+    set block  [ord::get_db_block]
+    set master [[ord::get_db] findMaster sg13g2_buf_2]
+    set found  [early_roots $budget]
+    lassign $::early_range lowest latest floor
+
+    set roots   0
+    set buffers 0
+    foreach entry $found {
+        lassign $entry name arrival driver
         set input ""
         foreach pin {CLK A} {
             set iterm [$driver findITerm $pin]

@@ -4,16 +4,18 @@
 # Usage: ECO_ROUND=1|2|3 RESULTS=<results folder> \
 #            openroad -exit -no_init -threads 12 flow/eco.tcl
 #
-# Runs between detailed routing and fill, in two rounds. Round 1 starts from
-# the router's database, kept as 5_2_route_before_eco.odb, and writes
-# 5_2_route_eco1.odb; round 2 starts from that and writes 5_2_route.odb. On
+# Runs between detailed routing and fill, in three rounds. Round 1 starts
+# from the router's database, kept as 5_2_route_before_eco.odb, and writes
+# 5_2_route_eco1.odb; round 2 starts from that and writes 5_2_route.odb;
+# round 3 keeps that as 5_2_route_eco2.odb and writes 5_2_route.odb again. On
 # the extracted wires at slow and fast a round delays early clock roots,
 # sizes cells on the paths that miss setup or recovery, then repairs slew and load and hold in both modes,
 # moves each SRAM tie cell beside its pin, and moves only new, resized and
 # moved cells. It then routes every signal net again on the kept and the new
 # guides, at the thread count that the caller pins. The second round repairs
 # what the first round's routing changed: run full-6 lost 0.45 ns between the
-# repair's own figure and sign-off's.
+# repair's own figure and sign-off's. A round that finds nothing to repair
+# writes its start database unchanged under its mark.
 
 set root    [file normalize [file join [file dirname [info script]] ..]]
 set results $::env(RESULTS)
@@ -80,9 +82,8 @@ if {$round == 1 && $routed_mark eq "none"} {
         file delete -force $first
     }
 }
-# Round 3 is not part of 'make final': it is run by hand on the database
-# that round 2 wrote, which it keeps as 5_2_route_eco2.odb, and it writes
-# 5_2_route.odb again.
+# Round 3 runs on the database that round 2 wrote, which it keeps as
+# 5_2_route_eco2.odb, and it writes 5_2_route.odb again.
 set second $results/5_2_route_eco2.odb
 proc round_of {odb} {
     set probe $::results/eco_round.tcl
@@ -123,6 +124,11 @@ if {$start_mark in {missing none}} {
 set mark [next_mark $round $start_mark]
 if {[file exists $output] && [mark_of $output] eq $mark} {
     utl::info FLW 976 "Round $round was run on this database by this script already"
+    exit
+}
+# Round 3 takes round 2's output on and keeps it as 5_2_route_eco2.odb.
+if {$round == 2 && [file exists $second] && [round_of $routed] == 3 && [mark_of $second] eq $mark} {
+    utl::info FLW 976 "Round 2 was run on this database by this script already (kept by round 3)"
     exit
 }
 read_db $start
@@ -235,6 +241,61 @@ set setup_margin 0.15
 extract 5_2_route_eco${round}_before
 summary "Round $round: before the repair"
 
+proc write_round {} {
+    set block [ord::get_db_block]
+    set property [odb::dbStringProperty_find $block eco_script]
+    if {$property ne "NULL"} {
+        odb::dbProperty_destroy $property
+    }
+    odb::dbStringProperty_create $block eco_script $::mark
+    set property [odb::dbIntProperty_find $block eco_round]
+    if {$property ne "NULL"} {
+        odb::dbProperty_destroy $property
+    }
+    odb::dbIntProperty_create $block eco_round $::round
+    write_db $::output
+}
+
+# Reading the functional constraints over the shift constraints keeps the
+# resets that the shift constraints hold at 1, which would leave the reset
+# inputs untimed for the rest of the round, so those are set free again.
+proc functional_constraints {} {
+    read_sdc $::root/constraints/bev_fusion_func.sdc
+    set_propagated_clock [all_clocks]
+    unset_case_analysis [get_ports core_rst_n]
+    unset_case_analysis [get_ports fabric_rst_n]
+}
+
+# Nothing to repair: setup and hold met at both corners, shift hold met, no
+# slew or load miss with the test inputs free, and no early clock root
+# (flow/clock_outliers.tcl). Fanout is not counted, since OpenSTA's fanout
+# count crashed here (CheckFanouts::check). Routing every net again would move the
+# slack for nothing, so the start database is written as the round's.
+source $root/flow/clock_outliers.tcl
+proc nothing_to_repair {} {
+    set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+    set hold  [sta::time_sta_ui [sta::worst_slack_cmd min]]
+    read_sdc $::root/constraints/bev_fusion_shift.sdc
+    set_propagated_clock [all_clocks]
+    set shift_hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+    unset_case_analysis [get_ports scan_en]
+    unset_case_analysis [get_ports test_mode]
+    set slew   [sta::max_slew_violation_count]
+    set load   [sta::max_capacitance_violation_count]
+    functional_constraints
+    set early  [llength [early_roots $::clock_budget]]
+    utl::info FLW 962 [format "setup %.3f ns, hold %.3f ns, shift hold %.3f ns; %d slew and %d load misses; %d early clock roots" \
+                           $setup $hold $shift_hold $slew $load $early]
+    return [expr {$setup >= 0 && $hold >= 0 && $shift_hold >= 0 &&
+                  $slew == 0 && $load == 0 && $early == 0}]
+}
+set clock_budget 0.40
+if {[nothing_to_repair]} {
+    utl::info FLW 963 "Round $round has nothing to repair: its start database is written unchanged"
+    write_round
+    exit
+}
+
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
@@ -251,8 +312,7 @@ global_route -start_incremental
 # Early clock roots get delay ahead of the setup repair (flow/clock_outliers.tcl).
 # A budget of 0.40 ns leaves 0.1 ns of the 0.5 ns register spread target to
 # the rerouting of the round.
-source $root/flow/clock_outliers.tcl
-pad_early_roots 0.40 0.10 eco${round}
+pad_early_roots $clock_budget 0.10 eco${round}
 
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -sequence "sizeup" -phases "LEGACY" -verbose
 summary "Round $round: after setup sizing on the extracted wires"
@@ -295,8 +355,7 @@ repair_timing -hold -hold_margin 0.03 -verbose
 read_sdc $root/constraints/bev_fusion_shift.sdc
 set_propagated_clock [all_clocks]
 repair_timing -hold -hold_margin 0.03 -verbose
-read_sdc $root/constraints/bev_fusion_func.sdc
-set_propagated_clock [all_clocks]
+functional_constraints
 # Slew and load again for the hold buffers
 repair_electrical
 
@@ -370,17 +429,7 @@ if {![design_is_routed]} {
     utl::error FLW 973 "The repair round left unrouted nets"
 }
 global_connect
-set property [odb::dbStringProperty_find $block eco_script]
-if {$property ne "NULL"} {
-    odb::dbProperty_destroy $property
-}
-odb::dbStringProperty_create $block eco_script $mark
-set property [odb::dbIntProperty_find $block eco_round]
-if {$property ne "NULL"} {
-    odb::dbProperty_destroy $property
-}
-odb::dbIntProperty_create $block eco_round $round
-write_db $output
+write_round
 
 extract 5_2_route_eco${round}_after
 summary "Round $round: after the repair and routing"

@@ -158,7 +158,7 @@ are the kit's.
 | `make cases` | regenerate `tests/cases/` from the reference model |
 | `make bench` | `signoff run signoff/bev_fusion.toml --only lock,design,bench` |
 | `make place` | synthesis, floorplan and placement in `build/flow` |
-| `make final` | the clock tree, routing, two repair rounds on the routed database (`flow/eco.tcl`), fill and GDS; `make -C flow final-noeco` stops short of the rounds; a third round runs by hand with `ECO_ROUND=3` (header of `flow/eco.tcl`) |
+| `make final` | the clock tree, routing, up to three repair rounds on the routed database (`flow/eco.tcl`; a round with nothing to repair writes its start database unchanged), fill and GDS; `make -C flow final-noeco` stops short of the rounds |
 | `make signoff` | the whole flow and the whole sign-off run |
 | `make handoff` | GDS, LEF, Liberty and SPEF at slow and fast, netlists and the integration SDC in `build/handoff`, from the routed database (`doc/handoff.rst`) |
 | `make handoff-check` | reads every view back; the Liberty check needs a sign-off run of the same database (`SIGNOFF_OUT`, default `build/signoff/bev_fusion`) |
