@@ -129,6 +129,12 @@ in the records of runs full-5 to full-6r3b were read with the old script
 and are too long by the same amount. The placed check of run full-8's
 database gives grid issue 4.20 ns and grid read 5.20 ns, as before.
 
+The routed grid issue passes on wire delay. Its worst path,
+``d_qy[7]`` to ``u_grid.issue_mark``, reaches 3.57 ns through its logic;
+an ``a21oi_1`` into 78 fF (0.89 ns) and a ``buf_2`` into 418 fF (1.09 ns,
+then 0.35 ns of wire) carry it to the register. The stage's logic alone
+stays below the floor, as the placed check shows.
+
 ::
 
     grid issue  d_qy[7]_reg                          u_grid.issue_mark_reg                  844     5.90    67.9  ok
