@@ -105,11 +105,10 @@ estimate_parasitics -global_routing
 source $::env(FLOW_SCRIPTS)/hold_trade.tcl
 global_route -start_incremental
 trade_hold_cells 0.0 $::env(HOLD_SLACK_MARGIN)
-take_out_chains 0.0 $::env(HOLD_SLACK_MARGIN)
-# The deleted buffers leave nets pending in the parasitic estimator, which
-# only a placement estimate clears: in run full-9 the next repair_design
-# stopped at EST-0104 with global-route estimates alone.
-estimate_parasitics -placement
+# Buffer chains are taken out in the repair rounds only. Taken out here, the
+# deleted buffers stopped the next repair_design (run full-9): at EST-0104
+# with global-route estimates, and with a segmentation fault in
+# RepairDesign::repairDriver after a placement estimate.
 global_route -end_incremental -allow_congestion
 estimate_parasitics -global_routing
 reroute
