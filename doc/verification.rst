@@ -149,27 +149,34 @@ CAM_ENABLE as a header arrives         headers dropped from a disabled camera's 
 =========
 
 The mutant check of run full-6's whole sign-off caught 29 of the 30 drawn
-mutants and 18 of the 20 in control logic, against bars of 26 and 14. The
-same run gave 99.2% line and 98.3% branch coverage. ``signoff run
-signoff/bev_fusion.toml --only lock,design,bench,mutants -j 3`` on commit
-``d56fe23`` gave the same counts with the same three survivors, after all
-ten bench runs passed. Its lines are given below.
+mutants and 18 of the 20 in control logic, against bars of 26 and 14, with
+survivors 22, 92 and 95. The function run of commit ``0448eed``
+(``signoff run signoff/bev_fusion.toml --only
+lock,design,bench,coverage,mutants -j 2``) caught 28 of 30 and 18 of 20
+after all ten bench runs passed, and gave 99.2% line and 98.3% branch
+coverage. Its lines are given below.
 
 .. code-block:: text
 
-   PASS  bench        14 of 14 items passed, 498 s
-   PASS  mutants      2 of 2 items passed, 1012 s
+   PASS  bench        14 of 14 items passed, 875 s
+   PASS  coverage     3 of 3 items passed, 885 s
+   PASS  mutants      2 of 2 items passed, 1767 s
+           note: survivor 10 (all): rtl/label.sv:271: u_label.u_resolve.equiv_men stuck at 1 in
+                 'scan_equiv_men | resolve_equiv_men', in the logic of u_label.equiv_men
            note: survivor 22 (all): rtl/sync2.sv:14: u_core_srst.stage1 stuck at 1
            note: survivor 92 (control): rtl/axil_slave.sv:98: bit 0 of a constant inverted in
                  'if (core_in_reset | ~awvalid | ~wvalid) begin', in the logic of u_axil.x_we
            note: survivor 95 (control): rtl/label.sv:43: u_label.u_fetch.run stuck at 1
 
+Mutant 10 holds the equivalence macro enabled in every cycle. It is not
+analysed in this section.
+
 3.1 Survivors
 -------------
 
-Three mutants survive run full-6. Each was read against the RTL and the
-specification, and none of them changes a port in any cycle. What each one
-changes is given in the table below.
+Mutants 22, 92 and 95 survive both runs. Each was read against the RTL and
+the specification, and none of them changes a port under inputs that keep
+to the specification. What each one changes is given in the table below.
 
 =============================================  ===============================================================
 Mutant                                         Change
@@ -209,7 +216,7 @@ inverted in the logic of ``u_axil.x_we``       the ``IDLE`` match. ``x_we`` is t
                                                done and no record is loaded.
 =============================================  ===============================================================
 
-The specification gives the behaviour that two of them change, and the
+The specification gives the behaviour that each of them changes, and the
 places are listed in the table below.
 
 =============================================  ===============================================================
@@ -229,15 +236,16 @@ Mutant                                         Specification
                                                and while the core reset is asserted.
 =============================================  ===============================================================
 
-The testbench checks only the ports, and at the ports the three mutants
-cannot be told from the RTL. Their internal signals cannot be checked
-either. The mutant check simulates each mutant as one flat netlist of the
-RTL, read without its assertions, in which the crossing registers and the
-clock gates keep only flattened names. The same runs simulate the
-synthesized and the final netlists, in which the gates are cloned and
-renamed, and a bench under sign-off makes no reference into the design. The
-three stay as survivors, which the bars allow for. No check was added to the
-testbench for them, so no new check had to be seen failing.
+None of the three can be caught at the ports. Section 3.3 proves this for
+mutant 92, and shows that mutant 22 changes a port only after a core reset
+shorter than the specification's minimum. The internal signals that they
+change cannot be checked either. The mutant check simulates each mutant as
+one flat netlist of the RTL, read without its assertions, in which no net
+of the crossing or of the label unit keeps its name. The same runs simulate
+the synthesized and the final netlists, in which the gates are cloned and
+renamed, and a bench under sign-off makes no reference into the design. No
+check was added to the testbench for them, so no new check had to be seen
+failing. The three stay as survivors, which the bars allow for.
 
 3.2 Side-by-side simulation
 ---------------------------
@@ -296,6 +304,13 @@ cycles, among them a core reset, a fabric reset and both in every cycle of
 a write and of a read, and a core reset with ``test_mode`` at 1. The
 control differs in every run.
 
+The comparison was repeated on commit ``0448eed`` with the same edits. The
+ten runs again showed no difference from mutants 22, 92 and 95, and four
+more seeds (21 to 24) of ``test=cases +case=review_cases,random``,
+``test=resets +case=random`` and ``test=crossing +axi=random`` added
+1,879,238 compared cycles without a difference. The control differed in
+each of these runs.
+
 The same comparison from random start states (``+verilator+rand+reset+2``,
 seeds 2 and 3) is not used as evidence. With seed 3 the copy in the place
 of mutant 92 differs from the RTL from cycle 553 on, and it still differs
@@ -308,6 +323,54 @@ granted, and their counts of pixels in flight wrapped, which held a write of
 EPOCH_PERIOD. Silicon resets these registers by level.
 With the all-ones start of the mutant check every register sees its reset
 edge.
+
+3.3 Crossing proof and stress
+-----------------------------
+
+Mutant 92 was also checked by proof. A miter holds ``axil_slave`` and its
+copy with the edit of mutant 92 side by side. Every input is shared and
+free, including the core's acknowledge, response and read data, and
+``srst_n`` is low in the first cycle. The miter asserts that every output
+of the two agrees, and that ``x_we`` agrees whenever ``x_req`` is high.
+SymbiYosys (``smtbmc`` with Yices) proves it by k-induction at depth 20,
+with equal state and response registers as strengthening. The core reads
+``x_we`` only while ``x_req`` is high, so the whole design cannot tell
+mutant 92 from the RTL under any input. The same miter fails at its third
+step when the copy marks reads as writes.
+
+Mutant 22 was checked by a random stress of the crossing alone, outside
+the repository. ``rst_sync``, the four ``sync2`` instances, ``csr`` and
+``axil_slave`` are instantiated twice, once as in the RTL and once with
+``stage1`` of ``u_core_srst`` held at 1. Both take the same random register
+traffic (refused strobes, unmapped addresses and held writes included),
+random datapath status, and resets of the core, the fabric side or both at
+random times and phases, with ``test_mode`` fixed for each run. Every
+AXI4-Lite output and every configuration and calibration register is
+compared at each falling core edge. The results are listed in the table
+below, with the reset length counted in core edges.
+
+============================  ===========  =======  ===========  ==============
+Core reset length             test_mode    Seeds    Cycles       Differences
+============================  ===========  =======  ===========  ==============
+16 to 40                      0            1 to 4   10,000,000   0
+16 to 40                      1            1 to 4   10,000,000   0
+16                            1            7        3,000,000    0
+15                            1            7        3,000,000    0
+6, 8 and 10                   1            5        3,000,000    0
+1 to 20                       0            1        1,000,000    0
+2                             0            7        3,000,000    0
+1 to 20                       1            1        1,000,000    1,349
+1, 2, 3, 4 and 5              1            5        5,000,000    991 to 12,665
+============================  ===========  =======  ===========  ==============
+
+Mutant 22 shows only after a core reset of one to five core edges with
+``test_mode`` at 1. Such a pulse can end before the fabric side sees it, so
+a request is still pending when the datapath reset is released with
+``core_rst_n``. The RTL holds that request for two more core edges through
+the core reset's own synchronizer, and the mutant answers it at once. The
+specification requires each reset to stay low for at least 8 ``fabric_clk``
+cycles (16 core edges), and it does not define a shorter one, so no check
+of short pulses was added.
 
 4 Gate-level and implementation checks
 ======================================
