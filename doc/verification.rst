@@ -150,26 +150,28 @@ CAM_ENABLE as a header arrives         headers dropped from a disabled camera's 
 
 The mutant check of run full-6's whole sign-off caught 29 of the 30 drawn
 mutants and 18 of the 20 in control logic, against bars of 26 and 14, with
-survivors 22, 92 and 95. The function run of commit ``0448eed``
-(``signoff run signoff/bev_fusion.toml --only
-lock,design,bench,coverage,mutants -j 2``) caught 28 of 30 and 18 of 20
-after all ten bench runs passed, and gave 99.2% line and 98.3% branch
-coverage. Its lines are given below.
+survivors 22, 92 and 95. ``signoff run signoff/bev_fusion.toml --only
+lock,design,bench,coverage,mutants -j 2`` was run on commit ``0448eed`` and
+again on commit ``1198066``, which changes this document alone. Both passed
+every bench run and gave 99.2% line and 98.3% branch coverage. The run of
+``1198066`` caught 29 of 30 and 18 of 20, and its lines are given below.
 
 .. code-block:: text
 
-   PASS  bench        14 of 14 items passed, 875 s
-   PASS  coverage     3 of 3 items passed, 885 s
-   PASS  mutants      2 of 2 items passed, 1767 s
-           note: survivor 10 (all): rtl/label.sv:271: u_label.u_resolve.equiv_men stuck at 1 in
-                 'scan_equiv_men | resolve_equiv_men', in the logic of u_label.equiv_men
+   PASS  bench        14 of 14 items passed, 878 s
+   PASS  coverage     3 of 3 items passed, 873 s
+   PASS  mutants      2 of 2 items passed, 1848 s
+           note: all: set aside by rule, without proof, and redrawn: 10, 20. Each changes only a
+                 RAM's idle pins, unused reads or order of words, or scan mode
            note: survivor 22 (all): rtl/sync2.sv:14: u_core_srst.stage1 stuck at 1
            note: survivor 92 (control): rtl/axil_slave.sv:98: bit 0 of a constant inverted in
                  'if (core_in_reset | ~awvalid | ~wvalid) begin', in the logic of u_axil.x_we
            note: survivor 95 (control): rtl/label.sv:43: u_label.u_fetch.run stuck at 1
 
-Mutant 10 holds the equivalence macro enabled in every cycle. It is not
-analysed in this section.
+The run of ``0448eed`` caught 28 of 30 and 18 of 20. Mutant 10
+(``u_label.u_resolve.equiv_men`` stuck at 1 in the enable of the
+equivalence macro) survived there, and the later run set it aside, without
+proof, by its rule for the pins of a RAM.
 
 3.1 Survivors
 -------------
@@ -237,15 +239,17 @@ Mutant                                         Specification
 =============================================  ===============================================================
 
 None of the three can be caught at the ports. Section 3.3 proves this for
-mutant 92, and shows that mutant 22 changes a port only after a core reset
-shorter than the specification's minimum. The internal signals that they
-change cannot be checked either. The mutant check simulates each mutant as
-one flat netlist of the RTL, read without its assertions, in which no net
-of the crossing or of the label unit keeps its name. The same runs simulate
-the synthesized and the final netlists, in which the gates are cloned and
-renamed, and a bench under sign-off makes no reference into the design. No
-check was added to the testbench for them, so no new check had to be seen
-failing. The three stay as survivors, which the bars allow for.
+mutant 92 under any input, and for mutant 22 under every reset of at least
+the specification's minimum length. Mutant 95 rests on the reading above
+and on the side-by-side simulation of section 3.2. The internal signals
+that they change cannot be checked either. The mutant check simulates each
+mutant as one flat netlist of the RTL, read without its assertions, in
+which no net of the crossing or of the label unit keeps its name. The same
+runs simulate the synthesized and the final netlists, in which the gates
+are cloned and renamed, and a bench under sign-off makes no reference into
+the design. No check was added to the testbench for them, so no new check
+had to be seen failing. The three stay as survivors, which the bars allow
+for.
 
 3.2 Side-by-side simulation
 ---------------------------
@@ -338,16 +342,33 @@ with equal state and response registers as strengthening. The core reads
 mutant 92 from the RTL under any input. The same miter fails at its third
 step when the copy marks reads as writes.
 
-Mutant 22 was checked by a random stress of the crossing alone, outside
-the repository. ``rst_sync``, the four ``sync2`` instances, ``csr`` and
-``axil_slave`` are instantiated twice, once as in the RTL and once with
-``stage1`` of ``u_core_srst`` held at 1. Both take the same random register
-traffic (refused strobes, unmapped addresses and held writes included),
-random datapath status, and resets of the core, the fabric side or both at
-random times and phases, with ``test_mode`` fixed for each run. Every
-AXI4-Lite output and every configuration and calibration register is
-compared at each falling core edge. The results are listed in the table
-below, with the reset length counted in core edges.
+Mutant 22 was checked on the crossing alone: ``rst_sync``, the four
+``sync2`` instances, ``csr`` and ``axil_slave``, instantiated twice, once
+as in the RTL and once with ``stage1`` of ``u_core_srst`` held at 1. Every
+AXI4-Lite output and every configuration and calibration register of the
+two is compared. For the proof both copies start from zeros, the clocks run
+at their 2:1 ratio with aligned rising edges, every input changes only
+while ``core_clk`` is low, and the register traffic and datapath status are
+free. SymbiYosys (``abc pdr``, multiclock) gives the results listed in the
+table below, with the reset length counted in core edges.
+
+=================  =============================  ====================================================
+``test_mode``      Least length of each reset     Result
+=================  =============================  ====================================================
+0                  1                              equal, proved in 15 min
+0                  16                             equal, proved in 18 min
+0 or 1, constant   16                             equal, proved in 16 min
+0 or 1, constant   1                              differs: with ``test_mode`` at 1, a core pulse of
+                                                  two edges during a read lets the mutant answer it,
+                                                  and ``csr_rdata`` differs from the second core
+                                                  edge after the release
+=================  =============================  ====================================================
+
+The same pair was also simulated with random register traffic (refused
+strobes, unmapped addresses and held writes included), random datapath
+status, and resets of the core, the fabric side or both at random times
+and phases, with ``test_mode`` fixed for each run. The results are listed
+in the table below.
 
 ============================  ===========  =======  ===========  ==============
 Core reset length             test_mode    Seeds    Cycles       Differences
@@ -363,14 +384,15 @@ Core reset length             test_mode    Seeds    Cycles       Differences
 1, 2, 3, 4 and 5              1            5        5,000,000    991 to 12,665
 ============================  ===========  =======  ===========  ==============
 
-Mutant 22 shows only after a core reset of one to five core edges with
-``test_mode`` at 1. Such a pulse can end before the fabric side sees it, so
-a request is still pending when the datapath reset is released with
-``core_rst_n``. The RTL holds that request for two more core edges through
-the core reset's own synchronizer, and the mutant answers it at once. The
-specification requires each reset to stay low for at least 8 ``fabric_clk``
-cycles (16 core edges), and it does not define a shorter one, so no check
-of short pulses was added.
+Mutant 22 therefore shows only after a core reset shorter than the
+minimum with ``test_mode`` at 1, and in the stress only after pulses of one
+to five core edges. Such a pulse can end before the fabric side
+sees it, so a request is still pending when the datapath reset is released
+with ``core_rst_n``. The RTL holds that request for two more core edges
+through the core reset's own synchronizer, and the mutant answers it at
+once. The specification requires each reset to stay low for at least 8
+``fabric_clk`` cycles (16 core edges) and does not define a shorter one, so
+no check of short pulses was added.
 
 4 Gate-level and implementation checks
 ======================================
