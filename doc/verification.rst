@@ -208,7 +208,7 @@ inverted in the logic of ``u_axil.x_we``       the ``IDLE`` match. ``x_we`` is t
                                                value from the edge that raises ``x_req`` until the
                                                transfer ends, because a read clears it in ``READ_ACCEPT``. The
                                                core reads ``x_we`` only with ``x_req`` high and the fabric
-                                               side only in ``RELEASE``.
+                                               side only in ``REQUEST`` and ``RELEASE``.
 95, ``u_label.u_fetch.run`` stuck at 1         ``run`` is one net of the label unit after flattening, so
                                                the mutant holds open all five clock gates on it: the label
                                                control, the grid fetch, the scan, the statistics and the
