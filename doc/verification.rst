@@ -331,6 +331,11 @@ edge.
 3.3 Crossing proof and stress
 -----------------------------
 
+The miters, the proof scripts, the stress bench and the side-by-side
+comparison of section 3.2 were run from a scratch folder outside the
+repository and are not committed, so the figures of this section and of
+section 3.2 cannot be rerun from this repository.
+
 Mutant 92 was also checked by proof. A miter holds ``axil_slave`` and its
 copy with the edit of mutant 92 side by side. Every input is shared and
 free, including the core's acknowledge, response and read data, and
