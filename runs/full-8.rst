@@ -139,5 +139,13 @@ setup -0.876 ns (TNS -3.9 ns), still the rebuffer chain, and hold
 +0.025 ns.
 
 Round 2 (``2db7ad6``, with the chains taken out) started from round 1's
-database at the end of this session and had not ended when this record
-was written; its database and the final stage follow in the next session.
+database at the end of a session and was stopped with it. It ran again at
+``9371ba1``, which also delays early clock roots, at 3 threads beside
+other runs: the pass delayed ``u_lane.u_product_gate.u_cell_clone4``
+(earliest register 2.226 ns) by two buffers and
+``u_lane.u_position_gate.u_cell_clone1`` (2.327 ns) by one, and taking out
+the 35-buffer chain moved its endpoint from -0.876 to +3.092 ns, leaving
+-0.491 ns (TNS -2.05 ns) as the worst setup slack before hold repair. Its
+detailed route was stopped at 15 violations, since run full-9's first
+round covers the same ground at 12 threads from the same routed database
+(``runs/full-9.rst``), and the run goes no further.

@@ -10,18 +10,75 @@ Run full-9: ``make final`` from an empty build folder
 =======
 
 Run full-9 is ``make final`` in an empty build folder (worktree
-``run_p``), the candidate for release 1.0. Synthesis to detailed routing
-ran at ``cb3b106``. The worktree moved to ``683dc67`` and then to
-``8ed2937`` before the repair rounds: the commits in between change the
-repair round and the scripts that it sources (``flow/eco.tcl``,
-``flow/clock_outliers.tcl``, the third round in ``flow/Makefile``), the
-stage-balance script and documents, and none of the inputs of the earlier
-stages. The ``make`` that was running had read ``flow/Makefile`` at
-``cb3b106``, so it runs two rounds; ``make final`` again runs the third.
+``run_p``), the candidate for release 1.0. Synthesis to the clock tree ran
+at ``cb3b106``. The clock-tree database equals run full-7's and run
+full-8's byte for byte (``4_cts.odb``, MD5 ``a5446b10``), so synthesis,
+placement and the tree repeat exactly at their pinned thread counts.
 
-The clock-tree database equals run full-7's and run full-8's byte for byte
-(``4_cts.odb``, MD5 ``a5446b10``), so synthesis, placement and the tree
-repeat exactly at the pinned thread counts. Against run full-8 the
-global-route hook also takes out buffer chains on setup paths
-(``2db7ad6``), the rounds size to 0.15 ns (``eaf9c56``), and the rounds
-delay early clock roots (``9371ba1``, section 4).
+Global routing failed twice (section 2) and ran a third time at
+``221cb76``, detailed routing after it. The commits between ``cb3b106``
+and ``221cb76`` change the repair rounds and the scripts that they source
+(``flow/eco.tcl``, ``flow/clock_outliers.tcl``, a third round in
+``flow/Makefile``), the global-route hook (section 2), the stage-balance
+script and documents, and none of the inputs of synthesis, placement or
+the tree. Against run full-8 the rounds take out buffer chains
+(``2db7ad6``), size to 0.15 ns (``eaf9c56``), delay early clock roots
+(``9371ba1``) and write a round with nothing to repair unchanged
+(``8ed2937``).
+
+2 Global route
+==============
+
+The global-route hook of ``2db7ad6`` took out buffer chains that setup
+repair had strung, by deleting the buffers in the database: 39 buffers in
+three chains, the worst moving its endpoint from -0.231 to +1.790 ns. The
+next ``repair_design`` then stopped, at ``cb3b106``:
+
+.. code-block:: text
+
+   [INFO FLW-0947] buffer chains on setup paths: 4 found, 3 taken out (39 buffers)
+   repair_design -verbose -cap_margin 20 -slew_margin 20
+   [ERROR EST-0104] inconsistent parasitics state
+
+With a placement estimate after the deletion (``975799a``), the same
+``repair_design`` ended in a segmentation fault in
+``RepairDesign::repairDriver`` (``dbNetwork::findFlatDbNet``), apparently
+on a driver of a deleted buffer that the resizer still held. The repair
+rounds delete chains the same way without either fault, since no
+``repair_design`` has run in their session before it. The hook takes out
+no chain since ``221cb76``; the rounds do.
+
+The third global route equals run full-8's byte for byte (``5_1_grt.odb``,
+MD5 ``f5f7e64c``): the hook's trade of delay cells changed no cell in
+either run. Its figures are therefore run full-8's (``runs/full-8.rst``,
+section 2): setup -0.23 ns and TNS -4.64 ns on the flow's parasitics, hold
++0.05 ns, no overflow, 5,255,042 um. It took 42 minutes at 12 threads.
+
+3 Detailed route
+================
+
+Detailed routing at 12 threads took 83 minutes with its antenna passes
+and ended with no violation. Its database equals run full-8's router
+database byte for byte (``5_2_route_before_eco.odb``, MD5 ``35ee3bd6``),
+so run full-8's routed figures stand for it (``runs/full-8.rst``,
+section 3): setup -1.028 ns (TNS -99.1 ns), hold -0.013 ns, clock register
+spread 0.511 ns.
+
+4 Repair rounds
+===============
+
+Round 1 read the router's database as follows and delayed two early clock
+roots before the setup repair:
+
+.. code-block:: text
+
+   == Round 1: before the repair
+   [INFO FLW-0962] setup -1.028 ns, hold -0.013 ns, shift hold -0.013 ns; 17 slew and 18 load misses; 2 early clock roots
+   [INFO FLW-0949] u_lane.u_product_gate.u_cell_clone4: earliest register at 2.229 ns, 2 buffers
+   [INFO FLW-0949] u_lane.u_position_gate.u_cell_clone1: earliest register at 2.324 ns, 1 buffers
+   == Round 1: after setup sizing on the extracted wires
+   worst slack max -0.924
+   [INFO FLW-0946] 35 buffers from rebuffer27310 to place22431 taken out: setup -0.924 to 2.999 ns, hold about 0.339 ns
+   == Round 1: after trading hold cells on setup paths
+   worst slack max -0.660
+   tns max -3.577

@@ -31,12 +31,14 @@ database: round 1 by the round of `20d0bd0`, round 2 by that of `d1c2043`
 both are project rows in `signoff/pending`, which sign-off does not judge.
 
 This commit's `make final` does not rebuild run full-6r3b: its synthesis,
-clock trunk, global-route hook and two repair rounds differ. Run full-8
-used them from run full-7's clock-tree database. Routed, its clock tree
-met every target but the register spread (0.511 ns for 0.5); its repair
-rounds had not ended at this commit (`runs/full-8.rst`). Release 1.0 needs
-a whole sign-off pass of a design that `make signoff` builds from a clean
-checkout, and is therefore not made.
+clock trunk, global-route hook and repair rounds differ. Run full-9 is this
+flow's `make final` in an empty build folder (`runs/full-9.rst`), the
+candidate for release 1.0. Its synthesis, placement and clock tree equal
+runs full-7 and full-8 byte for byte, and so does its global route. At this
+commit it had been routed (its routed database equals run full-8's byte
+for byte) and was in its first repair round. Release 1.0 needs a whole sign-off pass of a
+design that `make signoff` builds from a clean checkout, and is therefore
+not made.
 
 ## Targets
 
@@ -113,32 +115,56 @@ Open, each with its figure in `signoff/pending` as a project row:
   trunk segment round the spine (0.70 ns routed). Clock nets that the
   router sends round are now made anew and rerouted
   (`flow/clock_detours.tcl`), and run full-8's routed tree met every target
-  but the register spread, 0.511 ns for 0.5 ns (`runs/full-8.rst`).
+  but the register spread, 0.511 ns for 0.5 ns (`runs/full-8.rst`). One
+  register set it (`l_line_product[13]`, 2.229 ns), behind a clock gate
+  clone that hangs high in the west tree. The repair rounds now delay such
+  roots on the extracted wires (`flow/clock_outliers.tcl`); on run full-8's
+  routed database this took the spread to 0.390 ns before the round's
+  routing. The routed figure after a round with this pass is not yet
+  measured.
 - Stage balance on the placed database (CI's early check): grid issue
   4.20 ns and grid read 5.20 ns against 5.22 ns. The requirement holds the
   stages after routing, where every stage passes (5.90 ns the shortest, run
-  full-6r3b, measured with clocks ideal; the routed figures before this
-  commit held the launching register's clock insertion delay). Counting 2,000 paths in place of 50 gave the same 4.20 ns on
-  run full-8's placement, so it is not a sampling fault of the script; its
-  cause was not found.
-- Run full-8: setup -0.876 ns after its first repair round, on a chain of
-  35 buffers that setup repair at global route strung on one path; the
-  second round (`2db7ad6`) takes such chains out and had not ended at this
-  commit.
+  full-6r3b, measured with clocks ideal; the routed figures before
+  `3c8d2b3` held the launching register's clock insertion delay). The
+  routed grid issue passes on wire delay: its worst path reaches 3.57 ns
+  through logic, and a `buf_2` into 418 fF carries it to
+  `u_grid.issue_mark`. At placement the last three lift stages (divide 6,
+  grid issue, grid read) hold 15.15 ns of logic together, against
+  3 x 5.22 ns, so no move of logic between them meets the floor there.
+- Setup on this flow's routed design: -1.028 ns on run full-8's (and
+  run full-9's) router database, most of it a chain of 35 buffers that
+  setup repair at global route strung on one path. The repair rounds take
+  such chains out (`2db7ad6`): run full-9's first round took that endpoint
+  to +2.999 ns, and -0.660 ns (TNS -3.58 ns) was left before its hold
+  repair and routing. Taken out in the global-route hook, the deleted
+  buffers stopped the next `repair_design` (`runs/full-9.rst`, section 2).
+- The flow's constraints from the clock tree on (`4_cts.sdc` and later)
+  hold `core_rst_n` and `fabric_rst_n` at 1, because the functional SDC is
+  read over the shift SDC after the shift-mode hold repair and keeps its
+  case analysis. The repair rounds set the resets free again (`8ed2937`);
+  the clock-tree and global-route hooks do not yet, so the flow's repairs
+  there leave the reset inputs untimed. Sign-off times them (run full-6r3b
+  passed), and the fix waits for the next run from the clock tree, so that
+  run full-9 stays what this commit builds.
 - Release 1.0: run full-6r3b passes sign-off but is not what `make
   signoff` builds at this commit (section above), and the project rows
   above stay open; `--release` was not run.
 
-Three mutants survive in the whole run of full-6r3b, as in full-6 and full-6r, one of
-the 30 drawn and two of the 20 control mutants: the core reset
-synchronizer's first stage stuck at 1, an inverted constant bit in the
-AXI4-Lite write condition, and the label unit's run enable stuck at 1.
-None of them changes a port. Side by side with the RTL through the ten
-bench runs, they gave no output difference in 1,210,462 cycles, while a
-caught mutant differed in every run. They change only the crossing's reset
-and the time at which it loads the direction, and the label unit's clock
-gates, which the bench cannot see (Ukmerge-BEV verification plan,
-section 3).
+Three mutants survive in the whole run of full-6r3b, as in full-6 and
+full-6r, one of the 30 drawn and two of the 20 control mutants: the core
+reset synchronizer's first stage stuck at 1 (22), an inverted constant bit
+in the AXI4-Lite write condition (92), and the label unit's run enable
+stuck at 1 (95). None of them changes a port under inputs that keep to the
+specification, and the bench under sign-off cannot refer to the internal
+signals that they change, so no bench check was added for them. Mutant 92
+was proved equal to the RTL at every output by k-induction on a miter of
+`axil_slave`. Mutant 22 was proved equal on the register crossing for
+every reset of at least the specification's minimum length, and differs
+only after shorter core pulses with `test_mode` at 1. Mutant 95 rests on
+reading the RTL and on side-by-side simulation (3.1 million cycles without
+a difference). The proofs and stress benches ran outside the repository
+and are not committed (Ukmerge-BEV verification plan, section 3).
 
 ## Tools
 
