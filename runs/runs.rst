@@ -92,6 +92,16 @@ full-8      84d51c0   global     -0.23 flow   -4.64 flow   +0.05 flow    0      
 full-8      84d51c0   routed     -1.028       -99.1        -0.013        0         0      not kept     ``full-8.rst``
                                  round 1      round 1      round 1                 (DRT)
                                  view         view         view
+full-9      cb3b106   global     failed       not          not           not       not    not kept     ``full-9.rst``
+                      route      (EST-0104,   read         read          read      run
+                      (twice)    then SEGV)
+full-9      221cb76   global     -0.23 flow   -4.64 flow   +0.05 flow    0         not    not kept     ``full-9.rst``
+                      route                                                        run
+                      (equal to
+                      full-8's)
+full-9      221cb76   routed     -1.028       -99.1        -0.013        0         0      not kept     ``full-9.rst``
+                      (equal to  round 1      round 1      round 1                 (DRT)
+                      full-8's)  view         view         view
 ==========  ========  =========  ===========  ===========  ============  ========  =====  ===========  ====================
 
 The overflow of place-0 and place-1 is that of a global-route trial on the
