@@ -82,3 +82,34 @@ roots before the setup repair:
    == Round 1: after trading hold cells on setup paths
    worst slack max -0.660
    tns max -3.577
+
+Slew and load repair then added 26 buffers and hold repair 16, 834 cells
+were new, resized or moved, and every signal net was routed again with
+three antenna passes (19, then 1, then 0 nets), ending with no router or
+antenna violation. The round's extraction after routing read:
+
+.. code-block:: text
+
+   == Round 1: after the repair and routing
+   worst slack max -0.595
+   worst slack min 0.036
+   tns max -3.288
+   u_grid.bank5.u_macro/A_ADDR[6]          0.60    0.91   -0.32 (VIOLATED)
+   place24464/X                            0.60    0.71   -0.11 (VIOLATED)
+
+Eight slew and nine load misses remain on the grid's bank pins and
+their write-lane registers, for round 2. Round 2 started at once and was
+stopped with the session; ``make final`` resumes with it.
+
+The own clock-tree check on round 1's database and its extraction after
+routing (``5_2_route_eco1.odb``, ``5_2_route_eco1_after_slow.spef``)
+passes every target. The spread was 0.511 ns on the router's database.
+
+.. code-block:: text
+
+   core_clk all                         6945    2.357    2.630    2.750    0.393
+   port registers, core_clk             1020    2.459    2.603    2.706    0.144
+   fabric_clk mean arrival +0.030 ns from core_clk's (limit 0.25)
+   u_grid.bank4.u_macro                            2.338    2.671    2.729    0.333
+   u_grid.bank2.u_macro                            2.143    2.631    2.659    0.488
+   PASS clock_tree: insertion delay, skew, clock means, macro leads and tree fanout within their targets

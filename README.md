@@ -36,7 +36,9 @@ flow's `make final` in an empty build folder (`runs/full-9.rst`), the
 candidate for release 1.0. Its synthesis, placement and clock tree equal
 runs full-7 and full-8 byte for byte, and so does its global route. At this
 commit it had been routed (its routed database equals run full-8's byte
-for byte) and was in its first repair round. Release 1.0 needs a whole sign-off pass of a
+for byte) and had ended its first repair round: setup -0.595 ns, hold
++0.036 ns, and a clock tree within every target (spread 0.393 ns). Its
+second round was stopped with the session. Release 1.0 needs a whole sign-off pass of a
 design that `make signoff` builds from a clean checkout, and is therefore
 not made.
 
@@ -60,7 +62,7 @@ not made.
 | Outline | about 1.6:1, die at most 2,894,110 um2 | 1.601:1, die 2,144.64 x 1,349.46 um (2,894,110 um2) | full-6r3b |
 | Cells | about 33,000 (ceiling 66,000) | 46,386 cells in the synthesized netlist, 6,913 registers, CAM_FIFO_DEPTH 4; 46,654 at this commit's synthesis | full-6r3b sign-off; full-7 |
 | Scan | 8 chains of nearly equal length | 878 to 880 flops each, 3 lockup latches, shift simulated on the final netlist | full-6r3b |
-| Clock tree | register insertion 3.0 ns, spread 0.5 ns, fabric_clk within 0.25 ns, SRAM lead 0.1 to 0.5 ns | run full-6r3b (run full-6's tree): 3.564 ns, 1.075 ns, bank4 -0.086 ns, the others met; run full-8 routed, before its repair rounds: 2.740 ns, 0.511 ns, +0.033 ns, 0.341 to 0.483 ns | full-6r3b (`clock_tree.tcl`); full-8 (`runs/full-8.rst`) |
+| Clock tree | register insertion 3.0 ns, spread 0.5 ns, fabric_clk within 0.25 ns, SRAM lead 0.1 to 0.5 ns | run full-6r3b (run full-6's tree): 3.564 ns, 1.075 ns, bank4 -0.086 ns, the others met; run full-9 after its first repair round: 2.750 ns, 0.393 ns, +0.030 ns, 0.333 to 0.488 ns, all met | full-6r3b (`clock_tree.tcl`); full-9 round 1 (`runs/full-9.rst`) |
 | Routing | Metal2 to Metal5, no violation | 0 router violations, 0 antenna violations, no global-route overflow | full-6r3b |
 | Kit DRC | no violation | 0 violations (the kit's deck) | full-6r3b sign-off |
 | Static IR drop | 3% per rail | 0.20% (2.34 mV) at most | full-6r3b sign-off |
@@ -120,8 +122,11 @@ Open, each with its figure in `signoff/pending` as a project row:
   clone that hangs high in the west tree. The repair rounds now delay such
   roots on the extracted wires (`flow/clock_outliers.tcl`); on run full-8's
   routed database this took the spread to 0.390 ns before the round's
-  routing. The routed figure after a round with this pass is not yet
-  measured.
+  routing. Run full-9's first round, from the same routed database, passes
+  the own check on its extraction after routing: insertion 2.750 ns,
+  spread 0.393 ns, `fabric_clk` +0.030 ns, SRAM leads 0.333 to 0.488 ns,
+  port registers 0.144 ns. The row stays until the final database of the
+  release run passes.
 - Stage balance on the placed database (CI's early check): grid issue
   4.20 ns and grid read 5.20 ns against 5.22 ns. The requirement holds the
   stages after routing, where every stage passes (5.90 ns the shortest, run
@@ -136,8 +141,9 @@ Open, each with its figure in `signoff/pending` as a project row:
   run full-9's) router database, most of it a chain of 35 buffers that
   setup repair at global route strung on one path. The repair rounds take
   such chains out (`2db7ad6`): run full-9's first round took that endpoint
-  to +2.999 ns, and -0.660 ns (TNS -3.58 ns) was left before its hold
-  repair and routing. Taken out in the global-route hook, the deleted
+  to +2.999 ns, and its extraction after routing read -0.595 ns (TNS
+  -3.29 ns) with hold +0.036 ns, and 8 slew and 9 load misses at the grid's
+  bank pins, for the next rounds. Taken out in the global-route hook, the deleted
   buffers stopped the next `repair_design` (`runs/full-9.rst`, section 2).
 - The flow's constraints from the clock tree on (`4_cts.sdc` and later)
   hold `core_rst_n` and `fabric_rst_n` at 1, because the functional SDC is
