@@ -27,15 +27,23 @@ route: cts
 
 # Three repair rounds on the routed and extracted design (eco.tcl, which
 # leaves a round alone that it has run on the same database already, and
-# writes a round with nothing to repair unchanged), then fill, the final
-# stage and the GDS. Each round routes every signal net again on the kept
-# guides, at 12 threads.
+# writes a round with nothing to repair unchanged), with the long-net
+# repair (long_nets.tcl, marked the same way) between the second and the
+# third, then fill, the final stage and the GDS. Each of them routes every
+# signal net again on the kept guides, at 12 threads.
+LOGS = $(WORK_HOME)/logs/ihp-sg13g2/bev_fusion/base
 final eco: route
-	for round in 1 2 3; do \
+	for round in 1 2; do \
 	    ECO_ROUND=$$round RESULTS=$(RESULTS_DIR) openroad -exit -no_init -threads 12 $(CURDIR)/eco.tcl \
-	        2>&1 | tee $(WORK_HOME)/logs/ihp-sg13g2/bev_fusion/base/5_2_route_eco$$round.log; \
+	        2>&1 | tee $(LOGS)/5_2_route_eco$$round.log; \
 	    test $${PIPESTATUS[0]} -eq 0 || exit 1; \
 	done
+	RESULTS=$(RESULTS_DIR) openroad -exit -no_init -threads 12 $(CURDIR)/long_nets.tcl \
+	    2>&1 | tee $(LOGS)/5_2_route_nets.log; \
+	    test $${PIPESTATUS[0]} -eq 0
+	ECO_ROUND=3 RESULTS=$(RESULTS_DIR) openroad -exit -no_init -threads 12 $(CURDIR)/eco.tcl \
+	    2>&1 | tee $(LOGS)/5_2_route_eco3.log; \
+	    test $${PIPESTATUS[0]} -eq 0
 	$(ORFS) NUM_CORES=8 do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
 
 # The final stage without the repair round (runs full-2 to full-5)
