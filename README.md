@@ -137,6 +137,16 @@ Open, each with its figure in `signoff/pending` as a project row:
   `u_grid.issue_mark`. At placement the last three lift stages (divide 6,
   grid issue, grid read) hold 15.15 ns of logic together, against
   3 x 5.22 ns, so no move of logic between them meets the floor there.
+  The placed figure fell from 5.19 ns (`d1c2043`) to 4.20 ns (`055dc83`,
+  CI of `757da17`) through wire delay alone (`stage_balance.tcl` of
+  `a37a42b` and `report_checks` on the placed databases built at the two
+  commits): at `d1c2043` the worst path
+  reached `u_grid.issue_mark` through an `a21oi_1` into 83 fF and a
+  `buf_1` into 118 fF (1.72 ns on those two cells); at `055dc83` the same
+  endpoint took 3.92 ns, and in both the logic before those drivers is
+  3.33 to 3.35 ns. Synthesis (`dab4eac`) and the SRAM tie moves
+  (`bd26c47`) are the changes between the two placements; which of them
+  moved the register was not isolated.
 - Setup on this flow's routed design: -1.028 ns on run full-8's (and
   run full-9's) router database, most of it a chain of 35 buffers that
   setup repair at global route strung on one path. The repair rounds take
