@@ -97,10 +97,6 @@ antenna violation. The round's extraction after routing read:
    u_grid.bank5.u_macro/A_ADDR[6]          0.60    0.91   -0.32 (VIOLATED)
    place24464/X                            0.60    0.71   -0.11 (VIOLATED)
 
-Eight slew and nine load misses remain on the grid's bank pins and
-their write-lane registers, for round 2. Round 2 started at once and was
-stopped with the session; ``make final`` resumes with it.
-
 The own clock-tree check on round 1's database and its extraction after
 routing (``5_2_route_eco1.odb``, ``5_2_route_eco1_after_slow.spef``)
 passes every target. The spread was 0.511 ns on the router's database.
@@ -113,3 +109,55 @@ passes every target. The spread was 0.511 ns on the router's database.
    u_grid.bank4.u_macro                            2.338    2.671    2.729    0.333
    u_grid.bank2.u_macro                            2.143    2.631    2.659    0.488
    PASS clock_tree: insertion delay, skew, clock means, macro leads and tree fanout within their targets
+
+Eight slew and nine load misses remain on the grid's bank pins and
+their write-lane registers, for round 2. Round 2 started at once and was
+stopped with the session. It ran again in the next session at ``c17b502``
+(whose round script equals ``221cb76``'s; round 1 was skipped by its mark).
+
+Round 2 found no early clock root. Setup sizing took the worst slack from
+-0.595 to -0.283 ns (31 cells sized up); no hold cell or buffer chain lay on
+the paths left. Slew and load repair inserted 4 buffers in 28 nets, 134
+cells were new, resized or moved, and every signal net was routed again: 99
+router violations after the first passes, 0 at the end, 8 antenna nets
+repaired in one pass. The round's extraction after routing read:
+
+.. code-block:: text
+
+   == Round 2: after the repair and routing
+   worst slack max -0.333
+   worst slack min 0.017
+   tns max -1.206
+   u_grid.g_slice[5].u_slice.write_cls[1]_reg/D    2.51    2.85   -0.35 (VIOLATED)
+   u_grid.bank5.u_macro/A_ADDR[6]          0.60    0.92   -0.33 (VIOLATED)
+   place24464/X                            0.60    0.72   -0.12 (VIOLATED)
+
+Seven slew and eleven load misses remain, on the same nets as after
+round 1: ``repair_design`` found them on the extracted wires and buffered
+them again, and the routed wires missed again.
+
+5 Long nets
+===========
+
+Each of those nets runs from one band to the other, through the 60 um
+channel between the spine banks or round the spine. On round 1's database,
+``sg13g2_buf_2`` ``place21471`` at (1529, 510) drove one load at (1147, 1009)
+through 0.676 pF, and ``place24464`` drove ``write_cls[1]`` of slices 2, 4
+and 5, one south and two north of the spine, through 0.709 pF.
+``repair_design`` places its repeaters on a Steiner estimate of the net,
+and with the platform's 0.17 fF/um such a net meets the limits on that
+estimate, so the repair stops short of what the routed wire needs. The
+worst setup path had the same cause: ``u_project.s2_tag_copy[32]`` to
+``p_high[25]`` (-0.595 ns) spent 1.33 ns in an ``sg13g2_o21ai_1`` in the
+north band driving 0.111 pF across the spine, a cell that has no stronger
+variant, and the rounds only size cells.
+
+``flow/long_nets.tcl`` (``a37a42b``) runs between rounds 2 and 3 in
+``make final``. On the extracted wires it groups the far loads of each
+net over its slew or load limit by band behind an ``sg13g2_buf_4``, sizes
+up a buffer still over its load limit, puts a buffer beside a register or
+SRAM output over it, and makes each driver of a net longer than 200 um on a
+path within 0.15 ns of setup an ``sg13g2_buf_8`` or gives it one beside it.
+Round 3 then repairs what its routing changes. A dry run on round 1's
+database chose 13 buffers and 5 sizings for slew and load, and 8 buffers
+and 17 sizings for setup, among them a buffer beside the ``o21ai_1`` above.

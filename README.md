@@ -36,9 +36,11 @@ flow's `make final` in an empty build folder (`runs/full-9.rst`), the
 candidate for release 1.0. Its synthesis, placement and clock tree equal
 runs full-7 and full-8 byte for byte, and so does its global route. At this
 commit it had been routed (its routed database equals run full-8's byte
-for byte) and had ended its first repair round: setup -0.595 ns, hold
-+0.036 ns, and a clock tree within every target (spread 0.393 ns). Its
-second round was stopped with the session. Release 1.0 needs a whole sign-off pass of a
+for byte) and had ended its first repair round (setup -0.595 ns, hold
++0.036 ns, a clock tree within every target, spread 0.393 ns) and its
+second (setup -0.333 ns, hold +0.017 ns, 7 slew and 11 load misses on nets
+across the spine). The long-net repair of `a37a42b` and round 3 follow.
+Release 1.0 needs a whole sign-off pass of a
 design that `make signoff` builds from a clean checkout, and is therefore
 not made.
 
@@ -155,6 +157,11 @@ Open, each with its figure in `signoff/pending` as a project row:
   -3.29 ns) with hold +0.036 ns, and 8 slew and 9 load misses at the grid's
   bank pins, for the next rounds. Taken out in the global-route hook, the deleted
   buffers stopped the next `repair_design` (`runs/full-9.rst`, section 2).
+  Round 2 read -0.333 ns (TNS -1.21 ns) and hold +0.017 ns after its
+  routing, with 7 slew and 11 load misses on the same nets. These nets,
+  and the worst path's `o21ai_1` that drives 0.111 pF across the spine, are
+  what the long-net repair of `a37a42b` takes on (`runs/full-9.rst`,
+  section 5).
 - The flow's constraints from the clock tree on (`4_cts.sdc` and later)
   hold `core_rst_n` and `fabric_rst_n` at 1, because the functional SDC is
   read over the shift SDC after the shift-mode hold repair and keeps its
