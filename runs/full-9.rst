@@ -161,3 +161,25 @@ path within 0.15 ns of setup an ``sg13g2_buf_8`` or gives it one beside it.
 Round 3 then repairs what its routing changes. A dry run on round 1's
 database chose 13 buffers and 5 sizings for slew and load, and 8 buffers
 and 17 sizings for setup, among them a buffer beside the ``o21ai_1`` above.
+
+The stage ran on round 2's database at ``a37a42b``. It found 20 paths within
+0.15 ns of setup with 29 drivers of long nets on them, and inserted 15
+buffers and sized up 6 drivers for slew and load, and inserted 11 buffers
+and sized up 7 drivers for setup, the buffer beside ``_39238_`` (the
+``o21ai_1`` above) among them. Hold repair added one buffer. Routing every
+net again left no router violation, and its antenna pass repaired 3 nets.
+Its extraction after routing read no slew or load miss:
+
+.. code-block:: text
+
+   == Long nets: after the repair and routing
+   worst slack max -0.203
+   worst slack min 0.036
+   tns max -0.453
+
+Five ``p_high`` endpoints of the project's last stage miss, -0.203 ns the
+worst. Its path now loses 2.1 ns at one net: ``place23037``, an
+``sg13g2_buf_2``, drives 0.420 pF across the spine at 1.317 ns of slew,
+and the ``xnor2_1`` after it takes 1.246 ns. The start register
+``u_project.s2_tag_copy[32]`` is in the north band, ``p_high`` in the
+south.

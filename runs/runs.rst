@@ -102,6 +102,15 @@ full-9      221cb76   global     -0.23 flow   -4.64 flow   +0.05 flow    0      
 full-9      221cb76   routed     -1.028       -99.1        -0.013        0         0      not kept     ``full-9.rst``
                       (equal to  round 1      round 1      round 1                 (DRT)
                       full-8's)  view         view         view
+full-9      221cb76   repair     -0.595       -3.29        +0.036        0         0      not kept     ``full-9.rst``
+                      round 1    round 1      round 1      round 1                 (DRT)
+                                 view         view         view
+full-9      c17b502   repair     -0.333       -1.21        +0.017        0         0      not kept     ``full-9.rst``
+                      round 2    round 2      round 2      round 2                 (DRT)
+                                 view         view         view
+full-9      a37a42b   long-net   -0.203       -0.45        +0.036        0         0      not kept     ``full-9.rst``
+                      repair     stage        stage        stage                   (DRT)
+                                 view         view         view
 ==========  ========  =========  ===========  ===========  ============  ========  =====  ===========  ====================
 
 The overflow of place-0 and place-1 is that of a global-route trial on the
