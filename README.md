@@ -93,8 +93,11 @@ hubs placed by query, leaf trees by the tree builder, region balancing at
 the trunk, `fabric_clk` padded at its root, SRAM clocks led by 0.36 to
 0.45 ns), `scan_en` held at 0 for the timing repairs with the shift mode's
 hold repaired in a pass of its own, routing without `-allow_congestion`,
-antenna repair, two repair rounds on the routed and extracted database
-(`flow/eco.tcl`) that `make final` runs, and fill without decap. In this
+antenna repair, three repair rounds on the routed and extracted database
+(`flow/eco.tcl`) with the long-net repair between the second and the third
+(`flow/long_nets.tcl`: far loads of nets across the spine behind their own
+buffers, strong drivers for long nets on setup paths), all run by
+`make final`, and fill without decap. In this
 commit's flow, synthesis puts no clock gate behind a gate of the RTL, each
 clock gate is given to its registers' region before the hubs are placed,
 and the SRAM tie cells sit beside their pins. The hand-off views build from the
@@ -207,7 +210,7 @@ are the kit's.
 | `make cases` | regenerate `tests/cases/` from the reference model |
 | `make bench` | `signoff run signoff/bev_fusion.toml --only lock,design,bench` |
 | `make place` | synthesis, floorplan and placement in `build/flow` |
-| `make final` | the clock tree, routing, up to three repair rounds on the routed database (`flow/eco.tcl`; a round with nothing to repair writes its start database unchanged), fill and GDS; `make -C flow final-noeco` stops short of the rounds |
+| `make final` | the clock tree, routing, up to three repair rounds on the routed database (`flow/eco.tcl`; a round with nothing to repair writes its start database unchanged) with the long-net repair between rounds 2 and 3 (`flow/long_nets.tcl`), fill and GDS; `make -C flow final-noeco` stops short of the rounds |
 | `make signoff` | the whole flow and the whole sign-off run |
 | `make handoff` | GDS, LEF, Liberty and SPEF at slow and fast, netlists and the integration SDC in `build/handoff`, from the routed database (`doc/handoff.rst`) |
 | `make handoff-check` | reads every view back; the Liberty check needs a sign-off run of the same database (`SIGNOFF_OUT`, default `build/signoff/bev_fusion`) |
