@@ -183,3 +183,27 @@ worst. Its path now loses 2.1 ns at one net: ``place23037``, an
 and the ``xnor2_1`` after it takes 1.246 ns. The start register
 ``u_project.s2_tag_copy[32]`` is in the north band, ``p_high`` in the
 south.
+
+6 Round 3
+=========
+
+Round 3 started from the long-net repair's database (kept as
+``5_2_route_eco2.odb``) and found no early clock root and no slew or load
+miss. Setup sizing took the worst slack from -0.203 to +0.092 ns (17 cells
+sized up, ``place23037`` among them), one path stayed within 0.15 ns with
+no hold cell on it, and slew and load repair with the test inputs free
+inserted 1 buffer in 13 nets, on the placement estimates of the changed
+nets. Hold repair found nothing in either mode. 117 cells were new, resized
+or moved, every signal net was routed again (23 router violations after
+the first passes, 0 at the end) and 2 antenna nets were repaired in one
+pass. The round's extraction after routing read, at both corners:
+
+.. code-block:: text
+
+   == Round 3: after the repair and routing
+   worst slack max 0.028
+   worst slack min 0.021
+   tns max 0.000
+
+with no slew or load miss. Fill, the final stage and the GDS followed at
+8 threads.
