@@ -113,25 +113,15 @@ the +0.052 ns of the sizing to -0.033 ns (run full-6r3).
 
 Open, each with its figure in `signoff/pending` as a project row:
 
-- The own clock-tree check on run full-6r3b: register insertion 3.564 ns
-  and spread 1.075 ns, and bank4's SRAM clock 0.086 ns after its earliest
-  read register, from run full-6's tree (clock gates that synthesis placed
-  behind gates of the RTL, and the north hub rooted in the spine channel).
-  The causes are removed in this commit's flow: run full-7's tree met
-  every target on placement parasitics, but the router sent its north
-  trunk segment round the spine (0.70 ns routed). Clock nets that the
-  router sends round are now made anew and rerouted
-  (`flow/clock_detours.tcl`), and run full-8's routed tree met every target
-  but the register spread, 0.511 ns for 0.5 ns (`runs/full-8.rst`). One
-  register set it (`l_line_product[13]`, 2.229 ns), behind a clock gate
-  clone that hangs high in the west tree. The repair rounds now delay such
-  roots on the extracted wires (`flow/clock_outliers.tcl`); on run full-8's
-  routed database this took the spread to 0.390 ns before the round's
-  routing. Run full-9's first round, from the same routed database, passes
-  the own check on its extraction after routing: insertion 2.750 ns,
-  spread 0.393 ns, `fabric_clk` +0.030 ns, SRAM leads 0.333 to 0.488 ns,
-  port registers 0.144 ns. The row stays until the final database of the
-  release run passes.
+- Stage balance after routing, on run full-9's final database: the grid
+  issue stage holds 4.25 ns (48.8% of the period) against 5.22 ns; every
+  other stage passes, the grid read at 6.52 ns and divide 6 at 5.76 ns.
+  Run full-6r3b passed at 5.90 ns only on wire delay, a `buf_2` into
+  418 fF toward `u_grid.issue_mark`; run full-9's repairs buffered such
+  wires, and the stage's logic is 3.3 to 3.6 ns. The last three stages hold
+  16.53 ns routed against 3 x 5.22 ns, so the fix left is to move part of
+  the bank and word select back from the grid read into the grid issue
+  stage: an RTL change and a run from synthesis.
 - Stage balance on the placed database (CI's early check): grid issue
   4.20 ns and grid read 5.20 ns against 5.22 ns. The requirement holds the
   stages after routing, where every stage passes (5.90 ns the shortest, run
