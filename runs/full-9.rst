@@ -207,3 +207,47 @@ pass. The round's extraction after routing read, at both corners:
 
 with no slew or load miss. Fill, the final stage and the GDS followed at
 8 threads.
+
+7 Final database and own checks
+===============================
+
+``make -k final-checks`` on the final database (``6_final.odb`` and
+``6_final.spef``, commit ``a37a42b``) passed the floorplan and scan rules
+(19 items, utilization 51.93% at floorplan and 67.53% final), fanout (worst
+28 loads on ``u_project.s1_vp[16]_reg_clone1_1``), the four-state
+simulation from reset (13 control outputs known at all 994 core edges, ID
+read 0x42560100) and the scan shift (8 chains of 878 to 880 flops, 7,033
+scan flops). The own clock-tree check passes every target:
+
+.. code-block:: text
+
+   port registers, core_clk             1020    2.410    2.548    2.653    0.137
+   core_clk all                         6945    2.309    2.582    2.692    0.383
+   fabric_clk mean arrival +0.039 ns from core_clk's (limit 0.25)
+   u_grid.bank4.u_macro                            2.287    2.619    2.669    0.332
+   u_grid.bank2.u_macro                            2.108    2.593    2.631    0.485
+   Largest clock net fanout: 8 (clknet_leaf_58_clkhub_core_west_net), limit 8
+   PASS clock_tree: insertion delay, skew, clock means, macro leads and tree fanout within their targets
+
+Stage balance fails after routing, on one stage:
+
+.. code-block:: text
+
+   divide 6    u_divide.s5_divisor[3]_reg           d_qx[9]_reg                             35     5.76    66.2  ok
+   grid issue  d_qy[7]_reg                          u_grid.head_entry[20]_reg              844     4.25    48.8  short
+   grid read   u_grid.issue_row[6]_reg              u_grid.bank4.u_macro/A_ADDR[5]         840     6.52    74.9  ok
+   FAIL stage_balance: 1 of 16 stages below 5.22 ns: grid issue 4.25 ns
+
+Run full-6r3b's grid issue passed at 5.90 ns on wire delay alone (a
+``buf_2`` into 418 fF toward ``u_grid.issue_mark``); the stage's logic is
+3.3 to 3.6 ns, and this run's repairs left no such wire. The three stages
+hold 16.53 ns together, against 3 x 5.22 = 15.66 ns, so moving part of the
+bank and word select from the grid read back into the grid issue stage
+could meet the floor; that is an RTL change and a run from synthesis, not
+made here. The row ``stage_balance_routed`` in ``signoff/pending`` holds
+the figure.
+
+The routed layout (Metal2 to TopMetal1, from ``6_final.gds``):
+
+.. image:: full-9.png
+   :width: 100%
