@@ -251,3 +251,40 @@ The routed layout (Metal2 to TopMetal1, from ``6_final.gds``):
 
 .. image:: full-9.png
    :width: 100%
+
+8 Sign-off
+==========
+
+The whole sign-off run of the final database at ``a37a42b`` (worktree
+``run_p``, ``signoff run signoff/bev_fusion.toml -j 10 --record``) ended
+**SIGNOFF PASS** after 1 h 51 min: 29 checks passed, with frozen, rebuilt,
+levels, faults and record not applicable. Its figures are in
+``runs/signoff.csv``. Among them:
+
+.. code-block:: text
+
+   setup/func/slow_1p08V_125C   0.028303 ns, h_uv[22]_reg/Q to u_project.s2_partial[54]_reg/D
+   recovery/func/slow_1p08V_125C  0.42346 ns, u_core_rst.stage2_reg/Q to a_tag[0]_reg_clone1_13/RESET_B
+   hold/func/fast_1p32V_m40C    0.021305 ns, u_grid.g_slice[4].u_slice.write_conf[7]_reg/Q to u_grid.bank4.u_macro/A_DIN[55]
+   hold/shift/fast_1p32V_m40C   0.021334 ns
+   port_skew/func/slow_1p08V_125C/core_clk  0.17652 ns (at most 0.5), 0 of 1030 port registers over
+   slew/func/typ_1p20V_25C      49.167 ps (at most 150), 0 of 7036 clock pins over
+   slew/func/slow_1p08V_125C    0 pins over; worst u_grid.bank0.u_macro/A_DIN[63] 0.5271 ns (at most 0.5952)
+   capacitance/func/slow_1p08V_125C  0 pins over; worst u_grid.bank0.u_macro/A_DOUT[44] 63.42 fF (at most 64)
+   drop/VSS                     0.201 % (at most 3), 2.41 mV
+   power total                  69.27 mW, bench workload, typical
+   drc deck                     862 KLayout rules, 0 violations
+   routing                      0 of 65268 signal nets open, 0 violations, 0 shorts
+
+The flow's own figures after round 3 (setup +0.028 ns, hold +0.021 ns)
+equal sign-off's to the picosecond. The same three mutants as before
+survive (22, 92 and 95).
+
+A ``--release`` run at ``5a82db9`` (worktree ``run_r``, 5 jobs, started
+before the run above had written its figures) passed 29 checks and failed
+``record`` alone: the recorded figures were still run full-6r3b's, and
+power differed by more than the allowed 1.43 mW (69.267 against 71.418).
+Its DRC ran the kit's main deck only, as sign-off does for a release of
+over 10,000 cells (590 rules). The commits after ``a37a42b`` that this run
+and the README name change documents, records and the project rows of
+``signoff/pending`` only.

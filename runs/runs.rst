@@ -114,6 +114,9 @@ full-9      a37a42b   long-net   -0.203       -0.45        +0.036        0      
 full-9      a37a42b   repair     +0.028       0            +0.021        0         0      not kept     ``full-9.rst``
                       round 3    round 3      round 3      round 3                 (DRT)
                                  view         view         view
+full-9      a37a42b   GDS,       +0.028       0            +0.021        0         0      4,029,710    ``full-9.rst``
+                      sign-off
+                      (PASS)
 ==========  ========  =========  ===========  ===========  ============  ========  =====  ===========  ====================
 
 The overflow of place-0 and place-1 is that of a global-route trial on the

@@ -10,39 +10,38 @@ neighbour's 144-bit bus passes through in two register stages. The block is one
 flat macro on IHP SG13G2 at 115 MHz, hardened with OpenROAD-flow-scripts and the
 project's own Tcl hooks.
 
-![Routed layout of run full-6r3b, Metal2 to TopMetal1](runs/full-6r3b.png)
+![Routed layout of run full-9, Metal2 to TopMetal1](runs/full-9.png)
 
-The figures below come from run full-6r3b and its whole sign-off run at
-commit `eaf9c56` (`--record`, `runs/signoff.csv`). It ended SIGNOFF FAIL
-with 28 checks passed and `slack` failed only on its pending row: every
-slack item passed (setup +0.037 ns at slow, hold +0.030 ns at fast), and
-the row no longer had anything to hold. The row is removed, and the whole
-run was repeated on the same database at commit `52534ac`
-(`--record`): **SIGNOFF PASS**, 29 checks passed, with frozen, rebuilt,
-levels, faults and record not applicable. Its recorded figures equal the
-first run's (`runs/signoff.csv`).
+The figures below come from run full-9, `make final` of this flow in an
+empty build folder (`runs/full-9.rst`), and its whole sign-off run at commit
+`a37a42b` (`--record`, `runs/signoff.csv`): **SIGNOFF PASS**, 29 checks
+passed, with frozen, rebuilt, levels, faults and record not applicable
+(1 h 51 min at 10 jobs). Setup is met by
++0.028 ns at slow and hold by +0.021 ns at fast, in both modes, with no
+slew, capacitance or fanout miss at any corner.
 
-Run full-6r3b is run full-6's design (synthesis to routing at `afe76ad`
-and `20d0bd0`) with three repair rounds on its routed
-database: round 1 by the round of `20d0bd0`, round 2 by that of `d1c2043`
-(run full-6r) and round 3 by that of `eaf9c56`, run by hand
-(`ECO_ROUND=3`; `runs/full-6r3.rst`). The own clock-tree check fails on it
-(run full-6's tree), and stage balance fails on the placed database of CI;
-both are project rows in `signoff/pending`, which sign-off does not judge.
+Run full-9's synthesis, placement and clock tree ran at `cb3b106`, its
+routing and first repair round at `221cb76`, its second round at `c17b502`
+and the long-net repair, the third round and the final stage at `a37a42b`.
+None of the commits between them changes an input of a stage that had
+already run (`runs/full-9.rst`, section 1), and the stages repeat byte for
+byte at their pinned thread counts (synthesis to routing equal runs full-7
+and full-8), so `make final` of `a37a42b` or of a later commit that
+changes only documents builds this design. The commits after `a37a42b`
+change documents, records and the project rows of `signoff/pending` only.
 
-This commit's `make final` does not rebuild run full-6r3b: its synthesis,
-clock trunk, global-route hook and repair rounds differ. Run full-9 is this
-flow's `make final` in an empty build folder (`runs/full-9.rst`), the
-candidate for release 1.0. Its synthesis, placement and clock tree equal
-runs full-7 and full-8 byte for byte, and so does its global route. At this
-commit it had been routed (its routed database equals run full-8's byte
-for byte) and had ended its first repair round (setup -0.595 ns, hold
-+0.036 ns, a clock tree within every target, spread 0.393 ns) and its
-second (setup -0.333 ns, hold +0.017 ns, 7 slew and 11 load misses on nets
-across the spine). The long-net repair of `a37a42b` and round 3 follow.
-Release 1.0 needs a whole sign-off pass of a
-design that `make signoff` builds from a clean checkout, and is therefore
-not made.
+The own checks of the routed design pass (floorplan and scan rules,
+fanout, clock tree, four-state simulation, scan shift) except stage
+balance: the grid issue stage holds 4.25 ns against 5.22 ns (section
+below). It is a project row in `signoff/pending`, which sign-off does not
+judge. The earlier signed-off design, run full-6r3b (SIGNOFF PASS at
+`52534ac`), was built by hand from rounds of three commits and is
+superseded by run full-9 (`runs/full-6r3.rst`).
+
+Release 1.0 is being made from run full-9: a first `--release` run at
+`5a82db9` passed every check but `record`, whose recorded figures were
+still run full-6r3b's (power 69.267 mW against the recorded 71.418). With
+run full-9's figures recorded, `--release` runs again on this commit.
 
 ## Targets
 
@@ -51,26 +50,26 @@ not made.
 | Sustained grid updates in 40,000 cycles | at least 20,000 | 34,348 | bench `test=workload` |
 | Lift latency, no contention | at most 24 cycles | 17 | bench `test=workload` |
 | Single-bank update rate | 1 per 2 cycles | 3,500 in 7,000 cycles | bench `test=single_bank` |
-| Setup at slow, placed | WNS no worse than -0.44 ns | -0.075 ns, TNS -0.34 ns (own script) | CI placement of commit `757da17` |
-| Setup at slow, routed | 0 ns | met: +0.037 ns, recovery met; run full-8 after its first repair round -0.876 ns | full-6r3b sign-off; full-8 |
-| Hold, routed | 0 ns | met at slow and fast, both modes, +0.030 ns at fast | full-6r3b sign-off |
-| Port skew | 0.5 ns from the mean | met: core_clk 0.419 ns at slow | full-6r3b sign-off |
-| Clock-pin slew | 150 ps at typical | 43 ps | full-6r3b sign-off |
-| Slew, capacitance and fanout limits | none over | none at slow, typical or fast, in either mode | full-6r3b sign-off |
-| Stage balance | every lift stage at least 5.22 ns after routing | routed: all 16 stages, shortest 5.90 ns (grid issue, 67.9%); placed (CI's early check): grid issue 4.20 ns, grid read 5.20 ns | full-6r3b (`stage_balance.tcl` of `HEAD`, `runs/full-6r3.rst` section 3), CI of `757da17` |
-| Fanout of lift registers | at most 32 loads | placed: worst 28; routed: worst 29 | CI of `757da17`, full-6r3b |
-| RTL against the final netlist | no difference | none in the random runs, the rest proved | full-6r3b sign-off |
-| Starting utilization | 52% | 51.84% | full-6r3b |
-| Outline | about 1.6:1, die at most 2,894,110 um2 | 1.601:1, die 2,144.64 x 1,349.46 um (2,894,110 um2) | full-6r3b |
-| Cells | about 33,000 (ceiling 66,000) | 46,386 cells in the synthesized netlist, 6,913 registers, CAM_FIFO_DEPTH 4; 46,654 at this commit's synthesis | full-6r3b sign-off; full-7 |
-| Scan | 8 chains of nearly equal length | 878 to 880 flops each, 3 lockup latches, shift simulated on the final netlist | full-6r3b |
-| Clock tree | register insertion 3.0 ns, spread 0.5 ns, fabric_clk within 0.25 ns, SRAM lead 0.1 to 0.5 ns | run full-6r3b (run full-6's tree): 3.564 ns, 1.075 ns, bank4 -0.086 ns, the others met; run full-9 after its first repair round: 2.750 ns, 0.393 ns, +0.030 ns, 0.333 to 0.488 ns, all met | full-6r3b (`clock_tree.tcl`); full-9 round 1 (`runs/full-9.rst`) |
-| Routing | Metal2 to Metal5, no violation | 0 router violations, 0 antenna violations, no global-route overflow | full-6r3b |
-| Kit DRC | no violation | 0 violations (the kit's deck) | full-6r3b sign-off |
-| Static IR drop | 3% per rail | 0.20% (2.34 mV) at most | full-6r3b sign-off |
-| Power, bench workload at typical | none given | 71.4 mW | full-6r3b sign-off |
-| Coverage, lines and branches | 90% | 99.2% and 98.3% | full-6r3b sign-off |
-| Mutants | 26 of 30, 14 of 20 control | 29 of 30 and 18 of 20 | full-6r3b sign-off |
+| Setup at slow, placed | WNS no worse than -0.44 ns | -0.075 ns, TNS -0.34 ns (own script) | CI placement of commits `757da17` and `fdb80d4` |
+| Setup at slow, routed | 0 ns | met: +0.028 ns (`h_uv[22]` to `u_project.s2_partial[54]`), recovery +0.423 ns | full-9 sign-off |
+| Hold, routed | 0 ns | met at slow and fast, both modes: +0.021 ns at fast (a write lane to bank4's `A_DIN[55]`) | full-9 sign-off |
+| Port skew | 0.5 ns from the mean | met: core_clk 0.177 ns at slow, fabric_clk 0.016 ns | full-9 sign-off |
+| Clock-pin slew | 150 ps at typical | 49 ps | full-9 sign-off |
+| Slew, capacitance and fanout limits | none over | none at slow, typical or fast, in either mode (worst slew at slow 0.527 ns of 0.595 at bank0 `A_DIN[63]`) | full-9 sign-off |
+| Stage balance | every lift stage at least 5.22 ns after routing | routed: 15 of 16 stages, grid issue 4.25 ns (48.8%) short; placed (CI's early check): grid issue 4.20 ns, grid read 5.20 ns | full-9 (`make final-checks`, `runs/full-9.rst` section 7), CI of `757da17` |
+| Fanout of lift registers | at most 32 loads | placed: worst 28; routed: worst 28 | CI of `fdb80d4`, full-9 |
+| RTL against the final netlist | no difference | none in the random runs, the rest proved | full-9 sign-off |
+| Starting utilization | 52% | 51.93% | full-9 |
+| Outline | about 1.6:1, die at most 2,894,110 um2 | 1.601:1, die 2,144.64 x 1,349.46 um (2,894,110 um2) | full-9 |
+| Cells | about 33,000 (ceiling 66,000) | 46,654 cells in the synthesized netlist (46,634 with buffers and ties aside), 7,080 registers in the final netlist, CAM_FIFO_DEPTH 4 | full-9 sign-off |
+| Scan | 8 chains of nearly equal length | 878 to 880 flops each, 7,033 scan flops, 3 lockup latches, shift simulated on the final netlist | full-9 |
+| Clock tree | register insertion 3.0 ns, spread 0.5 ns, fabric_clk within 0.25 ns, SRAM lead 0.1 to 0.5 ns | 2.692 ns, 0.383 ns, +0.039 ns, 0.332 to 0.485 ns, all met | full-9 (`clock_tree.tcl`, `runs/full-9.rst` section 7) |
+| Routing | Metal2 to Metal5, no violation | 0 router violations, 0 opens, 0 shorts, 0 antenna violations, no global-route overflow, 4,029,700 um | full-9 sign-off |
+| Kit DRC | no violation | 0 violations (the kit's deck, 862 rules) | full-9 sign-off |
+| Static IR drop | 3% per rail | 0.20% (2.41 mV, VSS) at most | full-9 sign-off |
+| Power, bench workload at typical | none given | 69.3 mW | full-9 sign-off |
+| Coverage, lines and branches | 90% | 99.2% and 98.3% | full-9 sign-off |
+| Mutants | 26 of 30, 14 of 20 control | 29 of 30 and 18 of 20 | full-9 sign-off |
 | Liberty views against flat timing | port slacks within 50 ps | 0.4 ps at slow, 0.5 ps at fast | full-6r3b hand-off views against its sign-off run at `eaf9c56` (`make handoff-check`) |
 
 ## What is closed and what is open
@@ -104,12 +103,19 @@ and the SRAM tie cells sit beside their pins. The hand-off views build from the
 Makefile and read back on run full-6r3b (`doc/handoff.rst`), and the
 integration notes are in `doc/integration.rst`.
 
-Closed in this round: setup, and with it the whole sign-off run of run
-full-6r3b (SIGNOFF PASS at `52534ac`): setup +0.037 ns at slow and hold
-+0.030 ns at fast, in both modes. A third
-repair round sized setup to a 0.15 ns margin on the extracted wires
-(`eaf9c56`): with the earlier 0.05 ns margin, routing every net again took
-the +0.052 ns of the sizing to -0.033 ns (run full-6r3).
+Closed in this round, on run full-9, the design that this commit's
+`make final` builds: setup, hold, slew and load after routing, and the own
+clock-tree targets. The first repair round took out a chain of 35 buffers
+that setup repair at global route had strung on one path (-1.028 to
+-0.595 ns); the second sized to -0.333 ns, but 7 slew and 11 load misses
+stayed on nets from one band to the other, which `repair_design` buffers on
+a Steiner estimate far shorter than the routed wire. The long-net repair
+(`flow/long_nets.tcl`, `a37a42b`) puts far loads behind their own buffers
+and gives the drivers of long nets on setup paths strong buffers (the worst
+path had spent 1.33 ns in an `o21ai_1` driving 0.111 pF across the spine):
+no slew or load miss was left, and setup -0.203 ns. Round 3 sized to
++0.092 ns and read +0.028 ns after routing, as sign-off does
+(`runs/full-9.rst`, sections 4 to 6).
 
 Open, each with its figure in `signoff/pending` as a project row:
 
@@ -123,13 +129,10 @@ Open, each with its figure in `signoff/pending` as a project row:
   the bank and word select back from the grid read into the grid issue
   stage: an RTL change and a run from synthesis.
 - Stage balance on the placed database (CI's early check): grid issue
-  4.20 ns and grid read 5.20 ns against 5.22 ns. The requirement holds the
-  stages after routing, where every stage passes (5.90 ns the shortest, run
-  full-6r3b, measured with clocks ideal; the routed figures before
-  `3c8d2b3` held the launching register's clock insertion delay). The
-  routed grid issue passes on wire delay: its worst path reaches 3.57 ns
-  through logic, and a `buf_2` into 418 fF carries it to
-  `u_grid.issue_mark`. At placement the last three lift stages (divide 6,
+  4.20 ns and grid read 5.20 ns against 5.22 ns (CI of `fdb80d4`). The
+  requirement holds the stages after routing (the item above; the routed
+  figures before `3c8d2b3` held the launching register's clock insertion
+  delay). At placement the last three lift stages (divide 6,
   grid issue, grid read) hold 15.15 ns of logic together, against
   3 x 5.22 ns, so no move of logic between them meets the floor there.
   The placed figure fell from 5.19 ns (`d1c2043`) to 4.20 ns (`055dc83`,
@@ -142,33 +145,21 @@ Open, each with its figure in `signoff/pending` as a project row:
   3.33 to 3.35 ns. Synthesis (`dab4eac`) and the SRAM tie moves
   (`bd26c47`) are the changes between the two placements; which of them
   moved the register was not isolated.
-- Setup on this flow's routed design: -1.028 ns on run full-8's (and
-  run full-9's) router database, most of it a chain of 35 buffers that
-  setup repair at global route strung on one path. The repair rounds take
-  such chains out (`2db7ad6`): run full-9's first round took that endpoint
-  to +2.999 ns, and its extraction after routing read -0.595 ns (TNS
-  -3.29 ns) with hold +0.036 ns, and 8 slew and 9 load misses at the grid's
-  bank pins, for the next rounds. Taken out in the global-route hook, the deleted
-  buffers stopped the next `repair_design` (`runs/full-9.rst`, section 2).
-  Round 2 read -0.333 ns (TNS -1.21 ns) and hold +0.017 ns after its
-  routing, with 7 slew and 11 load misses on the same nets. These nets,
-  and the worst path's `o21ai_1` that drives 0.111 pF across the spine, are
-  what the long-net repair of `a37a42b` takes on (`runs/full-9.rst`,
-  section 5).
 - The flow's constraints from the clock tree on (`4_cts.sdc` and later)
   hold `core_rst_n` and `fabric_rst_n` at 1, because the functional SDC is
   read over the shift SDC after the shift-mode hold repair and keeps its
   case analysis. The repair rounds set the resets free again (`8ed2937`);
   the clock-tree and global-route hooks do not yet, so the flow's repairs
-  there leave the reset inputs untimed. Sign-off times them (run full-6r3b
-  passed), and the fix waits for the next run from the clock tree, so that
-  run full-9 stays what this commit builds.
-- Release 1.0: run full-6r3b passes sign-off but is not what `make
-  signoff` builds at this commit (section above), and the project rows
-  above stay open; `--release` was not run.
+  there leave the reset inputs untimed. Sign-off times them (run full-9
+  passed). The fix is on branch `resetcase` (`b2c7040`, both hooks set the
+  resets free after the shift pass; checked on run full-9's `4_cts.odb`)
+  and is not merged, so that run full-9 stays what this commit builds; it
+  waits for the next run from the clock tree.
+- Release 1.0 (section above): the `--release` run with run full-9's
+  recorded figures was not finished at this commit.
 
-Three mutants survive in the whole run of full-6r3b, as in full-6 and
-full-6r, one of the 30 drawn and two of the 20 control mutants: the core
+Three mutants survive in the whole run of full-9, as in full-6, full-6r
+and full-6r3b, one of the 30 drawn and two of the 20 control mutants: the core
 reset synchronizer's first stage stuck at 1 (22), an inverted constant bit
 in the AXI4-Lite write condition (92), and the label unit's run enable
 stuck at 1 (95). None of them changes a port under inputs that keep to the
