@@ -64,7 +64,7 @@ run full-9's figures recorded, `--release` runs again on this commit.
 | Cells | about 33,000 (ceiling 66,000) | 46,654 cells in the synthesized netlist (46,634 with buffers and ties aside), 7,080 registers in the final netlist, CAM_FIFO_DEPTH 4 | full-9 sign-off |
 | Scan | 8 chains of nearly equal length | 878 to 880 flops each, 7,033 scan flops, 3 lockup latches, shift simulated on the final netlist | full-9 |
 | Clock tree | register insertion 3.0 ns, spread 0.5 ns, fabric_clk within 0.25 ns, SRAM lead 0.1 to 0.5 ns | 2.692 ns, 0.383 ns, +0.039 ns, 0.332 to 0.485 ns, all met | full-9 (`clock_tree.tcl`, `runs/full-9.rst` section 7) |
-| Routing | Metal2 to Metal5, no violation | 0 router violations, 0 opens, 0 shorts, 0 antenna violations, no global-route overflow, 4,029,700 um | full-9 sign-off |
+| Routing | Metal2 to Metal5, no violation | 0 router violations, 0 opens, 0 shorts, 0 antenna violations, no global-route overflow, 4,029,710 um of wire | full-9 sign-off |
 | Kit DRC | no violation | 0 violations (the kit's deck, 862 rules) | full-9 sign-off |
 | Static IR drop | 3% per rail | 0.20% (2.41 mV, VSS) at most | full-9 sign-off |
 | Power, bench workload at typical | none given | 69.3 mW | full-9 sign-off |
