@@ -288,3 +288,18 @@ Its DRC ran the kit's main deck only, as sign-off does for a release of
 over 10,000 cells (590 rules). The commits after ``a37a42b`` that this run
 and the README name change documents, records and the project rows of
 ``signoff/pending`` only.
+
+9 Hand-off views
+================
+
+``make handoff`` and ``make handoff-check SIGNOFF_OUT=<the run above>`` in
+the same worktree built the views from the final database and read them
+back. The LEF abstract (2,144.64 x 1,349.46 um, 627 signal pins against
+627 ports, 28 VDD and 30 VSS TopMetal1 straps), the GDS (all eight SRAMs
+placed, boundary equal to the LEF), the netlist at both corners (0 loaded
+drivers without parasitics) and the Liberty views pass. Each Liberty view,
+timed in a wrapper against the port budgets, gives every port's setup and
+hold slack within 0.3 ps (slow) and 0.5 ps (fast) of the flat sign-off
+figures, over 1,220 port checks each. Mean insertion delays written into
+the integration SDC: ``core_clk`` 2.498 ns and ``fabric_clk`` 2.527 ns at
+slow, 1.099 and 1.092 ns at fast.

@@ -70,7 +70,7 @@ run full-9's figures recorded, `--release` runs again on this commit.
 | Power, bench workload at typical | none given | 69.3 mW | full-9 sign-off |
 | Coverage, lines and branches | 90% | 99.2% and 98.3% | full-9 sign-off |
 | Mutants | 26 of 30, 14 of 20 control | 29 of 30 and 18 of 20 | full-9 sign-off |
-| Liberty views against flat timing | port slacks within 50 ps | 0.4 ps at slow, 0.5 ps at fast | full-6r3b hand-off views against its sign-off run at `eaf9c56` (`make handoff-check`) |
+| Liberty views against flat timing | port slacks within 50 ps | 0.3 ps at slow, 0.5 ps at fast (1,220 port checks each) | full-9 hand-off views against its sign-off run at `a37a42b` (`make handoff-check`) |
 
 ## What is closed and what is open
 
@@ -100,7 +100,7 @@ buffers, strong drivers for long nets on setup paths), all run by
 commit's flow, synthesis puts no clock gate behind a gate of the RTL, each
 clock gate is given to its registers' region before the hubs are placed,
 and the SRAM tie cells sit beside their pins. The hand-off views build from the
-Makefile and read back on run full-6r3b (`doc/handoff.rst`), and the
+Makefile and read back on run full-9 (`doc/handoff.rst`), and the
 integration notes are in `doc/integration.rst`.
 
 Closed in this round, on run full-9, the design that this commit's
@@ -203,5 +203,8 @@ checks (`scripts/`) each print PASS or FAIL with their figures, and
 `scripts/own_checks.py` holds their misses to `signoff/pending`. Placement
 runs at 4 threads, the clock tree and finishing at 8, and routing and the
 repair round at 12 (at 6 and 8 up to run full-5), so that each stage
-repeats. The hand-off views were last built and read back on run full-6r3b
-(`doc/handoff.rst`; that document's figures are run full-6's).
+repeats. The hand-off views were last built and read back on run full-9
+(`make handoff handoff-check` against its sign-off run at `a37a42b`: LEF,
+GDS, both netlists and both Liberty views pass; `doc/handoff.rst` still
+gives run full-6's figures, and run full-9's are in `runs/full-9.rst`,
+section 9).
