@@ -303,3 +303,17 @@ hold slack within 0.3 ps (slow) and 0.5 ps (fast) of the flat sign-off
 figures, over 1,220 port checks each. Mean insertion delays written into
 the integration SDC: ``core_clk`` 2.498 ns and ``fabric_clk`` 2.527 ns at
 slow, 1.099 and 1.092 ns at fast.
+
+10 Release 1.0
+==============
+
+With run full-9's figures recorded (``runs/signoff.csv``), ``signoff run
+signoff/bev_fusion.toml -j 10 --release`` ran at ``cfe6734`` (worktree
+``run_r``, build linked to run full-9's folder) and found nothing open:
+30 checks passed, ``record`` among them, and frozen, rebuilt, levels and
+faults were not applicable (36 min). As for any release of over 10,000
+cells, sign-off left out the kit's extra DRC rules; the full run of
+section 8 ran them with no violation. Release 1.0 is therefore commit
+``cfe6734`` with this run's database. The project rows of ``signoff/pending``
+stay open with their figures: stage balance, placed (grid issue 4.20 ns,
+grid read 5.20 ns) and routed (grid issue 4.25 ns), against 5.22 ns.

@@ -117,6 +117,11 @@ full-9      a37a42b   repair     +0.028       0            +0.021        0      
 full-9      a37a42b   GDS,       +0.028       0            +0.021        0         0      4,029,710    ``full-9.rst``
                       sign-off
                       (PASS)
+full-9      cfe6734   release    +0.028       0            +0.021        0         0      4,029,710    ``full-9.rst``
+                      run
+                      (PASS,
+                      release
+                      1.0)
 ==========  ========  =========  ===========  ===========  ============  ========  =====  ===========  ====================
 
 The overflow of place-0 and place-1 is that of a global-route trial on the

@@ -38,10 +38,18 @@ judge. The earlier signed-off design, run full-6r3b (SIGNOFF PASS at
 `52534ac`), was built by hand from rounds of three commits and is
 superseded by run full-9 (`runs/full-6r3.rst`).
 
-Release 1.0 is being made from run full-9: a first `--release` run at
-`5a82db9` passed every check but `record`, whose recorded figures were
-still run full-6r3b's (power 69.267 mW against the recorded 71.418). With
-run full-9's figures recorded, `--release` runs again on this commit.
+**Release 1.0 is commit `cfe6734` with run full-9.** At that commit
+`signoff run signoff/bev_fusion.toml --release` on run full-9's database
+found nothing open: 30 checks passed, record among them, with frozen,
+rebuilt, levels and faults not applicable (36 min at 10 jobs; the release
+run leaves out the kit's extra DRC rules for a design of this size, which
+the full run above ran). The hand-off views build from the Makefile and
+read back (`runs/full-9.rst`, sections 9 and 10). A first `--release` run
+at `5a82db9` had failed `record` alone, on run full-6r3b's recorded
+figures. `make signoff` was not run from a clean checkout of `cfe6734` as
+one command: run full-9 was built by the same stages at the commits named
+above, whose inputs equal `cfe6734`'s. Stage balance stays open as a
+project row (below), which the release records with its figure.
 
 ## Targets
 
@@ -155,8 +163,6 @@ Open, each with its figure in `signoff/pending` as a project row:
   resets free after the shift pass; checked on run full-9's `4_cts.odb`)
   and is not merged, so that run full-9 stays what this commit builds; it
   waits for the next run from the clock tree.
-- Release 1.0 (section above): the `--release` run with run full-9's
-  recorded figures was not finished at this commit.
 
 Three mutants survive in the whole run of full-9, as in full-6, full-6r
 and full-6r3b, one of the 30 drawn and two of the 20 control mutants: the core
