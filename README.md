@@ -125,7 +125,7 @@ no slew or load miss was left, and setup -0.203 ns. Round 3 sized to
 +0.092 ns and read +0.028 ns after routing, as sign-off does
 (`runs/full-9.rst`, sections 4 to 6).
 
-Open, each with its figure in `signoff/pending` as a project row:
+Open (the two stage-balance items as project rows in `signoff/pending`, with their figures):
 
 - Stage balance after routing, on run full-9's final database: the grid
   issue stage holds 4.25 ns (48.8% of the period) against 5.22 ns; every
