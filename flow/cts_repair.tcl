@@ -161,6 +161,10 @@ read_sdc $::env(SHIFT_SDC)
 estimate_parasitics -placement
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 read_sdc $::env(TIMING_SDC)
+# The shift constraints hold both resets at 1, and read_sdc keeps case
+# analysis that the functional constraints don't set: set them free again.
+unset_case_analysis [get_ports core_rst_n]
+unset_case_analysis [get_ports fabric_rst_n]
 estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
