@@ -454,9 +454,9 @@ A+9    divide 2             steps -5 and -4
 A+10   divide 3             steps -3 and -2
 A+11   divide 4             steps -1 and 0
 A+12   divide 5             steps 1 and 2
-A+13   divide 6             step 3, decision of step 4, rounding
-A+14   grid issue           quantize, range check, bank, conflict compare,
-                            issue of the cell
+A+13   divide 6             step 3, decision of step 4
+A+14   grid issue           rounding, quantize, range check, bank, conflict
+                            compare, issue of the cell
 A+15   SRAM read            bank, word and lane of the issued cell, bank
                             samples the read
 A+16   capture              read data captured beside the macro, merge
@@ -548,7 +548,7 @@ The RTL is frozen at commit dfb2519. Its floorplan netlist holds 867,895 um2
 of standard cells, which at 52% and 1.6:1 gives a core of 2,132.16 x
 1,330.56 um (1.602:1, 51.98% starting utilization) in a die of 2,152.32 x
 1,353.24 um (run place-4). After the freeze an RTL change needs a reason from
-a report, a review or a failing test. Four such changes were made.
+a report, a review or a failing test. Five such changes were made.
 
 In the first, the label line buffer became one packed 1,536-bit vector in
 place of an array of 128 12-bit entries, with the same function, because
@@ -594,6 +594,15 @@ RTL (run full-5, check ``rtl``) still found 67 differences, first at
 ``a_up`` in cycle 515. ``s3_up`` is loaded at the first advance from stage 2
 registers that have never been written, so their start-up contents reach a
 compared register. The change adds no flop.
+
+In the fifth, the rounding of the quotient moved from divide 6 into the grid
+issue stage. Divide 6 registers the truncated quotient and its round bit, and
+the grid issue stage adds them ahead of the quantization. The stage-balance
+script measured the grid issue stage at 4.25 ns on run full-9's routed
+database, against the floor of 5.22 ns, while divide 6 held 5.76 ns. The
+latency and the function are unchanged, and the change adds two flops. On the
+placed database of run full-10 the grid issue stage holds 6.94 ns, divide 6
+5.41 ns and the grid read 6.22 ns.
 
 Both width and height follow from the cell area. Height beyond the planned
 1,262.5 um is shared by the south and north bands in proportion to their

@@ -20,7 +20,7 @@ Module                 Instance          Function
                                          discard counters, in-flight counters
 ``align``              ``u_align``       line time, ``dt``, ``u'`` and ``v'``
 ``project``            ``u_project``     homography products and sums
-``divide``             ``u_divide``      two CORDIC dividers, rounding
+``divide``             ``u_divide``      two CORDIC dividers, round bit
 ``grid``               ``u_grid``        issue queue, issue stage, six bank slices,
                                          clear after reset, scan port
 ``label``              ``u_label``       scan, equivalences, statistics, records
@@ -61,7 +61,8 @@ Unit         Payload
              ``line_product`` = ``v x LINE_PERIOD`` (25, unsigned)
 ``align``    ``up`` (s20), ``vp`` (s20)
 ``project``  ``x``, ``y``, ``w`` (s22 each)
-``divide``   ``qx``, ``qy`` (s11, quarter cells, rounded)
+``divide``   ``qx``, ``qy`` (s11, quarter cells, truncated), ``round``
+             (2, the round bit of each; ``grid`` adds it)
 ===========  ==============================================================
 
 3 Advance enable

@@ -24,7 +24,8 @@ module divide (
   output logic [3:0]  d_cls,
   output logic [7:0]  d_conf,
   output logic [10:0] d_qx,
-  output logic [10:0] d_qy
+  output logic [10:0] d_qy,
+  output logic [1:0]  d_round
 );
 
   // ==========================================================================
@@ -354,29 +355,30 @@ module divide (
   end
 
   // ==========================================================================
-  // Stage 6: step 3 and rounding
+  // Stage 6: step 3, decision of step 4
   // ==========================================================================
 
   // The quotient z is odd, so (z + 32) >>> 6 equals z[16:6] plus z[5]. Its
   // bits z[16:5] are the decisions of steps -7 to 4 (z[16] inverted), and the
-  // decisions of steps 5 to 8 never reach the rounded result.
+  // decisions of steps 5 to 8 never reach the rounded result. The stage
+  // passes z[16:6] and the round bit z[5]; the grid issue stage adds them.
   logic signed [19:0] residue_after_3 [2];
   logic        [10:0] quotient_base [2];
-  logic        [10:0] quotient_next [2];
   logic               round_up [2];
 
   logic [1:0]  [10:0] s6_quotient;
+  logic [1:0]         s6_round;
 
   for (genvar d = 0; d < 2; d++) begin : g_stage_6
     assign residue_after_3[d] = 20'(cordic_step(29'($signed(s5_residue[d])), 29'(s5_divisor)));
     assign quotient_base[d]   = {!s5_digit[d][15], s5_digit[d][14:6], !s5_residue[d][20]};
-    assign quotient_next[d]   = quotient_base[d] + 11'd1;
 
     // A quotient of 1024 does not fit in 11 bits and is held at 1023.
     assign round_up[d] = !residue_after_3[d][19] && (quotient_base[d] != 11'h3ff);
 
     always_ff @(posedge clk_stage[6]) begin
-      s6_quotient[d] <= round_up[d] ? quotient_next[d] : quotient_base[d];
+      s6_quotient[d] <= quotient_base[d];
+      s6_round[d]    <= round_up[d];
     end
   end
 
@@ -392,5 +394,6 @@ module divide (
   assign d_conf  = conf_q[6];
   assign d_qx    = s6_quotient[0];
   assign d_qy    = s6_quotient[1];
+  assign d_round = s6_round;
 
 endmodule

@@ -14,6 +14,7 @@ module grid (
     input  logic [7:0]  d_conf,
     input  logic [10:0] d_qx,
     input  logic [10:0] d_qy,
+    input  logic [1:0]  d_round,
     output logic        adv_next,
     output logic        retire_valid,
     output logic        retire_keep,
@@ -71,8 +72,8 @@ module grid (
     logic                  incoming_keep;
     logic [ENTRY_BITS-1:0] incoming;
 
-    assign quarter_x = d_qx;
-    assign quarter_y = d_qy;
+    assign quarter_x = d_qx + 11'(d_round[0]);
+    assign quarter_y = d_qy + 11'(d_round[1]);
     assign cell_x    = quarter_x >>> 2;
     assign cell_y    = quarter_y >>> 2;
     assign column    = cell_x[6:0];
