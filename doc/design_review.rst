@@ -116,6 +116,12 @@ C5    low       The pass-through corridor takes about 17% of    The figure is co
                 the north band's horizontal tracks, not 8%.     overflow was seen there.                        routed run
 ====  ========  ==============================================  ==============================================  ==============================
 
+The fix of C1 left the grid issue stage short once routing had buffered its
+wires: 4.25 ns on run full-9's routed database, with 3.3 to 3.6 ns of logic.
+The rounding of the quotient moves from divide 6 into the grid issue stage
+(spec 8, fifth change). On run full-10's placed database the grid issue
+stage holds 6.94 ns, divide 6 5.41 ns and the grid read 6.22 ns.
+
 2 Checked and found sound
 =========================
 

@@ -51,6 +51,18 @@ one command: run full-9 was built by the same stages at the commits named
 above, whose inputs equal `cfe6734`'s. Stage balance stays open as a
 project row (below), which the release records with its figure.
 
+**Since release 1.0, main carries a fifth RTL change** (`f813bde`, specification
+section 8): divide 6 registers the truncated quotient and its round bit, and
+the grid issue stage adds them ahead of the quantization, with the same
+function and latency. On run full-10's placed database (`f813bde`) every
+lift stage holds at least 5.22 ns: grid issue 6.94 ns (4.20 ns before),
+divide 6 5.41 ns, grid read 6.22 ns. Branch `resetcase` is merged too, so
+the clock-tree and global-route hooks set both resets free after the shift
+pass. Run full-10, `make final` of this design from synthesis, is under
+way and has no sign-off run yet. Until it has, the figures in the table
+below are run full-9's and describe commit `a37a42b` (release `cfe6734`),
+not the RTL of main, except where a row names run full-10.
+
 ## Targets
 
 | Target | Specification | Measured | Run |
@@ -58,14 +70,14 @@ project row (below), which the release records with its figure.
 | Sustained grid updates in 40,000 cycles | at least 20,000 | 34,348 | bench `test=workload` |
 | Lift latency, no contention | at most 24 cycles | 17 | bench `test=workload` |
 | Single-bank update rate | 1 per 2 cycles | 3,500 in 7,000 cycles | bench `test=single_bank` |
-| Setup at slow, placed | WNS no worse than -0.44 ns | -0.075 ns, TNS -0.34 ns (own script) | CI placement of commits `757da17` and `fdb80d4` |
+| Setup at slow, placed | WNS no worse than -0.44 ns | -0.076 ns, TNS -0.23 ns (own script) | full-10 placement at `f813bde` |
 | Setup at slow, routed | 0 ns | met: +0.028 ns (`h_uv[22]` to `u_project.s2_partial[54]`), recovery +0.423 ns | full-9 sign-off |
 | Hold, routed | 0 ns | met at slow and fast, both modes: +0.021 ns at fast (a write lane to bank4's `A_DIN[55]`) | full-9 sign-off |
 | Port skew | 0.5 ns from the mean | met: core_clk 0.177 ns at slow, fabric_clk 0.016 ns | full-9 sign-off |
 | Clock-pin slew | 150 ps at typical | 49 ps | full-9 sign-off |
 | Slew, capacitance and fanout limits | none over | none at slow, typical or fast, in either mode (worst slew at slow 0.527 ns of 0.595 at bank0 `A_DIN[63]`) | full-9 sign-off |
-| Stage balance | every lift stage at least 5.22 ns after routing | routed: 15 of 16 stages, grid issue 4.25 ns (48.8%) short; placed (CI's early check): grid issue 4.20 ns, grid read 5.20 ns | full-9 (`make final-checks`, `runs/full-9.rst` section 7), CI of `757da17` |
-| Fanout of lift registers | at most 32 loads | placed: worst 28; routed: worst 28 | CI of `fdb80d4`, full-9 |
+| Stage balance | every lift stage at least 5.22 ns after routing | routed (full-9, before the fifth RTL change): 15 of 16 stages, grid issue 4.25 ns (48.8%) short; placed (full-10): all 16 stages, shortest divide 6 at 5.41 ns, grid issue 6.94 ns | full-9 (`make final-checks`, `runs/full-9.rst` section 7), full-10 placement at `f813bde` |
+| Fanout of lift registers | at most 32 loads | placed: worst 29; routed: worst 28 | full-10 placement, full-9 |
 | RTL against the final netlist | no difference | none in the random runs, the rest proved | full-9 sign-off |
 | Starting utilization | 52% | 51.93% | full-9 |
 | Outline | about 1.6:1, die at most 2,894,110 um2 | 1.601:1, die 2,144.64 x 1,349.46 um (2,894,110 um2) | full-9 |
@@ -88,11 +100,12 @@ R1 to R16 and the closure findings C1 to C5), the bit-exact reference
 model and its cases, the full-size RTL, and the self-checking testbench,
 whose runs pass on the RTL, on the RTL as Yosys reads it and on the final
 netlist, with coverage and mutants in CI. The RTL was frozen at commit
-`dfb2519`; four changes followed, each for a reason from a sign-off report
+`dfb2519`; five changes followed, each for a reason from a sign-off report
 or a review finding (the label line buffer as one packed vector, the grid
 read filled for finding C1, resets on the product registers of `align` and
 `project`, and resets on every other lift-stage register of both, for the
-`rtl` comparison). The flow runs from RTL to GDS at the frozen outline:
+`rtl` comparison, and the quotient's rounding moved into the grid issue
+stage, for stage balance). The flow runs from RTL to GDS at the frozen outline:
 clock gates, synthesis without ABC's buffer trees, scan replacement and
 stitching by placement, clock gates cloned by count and span with their
 enable registers copied above 28 loads, a designed clock tree (trunk and
@@ -111,8 +124,8 @@ and the SRAM tie cells sit beside their pins. The hand-off views build from the
 Makefile and read back on run full-9 (`doc/handoff.rst`), and the
 integration notes are in `doc/integration.rst`.
 
-Closed in this round, on run full-9, the design that this commit's
-`make final` builds: setup, hold, slew and load after routing, and the own
+Closed in the last round, on run full-9, the design that `make final` of
+`a37a42b` builds: setup, hold, slew and load after routing, and the own
 clock-tree targets. The first repair round took out a chain of 35 buffers
 that setup repair at global route had strung on one path (-1.028 to
 -0.595 ns); the second sized to -0.333 ns, but 7 slew and 11 load misses
@@ -125,44 +138,18 @@ no slew or load miss was left, and setup -0.203 ns. Round 3 sized to
 +0.092 ns and read +0.028 ns after routing, as sign-off does
 (`runs/full-9.rst`, sections 4 to 6).
 
-Open (the two stage-balance items as project rows in `signoff/pending`, with their figures):
+Open (stage balance after routing, as a project row in `signoff/pending`,
+with its figure):
 
-- Stage balance after routing, on run full-9's final database: the grid
-  issue stage holds 4.25 ns (48.8% of the period) against 5.22 ns; every
-  other stage passes, the grid read at 6.52 ns and divide 6 at 5.76 ns.
-  Run full-6r3b passed at 5.90 ns only on wire delay, a `buf_2` into
-  418 fF toward `u_grid.issue_mark`; run full-9's repairs buffered such
-  wires, and the stage's logic is 3.3 to 3.6 ns. The last three stages hold
-  16.53 ns routed against 3 x 5.22 ns, so the fix left is to move part of
-  the bank and word select back from the grid read into the grid issue
-  stage: an RTL change and a run from synthesis.
-- Stage balance on the placed database (CI's early check): grid issue
-  4.20 ns and grid read 5.20 ns against 5.22 ns (CI of `fdb80d4`). The
-  requirement holds the stages after routing (the item above; the routed
-  figures before `3c8d2b3` held the launching register's clock insertion
-  delay). At placement the last three lift stages (divide 6,
-  grid issue, grid read) hold 15.15 ns of logic together, against
-  3 x 5.22 ns, so no move of logic between them meets the floor there.
-  The placed figure fell from 5.19 ns (`d1c2043`) to 4.20 ns (`055dc83`,
-  CI of `757da17`) through wire delay alone (`stage_balance.tcl` of
-  `a37a42b` and `report_checks` on the placed databases built at the two
-  commits): at `d1c2043` the worst path
-  reached `u_grid.issue_mark` through an `a21oi_1` into 83 fF and a
-  `buf_1` into 118 fF (1.72 ns on those two cells); at `055dc83` the same
-  endpoint took 3.92 ns, and in both the logic before those drivers is
-  3.33 to 3.35 ns. Synthesis (`dab4eac`) and the SRAM tie moves
-  (`bd26c47`) are the changes between the two placements; which of them
-  moved the register was not isolated.
-- The flow's constraints from the clock tree on (`4_cts.sdc` and later)
-  hold `core_rst_n` and `fabric_rst_n` at 1, because the functional SDC is
-  read over the shift SDC after the shift-mode hold repair and keeps its
-  case analysis. The repair rounds set the resets free again (`8ed2937`);
-  the clock-tree and global-route hooks do not yet, so the flow's repairs
-  there leave the reset inputs untimed. Sign-off times them (run full-9
-  passed). The fix is on branch `resetcase` (`b2c7040`, both hooks set the
-  resets free after the shift pass; checked on run full-9's `4_cts.odb`)
-  and is not merged, so that run full-9 stays what this commit builds; it
-  waits for the next run from the clock tree.
+- Stage balance after routing. On run full-9's final database the grid
+  issue stage held 4.25 ns (48.8% of the period) against 5.22 ns, with
+  3.3 to 3.6 ns of logic; every other stage passed, the grid read at
+  6.52 ns and divide 6 at 5.76 ns. The fifth RTL change moves the
+  quotient's rounding from divide 6 into the grid issue stage. On run
+  full-10's placed database the grid issue stage holds 6.94 ns, divide 6
+  5.41 ns (0.19 ns above the floor, the smallest margin of the run) and
+  the grid read 6.22 ns, so the placed check passes and its pending row is
+  removed. The routed figures wait for run full-10.
 
 Three mutants survive in the whole run of full-9, as in full-6, full-6r
 and full-6r3b, one of the 30 drawn and two of the 20 control mutants: the core
