@@ -44,8 +44,7 @@ Each corner is extracted in its own session with the kit's nominal OpenRCX
 rules. The cut layers take the resistances of the kit's technology LEF,
 since the platform's LEF gives them none. Every capacitance is then scaled
 by 1.12 at slow and 0.88 at fast, as in sign-off's parasitic corners. The
-slow SPEF of run full-6 holds the same 65,459 nets as sign-off's, each with
-the same total capacitance to within rounding.
+SPEF of run full-9 holds 65,268 nets at each corner.
 
 3 Timing views
 ==============
@@ -58,14 +57,15 @@ ways, each because the plain model missed the flat timing:
 
 - ``write_timing_model`` sets the derates aside, so its setup and hold
   values lack the block's 5% OCV (0.15 to 0.37 ns at slow in run full-6,
-  between the plain model and the view). Each is found again from the
+  between the plain model and the view; not measured again on run full-9). Each is found again from the
   worst derated path for its input, data edge and capture clock, as the
   data delay less the capture clock delay plus the setup time, or the
   reverse for hold.
 - The model gives each output its late delay alone. The early view takes
   the early delay of the shortest path, and both views move each table to
   the flat delay at the SDC's output load and the pin's own wire. In run
-  full-6 the late tables moved by 57 ps at most at slow and 22 ps at fast.
+  full-9 the late tables moved by 54.6 ps at most at slow and 21.7 ps at
+  fast (1,024 output tables, 1,416 input checks).
 - OpenSTA moves every check of a macro by its clock tree path delay, while
   these checks count from the pin already. The clock pins therefore carry
   no clock tree path arcs, and the insertion is given in the SDC.
@@ -75,10 +75,10 @@ ways, each because the plain model missed the flat timing:
 Every arc counts from the input of an ``sg13g2_buf_2`` at the pin, which is
 how sign-off drives the ports. The driver is kept inside the arcs because
 the checks are scalar and cannot follow the transition that a driver gives
-the clock pins (0.0301 pF on ``core_clk`` and 0.0285 pF on ``fabric_clk``
-in the slow view of run full-6). A top that drives the pins with its own
-cells counts a driver twice, 0.076 ns on ``core_clk`` at slow in sign-off's
-timing of run full-6. The delay arcs are nominal and take the top's
+the clock pins (0.0301 pF on each clock pin in the slow view of run
+full-9). A top that drives the pins with its own cells counts a driver
+twice, 0.076 ns on ``core_clk`` at slow in sign-off's timing of run full-6,
+a figure not measured again on run full-9. The delay arcs are nominal and take the top's
 derates, and the setup and hold values carry the derate already.
 
 4 Integration SDC
@@ -92,22 +92,22 @@ clocks and their uncertainty, the scan inputs at 0, the output load, the
 clock insertion. The port budgets count from the register nearest the
 mean clock arrival, as sign-off's do, so the SDC carries the mean and that
 register's early and late arrival. A maximum delay counts from the late
-arrival and a minimum delay from the early one. The figures of run full-6
+arrival and a minimum delay from the early one. The figures of run full-9
 are given in the table below (ns, from the clock's edge at the driver of
 its pin).
 
 ==============  ======  =====  =====  =====
 Clock           Corner  Mean   Early  Late
 ==============  ======  =====  =====  =====
-``core_clk``    slow    2.780  2.641  2.919
-``core_clk``    fast    1.237  1.175  1.299
-``fabric_clk``  slow    2.783  2.644  2.922
-``fabric_clk``  fast    1.200  1.141  1.261
+``core_clk``    slow    2.498  2.373  2.623
+``core_clk``    fast    1.099  1.045  1.154
+``fabric_clk``  slow    2.527  2.404  2.657
+``fabric_clk``  fast    1.092  1.037  1.146
 ==============  ======  =====  =====  =====
 
 Each reset must reach all of its synchronizers within 8.70 ns of its
-source. Inside the block in run full-6, ``core_rst_n`` takes 1.779 ns at
-slow and 0.634 ns at fast, and ``fabric_rst_n`` 1.201 ns and 0.436 ns. The
+source. Inside the block in run full-9, ``core_rst_n`` takes 1.898 ns at
+slow and 0.669 ns at fast, and ``fabric_rst_n`` 1.093 ns and 0.395 ns. The
 rest of the bound belongs to the chip.
 
 5 Read-back
@@ -120,21 +120,21 @@ wrapper with the block's ports around the view and times it with the
 integration SDC. For each port it takes the sign-off row of the port's
 worst endpoint. Where sign-off names another start point at that endpoint,
 the flat timing of the corner session stands in. The results on run
-full-6, against its whole sign-off run (``SIGNOFF_OUT`` pointed at that
+full-9, against its whole sign-off run at ``a37a42b`` (``SIGNOFF_OUT`` pointed at that
 run's folder), are given in the table below. The LEF, GDS and netlist
 read-backs of the same views pass.
 
 ======  ===========  ==================  ===========  ======================
 Corner  Port checks  From sign-off rows  From flat    Largest difference
 ======  ===========  ==================  ===========  ======================
-slow    1,220        1,136               84           0.3 ps (``csr_arvalid`` hold)
-fast    1,220        1,135               85           0.5 ps (``csr_wdata[15]`` hold)
+slow    1,220        1,139               81           0.3 ps (``pt_in[41]`` hold)
+fast    1,220        1,139               81           0.5 ps (``cam1_tdata[8]`` hold)
 ======  ===========  ==================  ===========  ======================
 
 The differences are the rounding of the SDC's figures. The check covers the
 functional mode only. Scan shift has no view, and no typical view is
-written. Run full-6 meets setup and hold at every port at slow and fast,
-so the views carry no miss. The smallest setup slack is +0.149 ns at slow,
-from ``cam2_tvalid`` to a clock-gate enable, and the smallest hold slack is
-+0.045 ns at fast, from ``csr_wdata[13]``. Both figures are the same in the
-flat timing of the corner sessions and in sign-off's rows.
+written. Run full-9 meets setup and hold at every port at slow and fast,
+so the views carry no miss. In the flat timing of the corner sessions the
+smallest setup slack is +0.223 ns at slow, from ``cam2_tuser`` to a
+clock-gate enable, and the smallest hold slack is +0.068 ns at fast, from
+``csr_wdata[19]``.

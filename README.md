@@ -198,6 +198,5 @@ runs at 4 threads, the clock tree and finishing at 8, and routing and the
 repair round at 12 (at 6 and 8 up to run full-5), so that each stage
 repeats. The hand-off views were last built and read back on run full-9
 (`make handoff handoff-check` against its sign-off run at `a37a42b`: LEF,
-GDS, both netlists and both Liberty views pass; `doc/handoff.rst` still
-gives run full-6's figures, and run full-9's are in `runs/full-9.rst`,
-section 9).
+GDS, both netlists and both Liberty views pass; `doc/handoff.rst` gives
+run full-9's figures, `runs/full-9.rst` section 9 the read-back).
