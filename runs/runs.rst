@@ -122,6 +122,10 @@ full-9      cfe6734   release    +0.028       0            +0.021        0      
                       (PASS,
                       release
                       1.0)
+full-10     f813bde   place      -0.076 own   -0.23 own    not run       not run   not    865,318      ``full-10.rst``
+                                                                                   run    at sizing
+full-10     f813bde   cts        -0.01 flow   not kept     +0.05 flow    not run   not    not kept     ``full-10.rst``
+                                                                                   run
 ==========  ========  =========  ===========  ===========  ============  ========  =====  ===========  ====================
 
 The overflow of place-0 and place-1 is that of a global-route trial on the

@@ -1,0 +1,93 @@
+.. ============================================================================
+.. full-10.rst                  Run full-10: the grid issue stage filled
+.. ============================================================================
+
+===================================================
+Run full-10: ``make final`` of the fifth RTL change
+===================================================
+
+1 Setup
+=======
+
+Run full-9 met every target but stage balance after routing. Its grid issue
+stage held 4.25 ns against the floor of 5.22 ns (60% of the period), with
+3.3 to 3.6 ns of logic, while divide 6 held 5.76 ns and the grid read
+6.52 ns. The fifth RTL change (``f813bde``, specification section 8) moves
+the rounding of the quotient across the boundary between the two stages.
+Divide 6 now registers the truncated quotient and its round bit
+(``d_round``), and the grid issue stage adds them ahead of the
+quantization. The function and the latency of 17 cycles are unchanged. The
+bench passes (``make bench``: sustained 34,348 updates in 40,000 cycles,
+latency 17).
+
+The same commit merges branch ``resetcase``, so that the clock-tree and
+global-route hooks set ``core_rst_n`` and ``fabric_rst_n`` free after the
+shift-mode hold pass. Run full-10 is ``make place`` and then ``make -C flow
+final`` in the worktree ``wt_bal``, with its build folder empty at the
+start.
+
+2 Placement
+===========
+
+The stage-balance script on the placed database (placement estimate, ideal
+clocks, slow) gives the last four stages below. The grid issue stage gained
+2.7 ns. Its worst path now runs from ``d_qy[0]`` through the increment,
+the range check and the bank compare to the queue, about 5.9 ns of logic
+and 1.0 ns in the buffer tree of the queue's load enable. Divide 6 lost the
+11-bit multiplexer of the rounding and ends at ``d_round[1]``.
+
+.. code-block:: text
+
+   stage       from                   to                                 delay ns  percent
+   divide 6    u_divide.s5_divisor[3] d_round[1]_reg                        5.41     62.2
+   grid issue  d_qy[0]_reg            u_grid.head_entry[25]_reg             6.94     79.7
+   grid read   u_grid.issue_row[6]    u_grid.bank4.u_macro/A_ADDR[8]        6.22     71.5
+   capture     u_grid.bank0.u_macro   u_grid.bank_capture[328]_reg          6.96     80.0
+   PASS stage_balance: 16 stages at or above 5.22 ns, shortest divide 6 at 5.41 ns (62.2 %)
+
+The comparison with the placed database of CI at ``fdb80d4`` (before the
+change) is given in the table below.
+
+==============  ==============  ==============
+Stage           before          full-10
+==============  ==============  ==============
+divide 6        5.75 ns         5.41 ns
+grid issue      4.20 ns         6.94 ns
+grid read       5.20 ns         6.22 ns
+==============  ==============  ==============
+
+Divide 6 has the smallest margin of the run, 0.19 ns. Its path holds an
+``xnor2_1`` into 57 fF (0.68 ns), so a repair that buffers that wire would
+shorten the stage. The other placed checks pass: floorplan and scan rules
+(52.40% starting utilization), fanout (worst ``u_grid.head_valid`` with 29
+loads) and placed setup (-0.076 ns, TNS -0.23 ns, against -0.44 ns).
+
+3 Clock tree
+============
+
+The tree took 13 minutes at 8 threads (``4_cts.odb``, MD5 ``53484dd0``).
+Setup after the hook's repair is -0.01 ns on the flow's parasitics, hold
++0.05 ns. The own clock-tree script on the tree database, with placement
+estimates, gives the figures below next to run full-9's tree database read
+the same way.
+
+===================================  ===========  ===========  ==========
+Figure, clock-tree database          full-9       full-10      target
+===================================  ===========  ===========  ==========
+core_clk register insertion, max     2.809 ns     3.017 ns     3.0 ns
+core_clk register spread             0.424 ns     0.535 ns     0.5 ns
+core_clk mean, south / north / west  2.683 /      2.910 /
+                                     2.708 /      2.803 /
+                                     2.730 ns     2.847 ns
+fabric_clk mean against core_clk     +0.035 ns    +0.010 ns    0.25 ns
+SRAM clock leads                     0.333 to     0.360 to     0.1 to
+                                     0.448 ns     0.437 ns     0.5 ns
+Port registers, core_clk skew        0.257 ns     0.171 ns     0.5 ns
+===================================  ===========  ===========  ==========
+
+The targets hold after routing, where run full-9's tree read 0.12 ns
+earlier and 0.04 ns tighter than on its tree database. The new tree is
+later by about 0.15 ns in every region and its south region is the latest.
+The hook placed 811 nets for the tree builder against 777 in run full-9,
+with 571 gate clones against 539. The cause of the later south region was
+not traced in this run.
