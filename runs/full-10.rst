@@ -91,3 +91,25 @@ later by about 0.15 ns in every region and its south region is the latest.
 The hook placed 811 nets for the tree builder against 777 in run full-9,
 with 571 gate clones against 539. The cause of the later south region was
 not traced in this run.
+
+4 Global route
+==============
+
+The global-route stage took 32 minutes at 12 threads and ended with no
+overflow and 5,306,580 um of wire (run full-9: 5,255,042 um). At the end of
+the hook (``flow/grt_repair.tcl``) setup was -0.54 ns with TNS -4.34 ns on
+the flow's parasitics and hold +0.04 ns, against -0.23 ns and +0.05 ns in
+run full-9. The worst endpoint of the hook's setup repair is
+``u_project.s2_partial[169]``, in project 2, the longest stage of the
+pipeline (7.88 ns of data delay at the tree). With branch ``resetcase``
+merged, the hook now times the reset inputs: the worst recovery path, from
+``u_core_rst.stage2`` to ``u_project.s1_up[17]``, has +0.68 ns.
+
+The stage's own route sent the north trunk round the spine
+(``clktrunk_core_north_0``, 2,275 um for a half perimeter of 348 um), and
+``flow/grt_post.tcl`` routed it again at 360 um before the database was
+written. The flow's stage report (``5_global_route.rpt``, worst setup
+-1.42 ns from ``u_project.s2_tag_copy[25]`` to ``p_high[7]``) is written
+before that hook runs and times the detour, with 0.39 and 0.41 ns of wire
+on the two trunk segments. Its figures are not those of the database that
+detailed routing reads.

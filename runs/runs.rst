@@ -126,6 +126,8 @@ full-10     f813bde   place      -0.076 own   -0.23 own    not run       not run
                                                                                    run    at sizing
 full-10     f813bde   cts        -0.01 flow   not kept     +0.05 flow    not run   not    not kept     ``full-10.rst``
                                                                                    run
+full-10     f813bde   grt        -0.54 flow   -4.34 flow   +0.04 flow    0         not    5,306,580    ``full-10.rst``
+                                                                                   run    um wire
 ==========  ========  =========  ===========  ===========  ============  ========  =====  ===========  ====================
 
 The overflow of place-0 and place-1 is that of a global-route trial on the
