@@ -103,11 +103,16 @@ $(WORK)/abstract.done: $(FINAL).odb flow/handoff_abstract.tcl
 	RESULTS=$(RESULTS) HANDOFF=$(HANDOFF) $(OPENROAD) flow/handoff_abstract.tcl
 	touch $@
 
-# One session for each corner, since a model written with several corners
-# loaded mixes their delays
-$(WORK)/%.corner: $(FINAL).odb flow/handoff_corner.tcl constraints/bev_fusion_func.sdc
+# Sessions of one corner each, since a model written with several corners
+# loaded mixes their delays. The flat timing with sign-off's port drivers
+# and the model without them take a session each, because OpenSTA can't
+# remove a driving cell once set.
+HANDOFF_CORNER = flow/handoff_libraries.tcl flow/handoff_corner.tcl flow/handoff_model.tcl
+
+$(WORK)/%.corner: $(FINAL).odb $(HANDOFF_CORNER) constraints/bev_fusion_func.sdc
 	mkdir -p $(HANDOFF) $(WORK)
 	CORNER=$* RESULTS=$(RESULTS) HANDOFF=$(HANDOFF) WORK=$(WORK) $(OPENROAD) flow/handoff_corner.tcl
+	CORNER=$* RESULTS=$(RESULTS) HANDOFF=$(HANDOFF) WORK=$(WORK) $(OPENROAD) flow/handoff_model.tcl
 	touch $@
 
 $(HANDOFF)/bev_fusion.sdc: $(CORNERS:%=$(WORK)/%.corner) flow/handoff_sdc.tcl

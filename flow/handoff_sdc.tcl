@@ -48,9 +48,9 @@ if {![info exists bev_fusion_corner]} {
 # ----------------------------------------------------------------------------
 
 # Clock insertion at the block's registers, in ns, from the clock's edge at
-# the driver of its pin: the mean over all registers, and the early and
-# late arrival at the register nearest that mean, from which the port
-# budgets count (at slow @CORE_REGISTER@ and
+# its pin: the mean over all registers, and the early and late arrival at
+# the register nearest that mean, from which the port budgets count (at
+# slow @CORE_REGISTER@ and
 # @FABRIC_REGISTER@).
 #                                 mean    early   late
 set bev_fusion_insertion {
@@ -75,14 +75,18 @@ set_clock_uncertainty -setup 0.26 [all_clocks]
 set_clock_uncertainty -hold  0.05 [all_clocks]
 
 # ----------------------------------------------------------------------------
-# Mode, loads and derates
+# Mode, drivers, loads and derates
 # ----------------------------------------------------------------------------
 
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 
-# Every arc of the views counts from the input of an sg13g2_buf_2 at the
-# pin, as sign-off drives the ports, so no driving cell is set here.
+# The views count from the pins. Each input is driven and loaded as in
+# sign-off, because the budgets below were signed off at the input of that
+# driver. A top that drives the pins with its own cells leaves these two
+# lines out.
+set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
+set_load 0.010 [all_inputs]
 set_load 0.010 [all_outputs]
 
 # The views' delay arcs are nominal and take these derates. Their setup and
@@ -137,8 +141,8 @@ set_output_delay -clock core_clk -min [expr {0.0 - $core_early}] [get_ports {sca
 
 # Each reset must reach all of its synchronizers within one core period of
 # its source, without clock latency. The views carry no arc for the resets.
-# Of the 8.70 ns, the block takes its delay from the driver of the pin to
-# the farthest synchronizer (ns):
+# Of the 8.70 ns, the block takes its delay from the pin to the farthest
+# synchronizer (ns):
 #                  slow     fast
 #   core_rst_n     @RESET_SLOW@    @RESET_FAST@
 #   fabric_rst_n   @FRESET_SLOW@    @FRESET_FAST@

@@ -5,7 +5,8 @@
 #        [FAULT=1] sta -no_init -exit scripts/handoff_liberty.tcl
 #
 # A wrapper with the block's ports instantiates the view and is timed with
-# the integration SDC. Each port's worst setup and hold slack must come
+# the integration SDC, which drives the inputs with sign-off's sg13g2_buf_2
+# outside the view. Each port's worst setup and hold slack must come
 # within 50 ps of the flat figure of sign-off's timing report. FAULT=1
 # checks a copy whose setup arcs of pt_in[135] are 0.2 ns later, which
 # must fail.
@@ -25,13 +26,15 @@ set scenes {slow slow_1p08V_125C fast fast_1p32V_m40C}
 if {![dict exists $scenes $corner]} {
     fail "CORNER must be slow or fast, not '$corner'"
 }
+set flow      [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]
+set cells     $flow/platforms/ihp-sg13g2/lib/sg13g2_stdcell_[dict get $scenes $corner].lib
 set library   $handoff/bev_fusion_$corner.lib
 set early     $handoff/bev_fusion_${corner}_early.lib
 set sdc       $handoff/bev_fusion.sdc
 set netlist   $handoff/bev_fusion.v
 set flat      $work/flat_$corner.tsv
 set reference $signoff/timing/func/[dict get $scenes $corner]/sta.tsv
-foreach file [list $library $early $sdc $netlist $flat $reference] {
+foreach file [list $cells $library $early $sdc $netlist $flat $reference] {
     if {![file exists $file]} {
         fail "missing $file"
     }
@@ -58,9 +61,11 @@ if {[info exists ::env(FAULT)] && $::env(FAULT)} {
     close $file
 }
 
-# The late view times setup, the early view hold
+# The late view times setup, the early view hold. The cells give the
+# SDC's input driver.
 read_liberty -max $library
 read_liberty -min $early
+read_liberty $cells
 set cell [get_lib_cells -quiet bev_fusion_$corner/bev_fusion]
 if {[llength $cell] != 1} {
     fail "$library holds no cell bev_fusion"
