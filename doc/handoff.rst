@@ -49,11 +49,14 @@ SPEF of run full-9 holds 65,268 nets at each corner.
 3 Timing views
 ==============
 
-The views are written by ``flow/handoff_corner.tcl``, one session for each
-corner, with the cell views that sign-off times the block with (the
-platform's Liberty) and the functional SDC with clocks propagated. The
-session starts from ``write_timing_model`` and changes its output in four
-ways, each because the plain model missed the flat timing:
+The views are written in two sessions for each corner, with the cell views
+that sign-off times the block with (the platform's Liberty).
+``flow/handoff_corner.tcl`` extracts the parasitics and times the block flat
+with the functional SDC as sign-off reads it, port drivers included.
+``flow/handoff_model.tcl`` then reads that SPEF and the functional SDC
+without its ``set_driving_cell`` line, with clocks propagated. It starts
+from ``write_timing_model`` and changes its output in four ways, each
+because the plain model missed the flat timing:
 
 - ``write_timing_model`` sets the derates aside, so its setup and hold
   values lack the block's 5% OCV (0.15 to 0.37 ns at slow in run full-6,
@@ -72,14 +75,33 @@ ways, each because the plain model missed the flat timing:
 - The resets carry no arc. Their bound is a path delay without clock
   latency, which a check on a clock pin cannot express (section 4).
 
-Every arc counts from the input of an ``sg13g2_buf_2`` at the pin, which is
-how sign-off drives the ports. The driver is kept inside the arcs because
-the checks are scalar and cannot follow the transition that a driver gives
-the clock pins (0.0301 pF on each clock pin in the slow view of run
-full-9). A top that drives the pins with its own cells counts a driver
-twice, 0.076 ns on ``core_clk`` at slow in sign-off's timing of run full-6,
-a figure not measured again on run full-9. The delay arcs are nominal and take the top's
-derates, and the setup and hold values carry the derate already.
+Every arc counts from the pin, and no driver is inside the views. With a
+driving cell set, ``write_timing_model`` counts the clock port's driver into
+every arc, and a top that drives the pins with its own cells then counts a
+driver twice. Each input of the model session takes instead the transition
+that sign-off's ``sg13g2_buf_2`` gives its pin in the flat session
+(``set_input_transition``, 0.109 ns rising on ``core_clk`` at slow in run
+full-9), because the checks are scalar and cannot follow a transition. Two
+sessions are needed because OpenSTA cannot remove a driving cell once it is
+set. The delay arcs are nominal and take the top's derates, and the setup
+and hold values carry the derate already.
+
+The change against the earlier views of run full-9, which had the driver
+inside, is given in the table below. The clock tree arc is that of the
+plain model, before the clock pin loses it. Of the 708 hold values of each
+view, the median falls by 35.9 ps at slow and by 16.9 ps at fast, because
+the clock pin's driver was slower than that of most data pins. On a pin
+with a long net, such as ``cam1_tdata[7]``, the data pin's driver is the
+slower one, and its hold value rises.
+
+=======================================  ======  ==========  ========  ========
+Figure                                   Corner  Driver in   From pin  Change
+=======================================  ======  ==========  ========  ========
+``core_clk`` maximum clock tree arc      slow    2.614 ns    2.543 ns  -70.7 ps
+``core_clk`` maximum clock tree arc      fast    1.156 ns    1.126 ns  -30.4 ps
+``csr_wdata[19]`` hold, data rising      fast    0.899 ns    0.881 ns  -18.8 ps
+``cam1_tdata[7]`` hold, data rising      fast    0.869 ns    0.906 ns  +37.6 ps
+=======================================  ======  ==========  ========  ========
 
 4 Integration SDC
 =================
@@ -87,28 +109,34 @@ derates, and the setup and hold values carry the derate already.
 ``flow/handoff_sdc.tcl`` writes ``bev_fusion.sdc`` from figures that the
 corner sessions measure. It sources no file. A reader sets
 ``bev_fusion_corner`` to ``slow`` or ``fast`` before it. It holds the two
-clocks and their uncertainty, the scan inputs at 0, the output load, the
-5% derates, and the port budgets of the specification counted from the
-clock insertion. The port budgets count from the register nearest the
-mean clock arrival, as sign-off's do, so the SDC carries the mean and that
-register's early and late arrival. A maximum delay counts from the late
+clocks and their uncertainty, the scan inputs at 0, sign-off's driver and
+load at the inputs, the output load, the 5% derates, and the port budgets
+of the specification counted from the clock insertion. The port budgets
+count from the register nearest the mean clock arrival, as sign-off's do,
+so the SDC carries the mean and that register's early and late arrival. A maximum delay counts from the late
 arrival and a minimum delay from the early one. The figures of run full-9
-are given in the table below (ns, from the clock's edge at the driver of
-its pin).
+are given in the table below (ns, from the clock's edge at its pin).
 
 ==============  ======  =====  =====  =====
 Clock           Corner  Mean   Early  Late
 ==============  ======  =====  =====  =====
-``core_clk``    slow    2.498  2.373  2.623
-``core_clk``    fast    1.099  1.045  1.154
-``fabric_clk``  slow    2.527  2.404  2.657
-``fabric_clk``  fast    1.092  1.037  1.146
+``core_clk``    slow    2.428  2.306  2.549
+``core_clk``    fast    1.069  1.016  1.123
+``fabric_clk``  slow    2.457  2.337  2.583
+``fabric_clk``  fast    1.061  1.008  1.114
 ==============  ======  =====  =====  =====
 
+The SDC drives every input with an ``sg13g2_buf_2`` and loads it with
+0.010 pF, as sign-off does. The specification's input budgets were signed
+off at the input of that driver, and the views no longer count it, so the
+views timed alone with the SDC give sign-off's port slacks (section 5). In
+the chip the top's own cells drive the pins, and a top leaves these two
+lines out, so that no driver is counted twice.
+
 Each reset must reach all of its synchronizers within 8.70 ns of its
-source. Inside the block in run full-9, ``core_rst_n`` takes 1.898 ns at
-slow and 0.669 ns at fast, and ``fabric_rst_n`` 1.093 ns and 0.395 ns. The
-rest of the bound belongs to the chip.
+source. Inside the block in run full-9, from the pin, ``core_rst_n`` takes
+1.860 ns at slow and 0.653 ns at fast, and ``fabric_rst_n`` 0.541 ns and
+0.235 ns. The rest of the bound belongs to the chip.
 
 5 Read-back
 ===========
@@ -117,24 +145,34 @@ rest of the bound belongs to the chip.
 ``make handoff-faults`` runs each script on a damaged copy, which it must
 fail (Ukmerge-BEV verification plan, section 4). The Liberty check builds a
 wrapper with the block's ports around the view and times it with the
-integration SDC. For each port it takes the sign-off row of the port's
-worst endpoint. Where sign-off names another start point at that endpoint,
-the flat timing of the corner session stands in. The results on run
-full-9, against its whole sign-off run at ``a37a42b`` (``SIGNOFF_OUT`` pointed at that
+integration SDC, whose drivers sit at the wrapper's ports outside the
+view, as in flat sign-off timing. For each port it takes the sign-off row
+of the port's worst endpoint. Where sign-off names another start point at
+that endpoint, the flat timing of the corner session stands in. The
+results on run full-9, with the views written at ``b5da756`` and compared
+with its whole sign-off run at ``a37a42b`` (``SIGNOFF_OUT`` pointed at that
 run's folder), are given in the table below. The LEF, GDS and netlist
 read-backs of the same views pass.
 
 ======  ===========  ==================  ===========  ======================
 Corner  Port checks  From sign-off rows  From flat    Largest difference
 ======  ===========  ==================  ===========  ======================
-slow    1,220        1,139               81           0.3 ps (``pt_in[41]`` hold)
-fast    1,220        1,139               81           0.5 ps (``cam1_tdata[8]`` hold)
+slow    1,220        1,139               81           34.3 ps (``cam1_tdata[7]`` hold)
+fast    1,220        1,139               81           17.3 ps (``cam1_tdata[1]`` hold)
 ======  ===========  ==================  ===========  ======================
 
-The differences are the rounding of the SDC's figures. The check covers the
-functional mode only. Scan shift has no view, and no typical view is
-written. Run full-9 meets setup and hold at every port at slow and fast,
-so the views carry no miss. In the flat timing of the corner sessions the
-smallest setup slack is +0.223 ns at slow, from ``cam2_tuser`` to a
+The differences come from the input drivers. In the wrapper each driver
+sees the view's pin capacitance as one load, while in sign-off it drives
+the resistance of the port net as well. They are largest on camera pins
+with long nets. ``cam1_tdata[7]`` has 0.089 pF on its net in the slow SPEF,
+and its pin sees a 0.363 ns rising edge in the wrapper against 0.330 ns in
+the flat session. Views written with an ideal edge at every pin, without
+the transitions of section 3, missed the limit at 49 ports at slow, by up
+to 109.4 ps (``cam1_tdata[7]`` setup).
+
+The check covers the functional mode only. Scan shift has no view, and no
+typical view is written. Run full-9 meets setup and hold at every port at
+slow and fast, so the views carry no miss. In the flat timing of the
+corner sessions the smallest setup slack is +0.223 ns at slow, from ``cam2_tuser`` to a
 clock-gate enable, and the smallest hold slack is +0.068 ns at fast, from
 ``csr_wdata[19]``.
