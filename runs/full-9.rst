@@ -298,11 +298,22 @@ back. The LEF abstract (2,144.64 x 1,349.46 um, 627 signal pins against
 627 ports, 28 VDD and 30 VSS TopMetal1 straps), the GDS (all eight SRAMs
 placed, boundary equal to the LEF), the netlist at both corners (0 loaded
 drivers without parasitics) and the Liberty views pass. Each Liberty view,
-timed in a wrapper against the port budgets, gives every port's setup and
+timed in a wrapper against the port budgets, gave every port's setup and
 hold slack within 0.3 ps (slow) and 0.5 ps (fast) of the flat sign-off
 figures, over 1,220 port checks each. Mean insertion delays written into
 the integration SDC: ``core_clk`` 2.498 ns and ``fabric_clk`` 2.527 ns at
 slow, 1.099 and 1.092 ns at fast.
+
+These views counted every arc from the input of sign-off's
+``sg13g2_buf_2`` at the pin. They were rebuilt from the same database at ``b5da756`` without the
+driver, so that every arc counts from the pin and the integration SDC
+drives the inputs outside the views (Ukmerge-BEV hand-off views, sections
+3 and 4). ``make handoff``, ``make handoff-check`` against the same
+sign-off run and ``make handoff-faults`` pass. Every port's slack now comes
+within 34.3 ps at slow (``cam1_tdata[7]`` hold) and 17.3 ps at fast
+(``cam1_tdata[1]`` hold) of the flat figures. The mean insertion delays
+from the pins are ``core_clk`` 2.428 ns and ``fabric_clk`` 2.457 ns at
+slow, 1.069 and 1.061 ns at fast.
 
 10 Release 1.0
 ==============

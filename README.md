@@ -90,7 +90,7 @@ not the RTL of main, except where a row names run full-10.
 | Power, bench workload at typical | none given | 69.3 mW | full-9 sign-off |
 | Coverage, lines and branches | 90% | 99.2% and 98.3% | full-9 sign-off |
 | Mutants | 26 of 30, 14 of 20 control | 29 of 30 and 18 of 20 | full-9 sign-off |
-| Liberty views against flat timing | port slacks within 50 ps | 0.3 ps at slow, 0.5 ps at fast (1,220 port checks each) | full-9 hand-off views against its sign-off run at `a37a42b` (`make handoff-check`) |
+| Liberty views against flat timing | port slacks within 50 ps | 34.3 ps at slow, 17.3 ps at fast (1,220 port checks each) | full-9 hand-off views, written at `b5da756` without a port driver inside, against its sign-off run at `a37a42b` (`make handoff-check`) |
 
 ## What is closed and what is open
 
