@@ -122,7 +122,12 @@ by 0.029 ns at slow, and the ``core_clk`` figure the later by 0.008 ns at
 fast, so one balancing point at the top serves both clocks only to within
 those differences. These delays are properties of the clock tree of that
 run and not design constants. The Liberty views of each later run carry its
-own figures.
+own figures. The figures of section 1 are sign-off's and count from the
+input of the ``sg13g2_buf_2`` that sign-off puts at each port. The
+integration SDC counts from the pin itself, which gives 2.428 ns for
+``core_clk`` and 2.457 ns for ``fabric_clk`` at slow in run full-9
+(Ukmerge-BEV hand-off views, section 4). A top that drives the clock pins
+with its own cells balances against the SDC's figures.
 
 5 Resets
 ========
