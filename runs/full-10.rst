@@ -113,3 +113,29 @@ written. The flow's stage report (``5_global_route.rpt``, worst setup
 before that hook runs and times the detour, with 0.39 and 0.41 ns of wire
 on the two trunk segments. Its figures are not those of the database that
 detailed routing reads.
+
+5 Detailed route
+================
+
+Detailed routing at 12 threads took 76 minutes and ended with no violation
+(192 after the first pass, 0 after the last). The first repair round
+extracted the routed design with the kit's rules
+(``5_2_route_eco1_before_slow.spef``). On that database and SPEF the
+stage-balance script gives every lift stage at or above the floor, before
+any repair round:
+
+.. code-block:: text
+
+   divide 6    u_divide.s5_divisor[3]_reg  d_round[1]_reg                   5.43     62.4  ok
+   grid issue  d_qy[0]_reg                 u_grid.tail_valid_reg            7.11     81.7  ok
+   grid read   u_grid.issue_row[6]_reg     u_grid.bank4.u_macro/A_ADDR[5]   8.70    100.0  ok
+   capture     u_grid.bank0.u_macro        u_grid.bank_capture[333]_reg     7.02     80.7  ok
+   PASS stage_balance: 16 stages at or above 5.22 ns, shortest divide 6 at 5.43 ns (62.4 %)
+
+The grid read stage reaches the period because of one long wire. Toward
+bank4's ``A_ADDR[5]`` a ``buf_2`` drives 0.630 pF (1.29 ns, 1.98 ns slew)
+into a ``buf_1`` that takes 1.42 ns, and the path misses setup by 0.073 ns
+with ideal clocks. It is a net from the south band to a bank of the upper
+spine row, of the kind that the long-net repair (``flow/long_nets.tcl``)
+buffers by band. The stage keeps its floor once that wire is repaired,
+since the path holds about 6.1 ns up to that driver.

@@ -128,6 +128,8 @@ full-10     f813bde   cts        -0.01 flow   not kept     +0.05 flow    not run
                                                                                    run
 full-10     f813bde   grt        -0.54 flow   -4.34 flow   +0.04 flow    0         not    5,306,580    ``full-10.rst``
                                                                                    run    um wire
+full-10     f813bde   routed     not read     not read     not read      0         0      not read     ``full-10.rst``
+                                                                                   (DRT)
 ==========  ========  =========  ===========  ===========  ============  ========  =====  ===========  ====================
 
 The overflow of place-0 and place-1 is that of a global-route trial on the
