@@ -138,4 +138,4 @@ into a ``buf_1`` that takes 1.42 ns, and the path misses setup by 0.073 ns
 with ideal clocks. It is a net from the south band to a bank of the upper
 spine row, of the kind that the long-net repair (``flow/long_nets.tcl``)
 buffers by band. The stage keeps its floor once that wire is repaired,
-since the path holds about 6.1 ns up to that driver.
+since the path holds about 5.8 ns of Liberty delay up to that driver.
