@@ -314,6 +314,15 @@ global_route -start_incremental
 # the rerouting of the round.
 pad_early_roots $clock_budget 0.10 eco${round}
 
+# Buffer chains are deleted before any resizer command of the session. Run
+# full-10's first round deleted two chains after the setup sizing, and the
+# next repair_design stopped on a segmentation fault in
+# RepairDesign::repairDriver, on a driver that the resizer still held.
+source $root/flow/hold_trade.tcl
+take_out_chains $setup_margin 0.03
+estimate_parasitics -placement
+read_corner_spefs
+
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -sequence "sizeup" -phases "LEGACY" -verbose
 summary "Round $round: after setup sizing on the extracted wires"
 
@@ -337,9 +346,7 @@ proc repair_electrical {} {
 }
 
 # Delay cells on setup paths (flow/hold_trade.tcl)
-source $root/flow/hold_trade.tcl
 trade_hold_cells $setup_margin 0.03
-take_out_chains $setup_margin 0.03
 estimate_parasitics -placement
 read_corner_spefs
 summary "Round $round: after trading hold cells on setup paths"
