@@ -139,3 +139,36 @@ with ideal clocks. It is a net from the south band to a bank of the upper
 spine row, of the kind that the long-net repair (``flow/long_nets.tcl``)
 buffers by band. The stage keeps its floor once that wire is repaired,
 since the path holds about 5.8 ns of Liberty delay up to that driver.
+
+6 First repair round
+====================
+
+The routed design read by the first round, extracted with the kit's rules,
+had setup -1.328 ns, hold +0.018 ns, 13 slew and 19 load misses and 11
+early clock roots (run full-9: setup -1.028 ns). The own clock-tree script
+on the same database and SPEF gives insertion 2.949 ns, within the 3.0 ns
+target, and a register spread of 0.580 ns, over the 0.5 ns target. The
+earliest registers are in the west region (2.369 ns against a mean of
+2.755 ns). The round gave 13 buffers to those 11 early roots.
+
+The first start of the round (``eco.tcl`` of ``f813bde``) stopped after
+five minutes:
+
+.. code-block:: text
+
+   [INFO FLW-0947] buffer chains on setup paths: 2 found, 2 taken out (21 buffers)
+   repair_design -slew_margin 10 -cap_margin 10 -verbose
+   Signal 11 received
+    2# odb::dbModITerm::getParent() const
+    4# sta::dbNetwork::findFlatDbNet(sta::Pin const*) const
+    5# rsz::RepairDesign::repairDriver(...)
+
+The round had deleted the two chains from the database after its setup
+sizing, and ``repair_design`` then reached a driver that the resizer still
+held from the sizing. It is the fault that stopped run full-9's global-route
+hook (``runs/full-9.rst``, section 2), where ``repair_design`` had run before
+the deletion. Since ``6c50b5a`` the round deletes the chains before its
+first resizer command, right after the early clock roots are padded, and
+estimates and reads the extracted parasitics again before the sizing. The
+round was started again from the router's database and passed
+``repair_design``.

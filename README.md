@@ -54,14 +54,23 @@ project row (below), which the release records with its figure.
 **Since release 1.0, main carries a fifth RTL change** (`f813bde`, specification
 section 8): divide 6 registers the truncated quotient and its round bit, and
 the grid issue stage adds them ahead of the quantization, with the same
-function and latency. On run full-10's placed database (`f813bde`) every
-lift stage holds at least 5.22 ns: grid issue 6.94 ns (4.20 ns before),
-divide 6 5.41 ns, grid read 6.22 ns. Branch `resetcase` is merged too, so
-the clock-tree and global-route hooks set both resets free after the shift
-pass. Run full-10, `make final` of this design from synthesis, is under
-way and has no sign-off run yet. Until it has, the figures in the table
-below are run full-9's and describe commit `a37a42b` (release `cfe6734`),
-not the RTL of main, except where a row names run full-10.
+function and latency. Branch `resetcase` is merged too, so the clock-tree
+and global-route hooks set both resets free after the shift pass. Run
+full-10 is `make final` of this design from an empty build folder
+(`runs/full-10.rst`). It has reached the first repair round. Every lift stage
+holds at least 5.22 ns on its placed database (grid issue 6.94 ns, 4.20 ns
+before) and on its routed and extracted database before the rounds (divide
+6 5.43 ns, grid issue 7.11 ns). The first start of the round stopped on a
+segmentation fault in `repair_design` after buffer chains had been deleted,
+and since `6c50b5a` the rounds delete chains before their first resizer
+command. Run full-10 has no sign-off run yet. Until it has, the figures in
+the table below are run full-9's and describe commit `a37a42b` (release
+`cfe6734`), not the RTL of main, except where a row names run full-10.
+
+The hand-off Liberty views no longer count a port driver inside their
+arcs (`b5da756`, `doc/handoff.rst` section 3), as the sign-off tool's
+notes on timing models advise. They were rebuilt on run full-9 and read
+back against its sign-off run within 34.3 ps at slow and 17.3 ps at fast.
 
 ## Targets
 
