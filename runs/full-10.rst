@@ -172,3 +172,40 @@ first resizer command, right after the early clock roots are padded, and
 estimates and reads the extracted parasitics again before the sizing. The
 round was started again from the router's database and passed
 ``repair_design``.
+
+The round took 72 minutes from its second start. It sized 135 cells up,
+took out the two chains (21 buffers), repaired slew, load and hold, moved
+687 SRAM tie cells beside their pins, and routed every signal net again
+with no router violation after one antenna repair. Its result, as the
+round reads it on the kit's extraction, is given in the table below with
+run full-9's first round.
+
+===================================  ===========  ===========
+Figure after the first round         full-9       full-10
+===================================  ===========  ===========
+Setup at slow                        -0.595 ns    -0.686 ns
+Hold at fast                         +0.036 ns    +0.028 ns
+Slew and load misses                 8 and 9      5 and 13
+Early clock roots                    not kept     0
+===================================  ===========  ===========
+
+The own scripts on the round's database and SPEF
+(``5_2_route_eco1.odb``, ``5_2_route_eco1_after_slow.spef``) pass:
+
+.. code-block:: text
+
+   divide 6    u_divide.s5_divisor[3]_reg  d_round[1]_reg                   5.49     63.2  ok
+   grid issue  d_round[1]_reg              u_grid.head_entry[25]_reg        7.20     82.8  ok
+   grid read   u_grid.issue_row[6]_reg     u_grid.bank4.u_macro/A_ADDR[2]   7.65     87.9  ok
+   capture     u_grid.bank0.u_macro        u_grid.bank_capture[328]_reg     7.04     80.9  ok
+   PASS stage_balance: 16 stages at or above 5.22 ns, shortest divide 6 at 5.49 ns (63.2 %)
+
+   core_clk all                         6951    2.574    2.774    2.950    0.376
+   fabric_clk mean arrival -0.018 ns from core_clk's (limit 0.25)
+   PASS clock_tree: insertion delay, skew, clock means, macro leads and tree fanout within their targets
+
+The early roots' buffers took the register spread from 0.580 to 0.376 ns.
+The SRAM clocks lead their capture registers by 0.369 to 0.482 ns. The
+second round started at once. The run's remaining stages (rounds 2 and 3,
+the long-net repair between them, fill and the final stage) and its
+sign-off run are not done yet.

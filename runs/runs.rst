@@ -130,6 +130,9 @@ full-10     f813bde   grt        -0.54 flow   -4.34 flow   +0.04 flow    0      
                                                                                    run    um wire
 full-10     f813bde   routed     not read     not read     not read      0         0      not read     ``full-10.rst``
                                                                                    (DRT)
+full-10     6c50b5a   round 1    -0.686       -16.38       +0.028        0         0      not read     ``full-10.rst``
+                                 round 1      round 1      round 1                 (DRT)
+                                 view         view         view
 ==========  ========  =========  ===========  ===========  ============  ========  =====  ===========  ====================
 
 The overflow of place-0 and place-1 is that of a global-route trial on the

@@ -57,10 +57,13 @@ the grid issue stage adds them ahead of the quantization, with the same
 function and latency. Branch `resetcase` is merged too, so the clock-tree
 and global-route hooks set both resets free after the shift pass. Run
 full-10 is `make final` of this design from an empty build folder
-(`runs/full-10.rst`). It has reached the first repair round. Every lift stage
-holds at least 5.22 ns on its placed database (grid issue 6.94 ns, 4.20 ns
-before) and on its routed and extracted database before the rounds (divide
-6 5.43 ns, grid issue 7.11 ns). The first start of the round stopped on a
+(`runs/full-10.rst`). It has finished its first repair round (setup
+-0.686 ns, hold +0.028 ns, 5 slew and 13 load misses left, as in run
+full-9 before its later rounds). Every lift stage holds at least 5.22 ns
+on its placed database (grid issue 6.94 ns, 4.20 ns before), on its routed
+and extracted database before the rounds, and after the first round
+(divide 6 5.49 ns, grid issue 7.20 ns, grid read 7.65 ns), and the own
+clock-tree targets are met there (insertion 2.950 ns, spread 0.376 ns). The first start of the round stopped on a
 segmentation fault in `repair_design` after buffer chains had been deleted,
 and since `6c50b5a` the rounds delete chains before their first resizer
 command. Run full-10 has no sign-off run yet. Until it has, the figures in
