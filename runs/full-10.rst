@@ -205,7 +205,23 @@ The own scripts on the round's database and SPEF
    PASS clock_tree: insertion delay, skew, clock means, macro leads and tree fanout within their targets
 
 The early roots' buffers took the register spread from 0.580 to 0.376 ns.
-The SRAM clocks lead their capture registers by 0.369 to 0.482 ns. The
-second round started at once. The run's remaining stages (rounds 2 and 3,
-the long-net repair between them, fill and the final stage) and its
-sign-off run are not done yet.
+The SRAM clocks lead their capture registers by 0.369 to 0.482 ns.
+
+7 Second repair round
+=====================
+
+The second round started at once and took 62 minutes. Its setup sizing
+reached -0.120 ns before routing, and after routing (two antenna passes, 9
+then 1 nets) the round read setup -0.190 ns with TNS -0.317 ns, hold
++0.027 ns, and 5 slew and 13 load misses, against -0.333 ns in run full-9's
+second round. The misses are on nets from the south band to the banks and
+the slices of the upper spine row (bank4 and bank5 address pins, the
+``write_conf[7]`` registers of slices 4 and 5) and on the outputs of
+capture registers, the class of net that the long-net repair handles next.
+The round wrote ``5_2_route.odb`` (MD5 ``fc3977aa``) with its mark.
+
+The long-net repair started after the round and was ended after two
+minutes, before it had written anything, so that the run stops between
+stages. Run full-10 goes on from the second round's database with the
+long-net repair, the third round, fill and the final stage, and then a
+whole sign-off run.

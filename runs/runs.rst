@@ -133,6 +133,9 @@ full-10     f813bde   routed     not read     not read     not read      0      
 full-10     6c50b5a   round 1    -0.686       -16.38       +0.028        0         0      not read     ``full-10.rst``
                                  round 1      round 1      round 1                 (DRT)
                                  view         view         view
+full-10     6c50b5a   round 2    -0.190       -0.317       +0.027        0         0      not read     ``full-10.rst``
+                                 round 2      round 2      round 2                 (DRT)
+                                 view         view         view
 ==========  ========  =========  ===========  ===========  ============  ========  =====  ===========  ====================
 
 The overflow of place-0 and place-1 is that of a global-route trial on the

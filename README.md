@@ -57,9 +57,11 @@ the grid issue stage adds them ahead of the quantization, with the same
 function and latency. Branch `resetcase` is merged too, so the clock-tree
 and global-route hooks set both resets free after the shift pass. Run
 full-10 is `make final` of this design from an empty build folder
-(`runs/full-10.rst`). It has finished its first repair round (setup
--0.686 ns, hold +0.028 ns, 5 slew and 13 load misses left, as in run
-full-9 before its later rounds). Every lift stage holds at least 5.22 ns
+(`runs/full-10.rst`). It has finished its second repair round (setup
+-0.190 ns, hold +0.027 ns, 5 slew and 13 load misses left for the
+long-net repair, against -0.333 ns after run full-9's second round) and
+stops there, before the long-net repair, the third round and the final
+stage. Every lift stage holds at least 5.22 ns
 on its placed database (grid issue 6.94 ns, 4.20 ns before), on its routed
 and extracted database before the rounds, and after the first round
 (divide 6 5.49 ns, grid issue 7.20 ns, grid read 7.65 ns), and the own
