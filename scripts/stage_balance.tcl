@@ -157,7 +157,13 @@ proc gated_group {pattern} {
     set group {}
     while {[llength $pending] > 0} {
         set pending [lassign $pending pin]
-        foreach load [get_pins -quiet -of_objects [get_nets -of_objects $pin]] {
+        # The tree builder's dummy loads (clkload*) leave their outputs
+        # unconnected, and get_nets gives NULL for such a pin.
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net eq "" || $net eq "NULL"} {
+            continue
+        }
+        foreach load [get_pins -quiet -of_objects $net] {
             if {[get_property $load direction] ne "input"} {
                 continue
             }
