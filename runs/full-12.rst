@@ -84,3 +84,20 @@ Detailed routing started at 12 threads and was ended after six minutes,
 before it had written anything, so that the run stops between stages. The
 cache holds ``4_cts.odb`` (MD5 prefix ``c55f231b``) and
 ``5_1_grt.odb`` (``5df7f8c7``); run full-12 goes on from the latter.
+
+5 Detailed route
+================
+
+The next session ran the stage from ``5_1_grt.odb`` as the ``final``
+recipe does (``make -C /opt/orfs/flow ... NUM_CORES=12 do-5_2_route`` in
+worktree ``wt_12`` at ``cfa44c8``, whose ``rtl``, ``flow`` and
+``constraints`` equal ``12733b9``'s and main's). It took 69 minutes
+(4,152 s, peak 5.5 GB), in three detailed routes. The first went from
+18,317 violations after its first iteration to none after the sixth. The
+antenna repair then found 27 violations and inserted 38 diodes, and the
+second detailed route went from 519 violations to none in five
+iterations. The repair found one violation more and inserted 2 diodes,
+and the third detailed route went from 27 violations to none in three
+iterations, with no antenna violation left. The routed design has
+4,038,243 um of wire and 444,982 vias (``5_2_route.odb``, MD5 prefix
+``8f2595eb``).
