@@ -138,7 +138,8 @@ proc take_out_chains {setup_limit hold_margin} {
                 continue
             }
             if {[llength $run] >= 4} {
-                lappend candidates [list $run $first_pin $last_pin $endpoint]
+                lappend candidates [list $run $first_pin $last_pin $endpoint \
+                                        [lmap member $run {$member getName}]]
             }
             set run {}
             if {[is_chain_buffer $inst]} {
@@ -151,12 +152,23 @@ proc take_out_chains {setup_limit hold_margin} {
     set removed 0
     set chains  0
     set seen    {}
+    # Several endpoints can report the same run. The names are taken when
+    # the runs are found: once a run is taken out, its dbInst handles point
+    # to destroyed objects, and in run full-12's second round a second
+    # report of a run taken out passed a check by the first buffer's
+    # current name and stopped OpenROAD on an assertion.
     foreach candidate $candidates {
-        lassign $candidate run first_pin last_pin endpoint
+        lassign $candidate run first_pin last_pin endpoint names
+        set repeated 0
+        foreach name $names {
+            if {[dict exists $seen $name]} {
+                set repeated 1
+            }
+        }
+        if {$repeated} continue
         set first [lindex $run 0]
-        if {[dict exists $seen [$first getName]]} continue
-        foreach inst $run {
-            dict set seen [$inst getName] 1
+        foreach name $names {
+            dict set seen $name 1
         }
         set before [get_property $endpoint slack_max]
         if {$before >= $setup_limit} continue
@@ -186,7 +198,6 @@ proc take_out_chains {setup_limit hold_margin} {
         # (EST-0104), so the caller estimates every net again afterwards.
         set first_in [[$first findITerm A] getNet]
         set last_out [[[lindex $run end] findITerm X] getNet]
-        set names    [lmap inst $run {$inst getName}]
         set nets     [lmap inst $run {[$inst findITerm X] getNet}]
         foreach iterm [$last_out getITerms] {
             if {[$iterm isInputSignal]} {
