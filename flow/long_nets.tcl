@@ -256,9 +256,16 @@ utl::info FLW 995 "[llength $slew_pins] slew and [llength $load_pins] load misse
 # sized: in run full-9's first round an sg13g2_o21ai_1 in the north band
 # drove 0.111 pF across the spine to a repeater, 1.33 ns of the worst path
 # (-0.595 ns, u_project.s2_tag_copy[32] to p_high[25]). Such a driver gets a
-# strong buffer beside it, a weak buffer is made strong. The paths are read
-# into database pins first, since a path may not be read once a change has
-# updated the timing.
+# strong buffer beside it, a weak buffer is made strong.
+# Every signal net longer than 200 um (half perimeter) whose driver's
+# worst path is within the margin is taken. Run full-12 took only the
+# drivers on the worst path to each endpoint: it buffered _51391_ (an
+# sg13g2_xnor2_1 into u_project.s2_partial[65]), and the next path to the
+# same register, through _51156_ (an sg13g2_xnor2_1 driving 0.094 pF),
+# then held setup at -0.352 ns, beside _51273_ (0.083 pF) and
+# u_label.cell_record[48] (0.609 pF), which the rounds after it cannot
+# size. The drivers are read into names first, since a pin may not be read
+# once a change has updated the timing.
 set setup_margin 0.15
 set long_hpwl    200.0
 proc net_hpwl {net} {
@@ -282,26 +289,29 @@ proc net_hpwl {net} {
                    ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])) / double($dbu)}]
 }
 set setup_drivers {}
-set setup_paths [find_timing_paths -path_delay max -group_path_count 5000 \
-                     -endpoint_path_count 1 -slack_max $setup_margin]
-foreach path $setup_paths {
-    set start  [get_property $path startpoint]
-    set pins   [lmap point [get_property $path points] {get_property $point pin}]
-    set first  [lsearch -exact $pins $start]
-    if {$first < 0} {
-        set first 0
-    }
-    foreach pin [lrange $pins $first end] {
-        set iterm [sta::sta_to_db_pin $pin]
-        if {$iterm eq "NULL" || $iterm eq "" || ![$iterm isOutputSignal]} continue
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-        if {[net_hpwl $net] <= $long_hpwl} continue
-        dict set setup_drivers [get_full_name $pin] [$net getName]
+set long_nets 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL"} continue
+    if {[net_hpwl $net] <= $long_hpwl} continue
+    incr long_nets
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        set pin  [get_pins -quiet $name]
+        if {[llength $pin] != 1} {
+            utl::error FLW 995 "no single timing pin for $name"
+        }
+        set slack [get_property $pin slack_max]
+        if {![string is double -strict $slack]} {
+            utl::error FLW 995 "slack of $name not understood: '$slack'"
+        }
+        if {$slack < $setup_margin} {
+            dict set setup_drivers [get_full_name $pin] [$net getName]
+        }
     }
 }
-utl::info FLW 995 [format "%d paths within %.2f ns of setup, %d drivers of nets longer than %.0f um on them" \
-                       [llength $setup_paths] $setup_margin [dict size $setup_drivers] $long_hpwl]
+utl::info FLW 995 [format "%d signal nets longer than %.0f um, %d of their drivers within %.2f ns of setup" \
+                       $long_nets $long_hpwl [dict size $setup_drivers] $setup_margin]
 
 if {[llength $slew_pins] == 0 && [llength $load_pins] == 0 && [dict size $setup_drivers] == 0} {
     utl::info FLW 995 "Nothing to repair: the database is written unchanged"
