@@ -92,9 +92,20 @@ round carry to quotient bits 5 to 2 in divide 6. Run full-12 of it
 placement: divide 6 6.07 ns, grid issue 6.59 ns, grid read 5.65 ns. On the
 same database `rtl` passes. Run full-12's global route passed the
 clock-detour check (the trunk rerouted at 425 um for 344 um) with no
-overflow, setup -0.38 ns and hold +0.05 ns on estimates. The run stops
-after its global route, and detailed routing starts from its
-`5_1_grt.odb` in a later session; it has no routed figures yet.
+overflow, setup -0.38 ns and hold +0.05 ns on estimates. Its stages,
+rebuilt on a new build machine by `make final`, repeated byte for byte up
+to the detailed route (no routing or antenna violation). Its repair
+rounds found two faults of the flow (`runs/full-12.rst`, section 7). The
+chain removal stopped OpenROAD on an assertion in round 2, when two
+endpoints reported one buffer chain (fixed in `ddb5314`). The long-net
+repair saw only each endpoint's worst path, and after it setup stayed at
+-0.352 ns, behind gates with no stronger variant that the rounds cannot
+size. A partial sign-off run on that database (`slack` and
+`electrical`) failed on the same path and on two loads over their limit
+(612.6 and 608.6 fF against 600). The long-net repair now takes the
+driver of every long net whose worst path is within the margin
+(`33871ed`). Run full-13 (`runs/full-13.rst`) takes run full-12's
+round 2 database on with that change; it has no final figures yet.
 
 No build of main's RTL has a passing sign-off run yet, and release 1.0
 stays the signed-off design. The figures in the table below are run full-9's and describe commit `a37a42b` (release `cfe6734`),
@@ -185,11 +196,24 @@ no slew or load miss was left, and setup -0.203 ns. Round 3 sized to
 
 Open, for the design of main (runs full-10 to full-12):
 
-- A routed design of main's RTL, and its whole sign-off run. Run full-12
-  (seventh RTL change) is under way. Round 4 and the sixth RTL change
+- A routed design of main's RTL, and its whole sign-off run. Run full-13
+  (seventh RTL change, run full-12's stages up to round 2, then the
+  changed long-net repair) is under way. Round 4 and the sixth RTL change
   address the three checks that run full-10's whole run failed, but so far
   only round 4's own figures, a partial sign-off run on run full-10, and
-  the placed `rtl` checks of runs full-11 and full-12 show it.
+  the placed `rtl` checks of runs full-11 and full-12 show it. Run
+  full-12's round 2 showed that routing every net again after a round's
+  slew and load repair can cost 0.25 ns of setup (a `sg13g2_buf_1` fanout
+  buffer on a net that its estimate took for short drove 0.291 pF once
+  routed), which the later rounds must win back.
+- Two loads over their limit on run full-12's long-net database: the bank
+  capture register `u_grid.bank_capture[92]` (612.6 fF) and
+  `u_label.cell_record[48]` (608.6 fF), both `sg13g2_sdfrbpq_2` with no
+  stronger variant. The long-net repair puts such a driver's loads behind
+  a buffer beside it, but in rounds 3 and 4 the load step can only size a
+  driver up, and their slew and load repair buffers on the Steiner
+  estimate of the net, which has missed such nets before. Whether run
+  full-13 ends with such a miss is open.
 - Stage balance after routing for the seventh change. It passes at
   placement with the grid read shortest (5.65 ns), a stage that gained
   about 0.9 ns from placement to the final database in run full-10.
