@@ -32,3 +32,26 @@ slew and load, as run full-12's did: six beside register and SRAM outputs
 over their load limit and one for a net's far loads. On
 placement estimates for the new nets setup read -0.534 ns (TNS
 -2.694 ns), hold +0.033 ns.
+
+After routing every signal net again (no routing violation), setup read
+-0.109 ns (TNS -0.302 ns, 4 endpoints) and hold +0.032 ns, against
+-0.352 ns (TNS -1.745 ns) after run full-12's stage. Round 3's start
+found 1 slew and 3 load misses:
+
+.. code-block:: text
+
+   u_grid.bank5.u_macro/A_ADDR[2]          slew 0.62 ns   (at most 0.60)
+   u_grid.bank_capture[92]_reg/Q           0.63 pF        (at most 0.60)
+   u_grid.bank_capture[84]_reg/Q           0.62 pF        (at most 0.60)
+   u_grid.bank2.u_macro/A_DOUT[10]         0.07 pF        (at most 0.06)
+
+The two capture registers were over their limit after run full-12's
+round 1 too (0.62 and 0.61 pF), under it after round 2, and over it
+again after each long-net stage: they hover at the limit, and each
+routing of every net moves them across it. ``bank_capture[92]`` sits at
+(990, 1005) um and drives a load at (1186, 559) um, across the spine.
+The four setup misses are project's ``s2_partial[96]``, ``[31]``, ``[33]``
+and ``[32]``: on the worst, the launching register's clock arrives at
+2.596 ns and the capturing register's at 2.343 ns, and an
+``sg13g2_xor2_1`` (``_50430_``) drives 0.043 pF in 0.532 ns, a net under
+the stage's 200 um.

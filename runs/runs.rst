@@ -170,6 +170,18 @@ full-12     12733b9   cts        +0.02 flow   not kept     +0.05 flow    not run
                                                                                    run
 full-12     12733b9   grt        -0.38 flow   -3.22 flow   +0.05 flow    0         not    5,236,927    ``full-12.rst``
                                                                                    run    um wire
+full-12     12733b9   route      -1.234       -195.86      +0.013        0         0      not read     ``full-12.rst``
+                      (DRT)      round 1      round 1      round 1                 (DRT)
+                                 start        start        start
+full-12     12733b9   round 1    -0.459       -7.159       +0.022        0         0      not read     ``full-12.rst``
+                                                                                   (DRT)
+full-12     12733b9   round 2    -0.709       -57.351      +0.033        0         0      not read     ``full-12.rst``
+            +ddb5314                                                               (DRT)
+full-12     12733b9   long nets  -0.352       -1.745       +0.029        0         0      not read     ``full-12.rst``
+            +ddb5314             sign-off                                          (DRT)
+                                 in part
+full-13     33871ed   long nets  -0.109       -0.302       +0.032        0         0      not read     ``full-13.rst``
+                                                                                   (DRT)
 ==========  ========  =========  ===========  ===========  ============  ========  =====  ===========  ====================
 
 The overflow of place-0 and place-1 is that of a global-route trial on the
