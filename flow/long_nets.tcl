@@ -131,6 +131,15 @@ set_dont_use [list sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 \
 # slow and 0.88 at fast through each corner's SPEF unit.
 # ----------------------------------------------------------------------------
 
+# Slew and load misses are searched with 10% more wire capacitance at
+# slow than the repair rounds read. Each routing of every net moves a long
+# net's load by a few per cent, and a driver at its limit crosses it one
+# way or the other: u_grid.bank_capture[84] and [92], which drive loads
+# across the spine, read 0.62 and 0.61 pF against 0.60 after run full-12's
+# round 1, were under the limit after round 2, and read 0.62 and 0.63 pF
+# after the long-net stage of runs full-12 and full-13, whose later rounds
+# can only size such a driver, and it has no stronger variant.
+set ::wire_margin 1.10
 set ::corner_spefs {}
 proc extract {name} {
     set file [open $::kit/sg13g2_stdcell/lef/sg13g2_tech.lef]
@@ -182,6 +191,12 @@ proc extract {name} {
         close $handle
         dict set ::corner_spefs $corner $spef
     }
+    # The slow corner with the margin on the wire capacitance, for the
+    # search for slew and load misses
+    set handle [open $::results/${name}_margin.spef w]
+    puts -nonewline $handle [string map [list "*C_UNIT @ PF" \
+        "*C_UNIT [expr {1.12 * $::wire_margin}] PF"] $text]
+    close $handle
     unset text
     read_corner_spefs
 }
@@ -248,8 +263,11 @@ proc violations {} {
     return [list $slew $load]
 }
 
+read_spef -corner slow $results/5_2_route_nets_before_margin.spef
 lassign [violations] slew_pins load_pins
-utl::info FLW 995 "[llength $slew_pins] slew and [llength $load_pins] load misses on the extracted wires"
+read_corner_spefs
+utl::info FLW 995 [format "%d slew and %d load misses on the extracted wires, with %.0f%% more wire capacitance at slow" \
+                       [llength $slew_pins] [llength $load_pins] [expr {($::wire_margin - 1) * 100}]]
 
 # Drivers of long nets on the paths within the rounds' setup margin. The
 # rounds size cells only, and a gate with no stronger variant cannot be
