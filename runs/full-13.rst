@@ -55,3 +55,19 @@ and ``[32]``: on the worst, the launching register's clock arrives at
 2.596 ns and the capturing register's at 2.343 ns, and an
 ``sg13g2_xor2_1`` (``_50430_``) drives 0.043 pF in 0.532 ns, a net under
 the stage's 200 um.
+
+3 Round 3, and the end of the run
+=================================
+
+Round 3 gave three early clock roots a buffer each (registers from 2.380
+to 2.788 ns), found no buffer chain, and could not size the four setup
+misses away: -0.111 ns (TNS -0.243 ns) after its repairs, hold
++0.032 ns. It moved 121 SRAM tie cells back beside their pins and had
+146 cells new, resized or moved. The three loads over their limit stayed,
+since the round's load step can only size a driver up and neither
+register nor SRAM output has a stronger variant.
+
+The run was ended in round 3's detailed route, to give the cores to run
+full-14 (``runs/full-14.rst``), whose long-net stage searches slew and
+load misses with a margin on the wire capacitance (``aed27b7``). Run
+full-13 has no database after its long-net stage.
