@@ -104,8 +104,15 @@ size. A partial sign-off run on that database (`slack` and
 `electrical`) failed on the same path and on two loads over their limit
 (612.6 and 608.6 fF against 600). The long-net repair now takes the
 driver of every long net whose worst path is within the margin
-(`33871ed`). Run full-13 (`runs/full-13.rst`) takes run full-12's
-round 2 database on with that change; it has no final figures yet.
+(`33871ed`). Run full-13 (`runs/full-13.rst`) took run full-12's round 2
+database on with that change: after its long-net stage setup read
+-0.109 ns (TNS -0.302 ns), and two bank capture registers that hover at
+their load limit from one routing to the next were over it again (0.62
+and 0.63 pF against 0.60), with one SRAM read-data pin. The stage now
+searches slew and load misses with 10% more wire capacitance at slow
+(`aed27b7`), and run full-14 (`runs/full-14.rst`) takes run full-12's
+round 2 database on with both changes. Runs full-13 and full-14 have no
+final database yet.
 
 No build of main's RTL has a passing sign-off run yet, and release 1.0
 stays the signed-off design. The figures in the table below are run full-9's and describe commit `a37a42b` (release `cfe6734`),
@@ -196,9 +203,9 @@ no slew or load miss was left, and setup -0.203 ns. Round 3 sized to
 
 Open, for the design of main (runs full-10 to full-12):
 
-- A routed design of main's RTL, and its whole sign-off run. Run full-13
+- A routed design of main's RTL, and its whole sign-off run. Run full-14
   (seventh RTL change, run full-12's stages up to round 2, then the
-  changed long-net repair) is under way. Round 4 and the sixth RTL change
+  long-net repair of `aed27b7`) is under way. Round 4 and the sixth RTL change
   address the three checks that run full-10's whole run failed, but so far
   only round 4's own figures, a partial sign-off run on run full-10, and
   the placed `rtl` checks of runs full-11 and full-12 show it. Run
@@ -206,14 +213,20 @@ Open, for the design of main (runs full-10 to full-12):
   slew and load repair can cost 0.25 ns of setup (a `sg13g2_buf_1` fanout
   buffer on a net that its estimate took for short drove 0.291 pF once
   routed), which the later rounds must win back.
-- Two loads over their limit on run full-12's long-net database: the bank
-  capture register `u_grid.bank_capture[92]` (612.6 fF) and
-  `u_label.cell_record[48]` (608.6 fF), both `sg13g2_sdfrbpq_2` with no
-  stronger variant. The long-net repair puts such a driver's loads behind
-  a buffer beside it, but in rounds 3 and 4 the load step can only size a
-  driver up, and their slew and load repair buffers on the Steiner
+- Loads over their limit after the last rounds. On run full-12's
+  long-net database sign-off found `u_grid.bank_capture[92]` (612.6 fF)
+  and `u_label.cell_record[48]` (608.6 fF) over 600 fF, both
+  `sg13g2_sdfrbpq_2` with no stronger variant. The long-net repair puts
+  such a driver's loads behind a buffer beside it, now with a 10% margin
+  on the wire capacitance, but in rounds 3 and 4 the load step can only
+  size a driver up, and their slew and load repair buffers on the Steiner
   estimate of the net, which has missed such nets before. Whether run
-  full-13 ends with such a miss is open.
+  full-14 ends with such a miss is open.
+- Setup after the long-net stage of run full-13 (-0.109 ns) was held by
+  project's `s2_partial` registers, whose clock arrived 0.25 ns before
+  their launching registers' and which an `sg13g2_xor2_1` on a net under
+  the stage's 200 um fed; round 3's sizing did not move it (-0.111 ns).
+  Whether rounds 3 and 4 of run full-14 close it is open.
 - Stage balance after routing for the seventh change. It passes at
   placement with the grid read shortest (5.65 ns), a stage that gained
   about 0.9 ns from placement to the final database in run full-10.
