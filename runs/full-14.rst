@@ -25,3 +25,20 @@ capture registers 68, 84, 92, 119 and 127, ``read_cls[2]`` and
 ``u_label.cell_record[48]`` got a buffer beside them, the far loads of
 ten nets got twelve buffers, and eight drivers were sized up (26
 buffers in all for slew and load, against 7).
+
+2 Long-net repair
+=================
+
+The stage ran as in the dry run: 4 slew and 22 load misses with the
+margin, 101 long drivers within 0.15 ns of setup, 26 buffers and 8 sized
+drivers for slew and load, 33 buffers and 42 sized drivers for setup. On
+placement estimates for the new nets setup read -0.534 ns (TNS
+-2.694 ns). After routing every signal net again (the detailed route
+ended with no violation, and the antenna check after its repair found
+none), setup read -0.104 ns (TNS -0.232 ns) and hold +0.033 ns, with no
+slew or load miss at either corner (-0.109 ns and three load misses and
+one slew miss after run full-13's stage). The database is
+``5_2_route.odb`` (MD5 prefix ``0a990c6a``) in ``build_14``.
+
+Round 3 started at once and was ended by the end of the session, before
+it had written anything; the run goes on from round 3.

@@ -182,6 +182,8 @@ full-12     12733b9   long nets  -0.352       -1.745       +0.029        0      
                                  in part
 full-13     33871ed   long nets  -0.109       -0.302       +0.032        0         0      not read     ``full-13.rst``
                                                                                    (DRT)
+full-14     aed27b7   long nets  -0.104       -0.232       +0.033        0         0      not read     ``full-14.rst``
+                                                                                   (DRT)
 ==========  ========  =========  ===========  ===========  ============  ========  =====  ===========  ====================
 
 The overflow of place-0 and place-1 is that of a global-route trial on the

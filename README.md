@@ -111,8 +111,10 @@ their load limit from one routing to the next were over it again (0.62
 and 0.63 pF against 0.60), with one SRAM read-data pin. The stage now
 searches slew and load misses with 10% more wire capacitance at slow
 (`aed27b7`), and run full-14 (`runs/full-14.rst`) takes run full-12's
-round 2 database on with both changes. Runs full-13 and full-14 have no
-final database yet.
+round 2 database on with both changes: after its long-net stage setup
+read -0.104 ns (TNS -0.232 ns) with no slew or load miss. Runs full-13
+and full-14 have no final database yet; run full-14 goes on from its
+round 3.
 
 No build of main's RTL has a passing sign-off run yet, and release 1.0
 stays the signed-off design. The figures in the table below are run full-9's and describe commit `a37a42b` (release `cfe6734`),
