@@ -49,6 +49,7 @@ module axil_slave (
 
   state_t      state;
   logic        error;
+  logic        settled;
   logic [31:0] read_data;
   logic        idle_ready;
 
@@ -76,6 +77,7 @@ module axil_slave (
     if (!srst_n) begin
       state     <= IDLE;
       error     <= 1'b0;
+      settled   <= 1'b0;
       read_data <= 32'd0;
       x_req     <= 1'b0;
       x_we      <= 1'b0;
@@ -126,6 +128,7 @@ module axil_slave (
         end
 
         REQUEST: begin
+          settled <= 1'b0;
           if (core_in_reset) begin
             error     <= 1'b1;
             read_data <= 32'd0;
@@ -139,14 +142,20 @@ module axil_slave (
           end
         end
 
+        // A core reset asserted just before the edge that captured the
+        // acknowledge can leave the response and read data mixed, and the
+        // synchronizer shows it two edges later. The answer waits until
+        // the view of the core reset postdates the edge that took the
+        // acknowledge, and turns into SLVERR if the reset shows.
         RELEASE: begin
+          settled <= 1'b1;
           if (core_in_reset) begin
             error     <= 1'b1;
             read_data <= 32'd0;
           end
-          if ((core_in_reset | ~x_ack) & x_we) begin
+          if (settled & (core_in_reset | ~x_ack) & x_we) begin
             state <= WRITE_RESPONSE;
-          end else if (core_in_reset | ~x_ack) begin
+          end else if (settled & (core_in_reset | ~x_ack)) begin
             state <= READ_RESPONSE;
           end
         end
