@@ -151,8 +151,14 @@ ci: check
 route final:
 	$(MAKE) -C flow $@
 
+# Sign-off is the command and the own checks of the placed and the routed
+# design. Every one of them runs, and the target fails if any failed.
 signoff: final
-	$(SIGNOFF) run $(CONFIG) -j 8
+	status=0; \
+	$(MAKE) flow-checks || status=1; \
+	$(MAKE) -k final-checks || status=1; \
+	$(SIGNOFF) run $(CONFIG) -j 8 || status=1; \
+	exit $$status
 
 clean:
 	rm -rf build/flow build/signoff build/cases $(HANDOFF) $(WORK)
