@@ -144,9 +144,12 @@ Reset              Clears
 =================  ===============================================================
 ``core_rst_n``     The datapath, the calibration and epoch registers, the
                    counters and the label unit. The camera ports and the object
-                   stream stop at once, and a register access in progress ends
-                   with SLVERR. After the release the grid is cleared (512
-                   cycles) before any ``camN_tready`` rises.
+                   stream stop at once. Every register access in progress
+                   ends with SLVERR, except that one the core acknowledged
+                   before the assertion may end normally, and from the fourth
+                   fabric edge after the assertion the AXI4-Lite slave accepts
+                   no address or data. After the release the grid is cleared
+                   (512 cycles) before any ``camN_tready`` rises.
 ``fabric_rst_n``   The AXI4-Lite slave alone. The core keeps its calibration and
                    its traffic, and an access in progress is dropped.
 =================  ===============================================================

@@ -118,8 +118,9 @@ Bits           Field
 ===========
 
 Registers are 32 bits wide at word addresses. Unused bits read as 0 and are
-ignored on write. The global registers are listed in the table below. The
-write rule column names the condition under which a write is accepted.
+ignored on write. Address bits 1 and 0 are ignored. The global registers are
+listed in the table below. The write rule column names the condition under
+which a write is accepted.
 
 =======  ================  ====  ===========  ===============  ==============================================
 Offset   Name              Type  Reset        Write rule       Function
@@ -127,9 +128,11 @@ Offset   Name              Type  Reset        Write rule       Function
 0x000    ID                RO    0x42560100                    block identifier
 0x004    CAM_ENABLE        RW    0x0          any time         ``[3:0]`` camera enables
 0x008    STATUS            RO    0x0                           ``[0]`` grid ready, ``[1]`` lane held for
-                                                               close or scan, ``[2]`` label busy,
-                                                               ``[7:4]`` pixels in flight per camera,
-                                                               ``[11:8]`` camera active
+                                                               close or scan, ``[2]`` label busy, from
+                                                               the scan start until the epoch's last
+                                                               record has been taken, ``[7:4]`` pixels
+                                                               in flight per camera, ``[11:8]`` camera
+                                                               active
 0x00C    EPOCH_BASE        RW    0x0          all disabled     time of epoch 0
 0x010    EPOCH_PERIOD      RW    33333        all disabled     epoch period in us
 0x014    TIMEOUT           RW    0x0          all disabled     ``[23:0]`` core cycles, 0 disables
@@ -137,7 +140,9 @@ Offset   Name              Type  Reset        Write rule       Function
 0x01C    EPOCH_INDEX       RO    0x0                           open epoch ``k``
 0x020    UPDATES           RO    0x0                           grid writes, wraps at 2^32
 0x024    LIFT_LATENCY      RO    0x0                           ``[7:0]`` latency of the last frame-end mark
-0x028    DROPS             RO    0x0                           ``[15:0]`` pixels dropped, saturating
+0x028    DROPS             RO    0x0                           ``[15:0]`` pixels dropped in the lift
+                                                               (specification, section 3.5) or off the
+                                                               grid (section 3.6), saturating
 0x030    DISCARDS0         RO    0x0                           ``[15:0]`` frames discarded, camera 0,
                                                                saturating
 0x034    DISCARDS1         RO    0x0                           camera 1
@@ -227,7 +232,8 @@ counter counts                        is lost or counted twice.
                                       is ready. The next scan starts only after the
                                       last record has been taken, and an allowed
                                       write to an epoch register is answered only
-                                      then.
+                                      then and takes effect before the scan of an
+                                      epoch that closed meanwhile.
 A calibration write while the         With the camera enabled the write returns        ``test=directed``
 camera's last pixel is in flight      SLVERR and changes nothing. With the camera
                                       disabled it is held until the pixel has been

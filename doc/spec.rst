@@ -91,7 +91,7 @@ The fields of a pixel beat (class, confidence and the flows ``fu`` and
 The column ``u`` counts pixel beats from 0 in each line and saturates at 1023.
 The line ``v`` counts ``tlast`` beats from 0 after the header.
 
-Each camera has a buffer of ``CAM_FIFO_DEPTH`` beats (parameter, 8 by default,
+Each camera has a buffer of ``CAM_FIFO_DEPTH`` beats (parameter, 4 by default,
 4 to 12 allowed). ``camN_tready`` is high when the buffer has room, the grid
 has been cleared after reset, and the core is out of reset. A disabled camera
 keeps ``tready`` high under the same conditions and its beats are dropped
@@ -110,28 +110,34 @@ classified against the open epoch by the signed 32-bit difference
 * late (for an epoch already closed), when ``d < -h``;
 * later, when ``d >= P - h``.
 
-A camera becomes active at the first header that it presents while its enable
-bit is set, and inactive at once when the bit is cleared. The lane serves at
-most one frame of each camera in each epoch. A current header of a camera that
-has no frame in the epoch yet is taken, and the frame's pixels are served. A
-late frame, and a second current frame of a camera in the same epoch, are
-discarded up to the next header and counted in DISCARDSn. A later header is not
-taken. It waits at the head of its buffer, and the camera counts as finished
-for the open epoch.
+A camera becomes active at the first header that reaches the head of its
+buffer while its enable bit is set, and inactive at once when the bit is
+cleared. The lane serves at most one frame of each camera in each epoch. A
+current header of a camera that has no frame in the epoch yet is taken, and
+the frame's pixels are served. A late frame, and a second current frame of a
+camera in the same epoch, are discarded up to the next header and counted in
+DISCARDSn. A later header is not taken. It waits at the head of its buffer,
+and the camera counts as finished for the open epoch.
 
 An active camera is finished when its frame-end mark has retired at the grid,
-or when the head of its buffer is a later header. The epoch closes when every
-active camera is finished, or when the timeout expires. The timeout counter
-starts at the first finished event of the epoch and runs for TIMEOUT core
-cycles (0 disables it). The timeout plus the scan time (section 3.7) must be
-shorter than the epoch period. At a timeout the rest of every open frame is
-discarded up to its next header and counted, and the header record of the
-epoch carries the timeout flag.
+or when the head of its buffer is a later header. The epoch closes when at
+least one camera is active and every active camera is finished, or when the
+timeout expires. It does not close on the finished condition while the header
+of an enabled camera that is not yet active waits at the head of its buffer
+to be classified. The timeout close is not held by such a header. The timeout
+counter starts at the first finished event of the epoch and runs for TIMEOUT
+core cycles (0 disables it). While no camera is active the timeout counter is
+stopped, and it starts again from TIMEOUT at the next finished event. The
+timeout plus the scan time (section 3.7) must be shorter than the epoch
+period. At a timeout the rest of every open frame is discarded up to its next
+header and counted, and the header record of the epoch carries the timeout
+flag. A frame whose last pixel has been granted is not open. It is written
+and not counted.
 
 Clearing an enable bit stops the camera's grants at once. The rest of its
 frame is discarded up to the next header and counted, and the camera no longer
-takes part in the close condition. Setting the bit takes effect at the
-camera's next header.
+takes part in the close condition. The cut frame remains the camera's frame
+in that epoch. Setting the bit takes effect at the camera's next header.
 
 3.3 Epoch close and scan
 ------------------------
@@ -295,10 +301,12 @@ Reset              Effect
 =================  ==============================================================
 ``core_rst_n``     Clears the datapath, the calibration registers and the
                    counters. Camera ports hold ``tready`` low and the object
-                   stream holds ``tvalid`` low. The AXI4-Lite slave accepts no
-                   address or data and ends a transfer in progress with
-                   SLVERR. After release the grid is written to zero (512
-                   cycles) before any ``tready`` rises.
+                   stream holds ``tvalid`` low. The AXI4-Lite slave ends every
+                   transfer in progress with SLVERR, except that one the core
+                   acknowledged before the assertion may end normally, and
+                   from the fourth fabric edge after the assertion it accepts
+                   no address or data. After release the grid is written to
+                   zero (512 cycles) before any ``tready`` rises.
 ``fabric_rst_n``   Clears the AXI4-Lite slave alone. The core keeps running with
                    its calibration. A request not yet acknowledged is dropped
                    with no register changed, and the core accepts no new request
