@@ -130,6 +130,7 @@ module bev_fusion #(
   logic [239:0] h_c;
   logic [31:0]  epoch_base;
   logic [31:0]  epoch_period;
+  logic         epoch_write;
   logic [23:0]  timeout;
   logic [7:0]   threshold;
 
@@ -147,6 +148,7 @@ module bev_fusion #(
   logic [127:0] head_data;
   logic [3:0]   head_user;
   logic [3:0]   head_last;
+  logic [3:0]   head_mark;
   logic [3:0]   pop;
   logic [3:0]   mark_accept;
 
@@ -253,6 +255,7 @@ module bev_fusion #(
     .head_data   (head_data[31:0]),
     .head_user   (head_user[0]),
     .head_last   (head_last[0]),
+    .head_mark   (head_mark[0]),
     .pop         (pop[0]),
     .mark_accept (mark_accept[0])
   );
@@ -275,6 +278,7 @@ module bev_fusion #(
     .head_data   (head_data[63:32]),
     .head_user   (head_user[1]),
     .head_last   (head_last[1]),
+    .head_mark   (head_mark[1]),
     .pop         (pop[1]),
     .mark_accept (mark_accept[1])
   );
@@ -297,6 +301,7 @@ module bev_fusion #(
     .head_data   (head_data[95:64]),
     .head_user   (head_user[2]),
     .head_last   (head_last[2]),
+    .head_mark   (head_mark[2]),
     .pop         (pop[2]),
     .mark_accept (mark_accept[2])
   );
@@ -319,6 +324,7 @@ module bev_fusion #(
     .head_data   (head_data[127:96]),
     .head_user   (head_user[3]),
     .head_last   (head_last[3]),
+    .head_mark   (head_mark[3]),
     .pop         (pop[3]),
     .mark_accept (mark_accept[3])
   );
@@ -327,7 +333,9 @@ module bev_fusion #(
   // Lift path
   // ==========================================================================
 
-  lane u_lane (
+  lane #(
+    .DEPTH (CAM_FIFO_DEPTH)
+  ) u_lane (
     .clk            (core_clk),
     .rst_n          (rst_n),
     .scan_en        (scan_en),
@@ -336,13 +344,14 @@ module bev_fusion #(
     .head_data      (head_data),
     .head_user      (head_user),
     .head_last      (head_last),
+    .head_mark      (head_mark),
     .pop            (pop),
     .mark_accept    (mark_accept),
     .cam_enable     (cam_enable),
-    .last_line      (last_line),
     .line_period    (line_period),
     .epoch_base     (epoch_base),
     .epoch_period   (epoch_period),
+    .epoch_write    (epoch_write),
     .timeout        (timeout),
     .retire_valid   (retire_valid),
     .retire_keep    (retire_keep),
@@ -539,6 +548,7 @@ module bev_fusion #(
     .h_c             (h_c),
     .epoch_base      (epoch_base),
     .epoch_period    (epoch_period),
+    .epoch_write     (epoch_write),
     .timeout         (timeout),
     .threshold       (threshold),
     .grid_ready      (grid_ready),

@@ -20,6 +20,7 @@ module cam_in #(
     output logic [31:0] head_data,
     output logic        head_user,
     output logic        head_last,
+    output logic        head_mark,
     input  logic        pop,
     output logic        mark_accept
 );
@@ -30,7 +31,7 @@ module cam_in #(
     localparam logic [INDEX_BITS-1:0] LAST_INDEX = INDEX_BITS'(DEPTH - 1);
     localparam logic [COUNT_BITS-1:0] FULL_COUNT = COUNT_BITS'(DEPTH);
 
-    logic [33:0]           entry [DEPTH];
+    logic [34:0]           entry [DEPTH];
     logic [DEPTH-1:0]      entry_clock;
     logic [INDEX_BITS-1:0] write_index;
     logic [INDEX_BITS-1:0] read_index;
@@ -42,7 +43,7 @@ module cam_in #(
     logic                  remove;
     logic                  frame_end;
     logic [INDEX_BITS-1:0] next_index;
-    logic [1:0]            next_flags;
+    logic [2:0]            next_flags;
 
     // ------------------------------------------------------------------------
     // Port handshake
@@ -87,10 +88,10 @@ module cam_in #(
             .gclk    (entry_clock[i])
         );
 
-        logic [33:0] value;
+        logic [34:0] value;
 
         always_ff @(posedge entry_clock[i]) begin
-            value <= {s_tuser, s_tlast, s_tdata};
+            value <= {frame_end, s_tuser, s_tlast, s_tdata};
         end
 
         assign entry[i] = value;
@@ -129,20 +130,23 @@ module cam_in #(
     // The head flags are registered, loaded from the entry behind the head or
     // from the arriving beat, so the lane grant starts from flops.
     assign next_index = (read_index == LAST_INDEX) ? '0 : read_index + 1'b1;
-    assign next_flags = entry[next_index][33:32];
+    assign next_flags = entry[next_index][34:32];
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             head_valid <= 1'b0;
+            head_mark  <= 1'b0;
             head_user  <= 1'b0;
             head_last  <= 1'b0;
         end else if (remove && (count == COUNT_BITS'(1)) && !store) begin
             head_valid <= 1'b0;
         end else if ((remove && (count == COUNT_BITS'(1))) || (!head_valid && store)) begin
             head_valid <= 1'b1;
+            head_mark  <= frame_end;
             head_user  <= s_tuser;
             head_last  <= s_tlast;
         end else if (remove) begin
+            head_mark <= next_flags[2];
             head_user <= next_flags[1];
             head_last <= next_flags[0];
         end

@@ -22,6 +22,7 @@ module csr (
   output logic [239:0] h_c,
   output logic [31:0]  epoch_base,
   output logic [31:0]  epoch_period,
+  output logic         epoch_write,
   output logic [23:0]  timeout,
   output logic [7:0]   threshold,
   input  logic         grid_ready,
@@ -248,6 +249,8 @@ module csr (
   // ==========================================================================
   // Configuration registers
   // ==========================================================================
+
+  assign epoch_write = commit & global_hit & ((index == REG_EPOCH_BASE) | (index == REG_EPOCH_PERIOD));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -2,7 +2,9 @@
 // lane.sv                      Camera grant, frame and epoch control
 // ============================================================================
 
-module lane (
+module lane #(
+    parameter int DEPTH = 4
+) (
     input  logic         clk,
     input  logic         rst_n,
     input  logic         scan_en,
@@ -11,13 +13,14 @@ module lane (
     input  logic [127:0] head_data,
     input  logic [3:0]   head_user,
     input  logic [3:0]   head_last,
+    input  logic [3:0]   head_mark,
     output logic [3:0]   pop,
     input  logic [3:0]   mark_accept,
     input  logic [3:0]   cam_enable,
-    input  logic [35:0]  last_line,
     input  logic [63:0]  line_period,
     input  logic [31:0]  epoch_base,
     input  logic [31:0]  epoch_period,
+    input  logic         epoch_write,
     input  logic [23:0]  timeout,
     input  logic         retire_valid,
     input  logic         retire_keep,
@@ -71,7 +74,11 @@ module lane (
     logic        discard_any;
 
     logic [3:0]  header_ready;
+    logic [3:0]  header_upper;
+    logic [3:0]  header_pool;
     logic [3:0]  header_pick;
+    logic [1:0]  header_last;
+    logic        header_waiting;
     logic [3:0]  header_select;
     logic        header_load;
     logic        header_pending;
@@ -94,7 +101,6 @@ module lane (
     logic        granting;
     logic [3:0]  grant;
 
-    logic [3:0]  last_pixel;
     logic [3:0]  discard;
     logic [3:0]  active;
     logic [3:0]  finished;
@@ -102,7 +108,9 @@ module lane (
     logic [9:0]  column [4];
     logic [8:0]  line [4];
     logic [31:0] frame_time [4];
-    logic [7:0]  age [4];
+    logic [8:0]  mark_stamp [4];
+    logic [3:0]  mark_old;
+    logic [8:0]  now;
 
     logic [31:0] pixel_data;
     logic [9:0]  pixel_column;
@@ -148,11 +156,17 @@ module lane (
 
     // A header is measured in one cycle and acted on in the next, so the
     // window subtract and the compares sit in different cycles. Headers are
-    // taken lowest camera first, one every two cycles at most. A header that
-    // waits for a later epoch leaves the ready set until the epoch advances,
-    // so no camera is starved.
-    assign header_pick = header_ready & (~header_ready + 4'd1);
-    assign header_load = header_go & ~header_pending & (header_ready != 4'd0);
+    // taken one every two cycles at most, in round-robin order from the
+    // camera after the last one measured. A header that waits for a later
+    // epoch leaves the ready set until the epoch advances.
+    assign header_upper = header_ready & (4'b1110 << header_last);
+    assign header_pool  = (header_upper != 4'd0) ? header_upper : header_ready;
+    assign header_pick  = header_pool & (~header_pool + 4'd1);
+    assign header_load  = header_go & ~header_pending & (header_ready != 4'd0);
+
+    // An enabled camera that is not active yet holds the close until its
+    // header has been classified.
+    assign header_waiting = (header_ready & ~active) != 4'd0;
 
     always_comb begin
         header_time = '0;
@@ -164,8 +178,12 @@ module lane (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             header_pending <= 1'b0;
+            header_last    <= 2'd3;
         end else begin
             header_pending <= header_load;
+            if (header_load) begin
+                header_last <= {header_pick[3] | header_pick[2], header_pick[3] | header_pick[1]};
+            end
         end
     end
 
@@ -219,16 +237,18 @@ module lane (
     // ------------------------------------------------------------------------
 
     for (genvar c = 0; c < 4; c++) begin : g_camera
-        lane_camera u_camera (
+        lane_camera #(
+            .DEPTH (DEPTH)
+        ) u_camera (
             .clk            (clk),
             .rst_n          (rst_n),
             .scan_en        (scan_en),
             .enable         (cam_enable[c]),
-            .last_line      (last_line[c*9 +: 9]),
             .head_valid     (head_valid[c]),
             .head_data      (head_data[c*32 +: 32]),
             .head_user      (head_user[c]),
             .head_last      (head_last[c]),
+            .head_mark      (head_mark[c]),
             .header_select  (header_select[c]),
             .header_current (header_current),
             .header_late    (header_late),
@@ -239,9 +259,9 @@ module lane (
             .retire         (retire_valid && (retire_tag == 2'(c))),
             .retire_mark    (retire_mark),
             .mark_accept    (mark_accept[c]),
+            .now            (now),
             .header_ready   (header_ready[c]),
             .candidate      (candidate[c]),
-            .last_pixel     (last_pixel[c]),
             .pop            (pop[c]),
             .discard        (discard[c]),
             .active         (active[c]),
@@ -251,7 +271,8 @@ module lane (
             .line           (line[c]),
             .frame_time     (frame_time[c]),
             .discard_count  (discards[c*16 +: 16]),
-            .age            (age[c])
+            .mark_stamp     (mark_stamp[c]),
+            .mark_old       (mark_old[c])
         );
     end
 
@@ -271,9 +292,11 @@ module lane (
         .cam_enable    (cam_enable),
         .epoch_base    (epoch_base),
         .epoch_period  (epoch_period),
+        .epoch_write   (epoch_write),
         .timeout       (timeout),
         .active        (active),
         .finished      (finished),
+        .header_waiting(header_waiting),
         .discard       (discard_any),
         .drained       (drained),
         .grid_idle     (grid_idle),
@@ -312,7 +335,7 @@ module lane (
         end
     end
 
-    assign pixel_mark = (last_pixel & pick) != 4'd0;
+    assign pixel_mark = (head_mark & pick) != 4'd0;
 
     // ------------------------------------------------------------------------
     // Lane register
@@ -411,9 +434,73 @@ module lane (
     // Lift latency
     // ------------------------------------------------------------------------
 
+    // Frame-end marks retire in grant order. Between the grant and the
+    // retire edge a mark sits in one of 18 registers (13 advance stages from
+    // the lane register to divide 6, the two queue entries, issue, read and
+    // retire), so 18 stamps cover every mark in flight.
+    localparam int FLIGHT = 18;
+
+    logic [9:0]  flight_entry [FLIGHT];
+    logic [FLIGHT-1:0] flight_clock;
+    logic [4:0]  flight_write;
+    logic [4:0]  flight_read;
+    logic        mark_grant;
+    logic        mark_retire;
+    logic [9:0]  grant_entry;
+    logic [9:0]  retire_entry;
+    logic [8:0]  retire_age;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            now <= '0;
+        end else begin
+            now <= now + 9'd1;
+        end
+    end
+
+    assign mark_grant  = (grant & head_mark) != 4'd0;
+    assign mark_retire = retire_valid & retire_mark;
+
+    always_comb begin
+        grant_entry = '0;
+        for (int c = 0; c < 4; c++) begin
+            grant_entry = grant_entry | ({mark_old[c], mark_stamp[c]} & {10{pick[c]}});
+        end
+    end
+
+    for (genvar i = 0; i < FLIGHT; i++) begin : g_flight
+        clock_gate u_flight_gate (
+            .clk     (clk),
+            .en      (mark_grant && (flight_write == 5'(i))),
+            .test_en (scan_en),
+            .gclk    (flight_clock[i])
+        );
+
+        always_ff @(posedge flight_clock[i]) begin
+            flight_entry[i] <= grant_entry;
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            flight_write <= '0;
+            flight_read  <= '0;
+        end else begin
+            if (mark_grant) begin
+                flight_write <= (flight_write == 5'(FLIGHT - 1)) ? '0 : flight_write + 5'd1;
+            end
+            if (mark_retire) begin
+                flight_read <= (flight_read == 5'(FLIGHT - 1)) ? '0 : flight_read + 5'd1;
+            end
+        end
+    end
+
+    assign retire_entry = flight_entry[flight_read];
+    assign retire_age   = 9'(now - retire_entry[8:0]);
+
     clock_gate u_latency_gate (
         .clk     (clk),
-        .en      (retire_valid & retire_mark),
+        .en      (mark_retire),
         .test_en (scan_en),
         .gclk    (latency_clock)
     );
@@ -421,8 +508,10 @@ module lane (
     always_ff @(posedge latency_clock or negedge rst_n) begin
         if (!rst_n) begin
             lift_latency <= '0;
+        end else if (retire_entry[9] || retire_age[8]) begin
+            lift_latency <= 8'd255;
         end else begin
-            lift_latency <= age[retire_tag];
+            lift_latency <= retire_age[7:0];
         end
     end
 

@@ -1,17 +1,15 @@
-// ============================================================================
-// lane_camera.sv               Frame state and counters of one camera
-// ============================================================================
-
-module lane_camera (
+module lane_camera #(
+    parameter int DEPTH = 4
+) (
     input  logic        clk,
     input  logic        rst_n,
     input  logic        scan_en,
     input  logic        enable,
-    input  logic [8:0]  last_line,
     input  logic        head_valid,
     input  logic [31:0] head_data,
     input  logic        head_user,
     input  logic        head_last,
+    input  logic        head_mark,
     input  logic        header_select,
     input  logic        header_current,
     input  logic        header_late,
@@ -22,9 +20,9 @@ module lane_camera (
     input  logic        retire,
     input  logic        retire_mark,
     input  logic        mark_accept,
+    input  logic [8:0]  now,
     output logic        header_ready,
     output logic        candidate,
-    output logic        last_pixel,
     output logic        pop,
     output logic        discard,
     output logic        active,
@@ -34,7 +32,8 @@ module lane_camera (
     output logic [8:0]  line,
     output logic [31:0] frame_time,
     output logic [15:0] discard_count,
-    output logic [7:0]  age
+    output logic [8:0]  mark_stamp,
+    output logic        mark_old
 );
 
     logic       served;
@@ -49,7 +48,6 @@ module lane_camera (
     logic       position_clock;
     logic       time_clock;
     logic       discard_clock;
-    logic       age_clock;
 
     // ------------------------------------------------------------------------
     // Head decisions
@@ -57,7 +55,6 @@ module lane_camera (
 
     assign header_ready = head_valid & head_user & enable & ~waiting;
     assign candidate    = head_valid & ~head_user & enable & framing;
-    assign last_pixel   = head_last & (line == last_line);
 
     assign take     = header_select & header_current & ~served;
     assign refuse   = header_select & (header_late | (header_current & served));
@@ -92,7 +89,7 @@ module lane_camera (
                 framing <= 1'b0;
             end else if (header_select) begin
                 framing <= take;
-            end else if (grant && last_pixel) begin
+            end else if (grant && head_mark) begin
                 framing <= 1'b0;
             end
 
@@ -197,25 +194,65 @@ module lane_camera (
     end
 
     // ------------------------------------------------------------------------
-    // Frame-end mark age
+    // Frame-end mark stamps
     // ------------------------------------------------------------------------
 
-    // The age reads 1 after the edge that stores the mark and stops at 255.
-    clock_gate u_age_gate (
-        .clk     (clk),
-        .en      (mark_accept | ((age != 8'd0) & (age != 8'd255))),
-        .test_en (scan_en),
-        .gclk    (age_clock)
-    );
+    // Each frame end in the buffer keeps the cycle count at which its port
+    // accepted it. A stored frame end is followed by a header before the
+    // next one, so the buffer never holds more than (DEPTH + 1) / 2 of them.
+    // The stamp wraps at 512 cycles, so a mark that has waited 255 cycles is
+    // flagged old and reads as saturated from then on.
+    localparam int MARKS      = (DEPTH + 1) / 2;
+    localparam int MARK_BITS  = (MARKS > 4) ? 3 : ((MARKS > 2) ? 2 : 1);
+    localparam logic [MARK_BITS-1:0] LAST_MARK = MARK_BITS'(MARKS - 1);
 
-    always_ff @(posedge age_clock or negedge rst_n) begin
-        if (!rst_n) begin
-            age <= '0;
-        end else if (mark_accept) begin
-            age <= 8'd1;
-        end else begin
-            age <= age + 8'd1;
+    logic [8:0]           stamp [MARKS];
+    logic [MARKS-1:0]     old;
+    logic [MARKS-1:0]     stamp_clock;
+    logic [MARK_BITS-1:0] mark_write;
+    logic [MARK_BITS-1:0] mark_read;
+    logic                 mark_leave;
+
+    assign mark_leave = pop & head_valid & head_mark;
+
+    for (genvar i = 0; i < MARKS; i++) begin : g_mark
+        clock_gate u_stamp_gate (
+            .clk     (clk),
+            .en      (mark_accept && (mark_write == MARK_BITS'(i))),
+            .test_en (scan_en),
+            .gclk    (stamp_clock[i])
+        );
+
+        always_ff @(posedge stamp_clock[i]) begin
+            stamp[i] <= now;
+        end
+
+        always_ff @(posedge clk or negedge rst_n) begin
+            if (!rst_n) begin
+                old[i] <= 1'b0;
+            end else if (mark_accept && (mark_write == MARK_BITS'(i))) begin
+                old[i] <= 1'b0;
+            end else if (9'(now - stamp[i]) == 9'd254) begin
+                old[i] <= 1'b1;
+            end
         end
     end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            mark_write <= '0;
+            mark_read  <= '0;
+        end else begin
+            if (mark_accept) begin
+                mark_write <= (mark_write == LAST_MARK) ? '0 : mark_write + 1'b1;
+            end
+            if (mark_leave) begin
+                mark_read <= (mark_read == LAST_MARK) ? '0 : mark_read + 1'b1;
+            end
+        end
+    end
+
+    assign mark_stamp = stamp[mark_read];
+    assign mark_old   = old[mark_read] | (9'(now - stamp[mark_read]) == 9'd254);
 
 endmodule

@@ -9,9 +9,11 @@ module lane_epoch (
     input  logic [3:0]  cam_enable,
     input  logic [31:0] epoch_base,
     input  logic [31:0] epoch_period,
+    input  logic        epoch_write,
     input  logic [23:0] timeout,
     input  logic [3:0]  active,
     input  logic [3:0]  finished,
+    input  logic        header_waiting,
     input  logic        discard,
     input  logic        drained,
     input  logic        grid_idle,
@@ -51,8 +53,8 @@ module lane_epoch (
     logic        recompute_run;
     logic        recompute_start;
     logic        recompute_last;
-    logic [5:0]  recompute_step;
-    logic        multiplier_bit;
+    logic [3:0]  recompute_step;
+    logic [3:0]  multiplier_digit;
     logic        track_base;
     logic [31:0] augend;
     logic [31:0] addend;
@@ -69,7 +71,7 @@ module lane_epoch (
 
     assign open          = state == STATE_OPEN;
     assign any_active    = |active;
-    assign all_finished  = any_active & (&(finished | ~active));
+    assign all_finished  = any_active & (&(finished | ~active)) & ~header_waiting;
     assign timeout_close = open & any_active & running & (timer == 24'd1);
     assign close         = open & (all_finished | timeout_close);
     assign header_go     = open & ~close & ~recompute_pending;
@@ -211,13 +213,16 @@ module lane_epoch (
     // ------------------------------------------------------------------------
 
     // The epoch registers change only while every camera is disabled. At
-    // epoch 0 the time follows EPOCH_BASE directly. Later epochs rebuild
-    // EPOCH_BASE + k x EPOCH_PERIOD bit serially, once the cameras are
-    // enabled again and the pipeline is empty, and hold headers until done.
-    assign track_base      = (cam_enable == 4'd0) & (epoch_index == 32'd0) & ~recompute_run;
-    assign recompute_start = recompute_pending & ~recompute_run & (cam_enable != 4'd0) & open & drained;
-    assign recompute_last  = recompute_run & (recompute_step == 6'd32);
-    assign multiplier_bit  = epoch_index[~recompute_step[4:0]];
+    // epoch 0 the time follows EPOCH_BASE directly. In a later epoch a write
+    // of EPOCH_BASE or EPOCH_PERIOD rebuilds EPOCH_BASE + k x EPOCH_PERIOD
+    // four bits of k at a time, most significant first, and holds headers
+    // until done. The rebuild ends 10 cycles after the write, and register
+    // writes are at least 12 core cycles apart, so it is over before a
+    // camera can be enabled again. An advance in the middle restarts it.
+    assign track_base       = (cam_enable == 4'd0) & (epoch_index == 32'd0) & ~recompute_run;
+    assign recompute_start  = recompute_pending & ~recompute_run & ~advance;
+    assign recompute_last   = recompute_run & (recompute_step == 4'd8);
+    assign multiplier_digit = 4'(epoch_index >> {~recompute_step[2:0], 2'b00});
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -225,13 +230,15 @@ module lane_epoch (
             recompute_run     <= 1'b0;
             recompute_step    <= '0;
         end else begin
-            if ((cam_enable == 4'd0) && (epoch_index != 32'd0)) begin
+            if (epoch_write && (epoch_index != 32'd0)) begin
                 recompute_pending <= 1'b1;
-            end else if (recompute_last) begin
+            end else if (recompute_last && !advance) begin
                 recompute_pending <= 1'b0;
             end
 
-            if (recompute_start) begin
+            if (epoch_write || advance) begin
+                recompute_run <= 1'b0;
+            end else if (recompute_start) begin
                 recompute_run <= 1'b1;
             end else if (recompute_last) begin
                 recompute_run <= 1'b0;
@@ -240,7 +247,7 @@ module lane_epoch (
             if (recompute_start) begin
                 recompute_step <= '0;
             end else if (recompute_run) begin
-                recompute_step <= recompute_step + 6'd1;
+                recompute_step <= recompute_step + 4'd1;
             end
         end
     end
@@ -254,8 +261,8 @@ module lane_epoch (
         end else if (recompute_last) begin
             augend = epoch_time;
         end else if (recompute_run) begin
-            augend = (recompute_step == 6'd0) ? 32'd0 : {epoch_time[30:0], 1'b0};
-            addend = multiplier_bit ? epoch_period : 32'd0;
+            augend = (recompute_step == 4'd0) ? 32'd0 : {epoch_time[27:0], 4'b0000};
+            addend = 32'(epoch_period * multiplier_digit);
         end
     end
 
