@@ -245,9 +245,10 @@ camera's last pixel is in flight      SLVERR and changes nothing. With the camer
 Pixels of several cameras for one     The order is free. The merge keeps the highest   ``test=cases``
 cell in flight together               confidence, then the highest class, and ORs the
                                       camera bits, whatever the order.
-Headers of several cameras waiting    The order is free. Each header is classified     ``test=cases``
-at the lane in one cycle              against the open epoch, and the cameras' frames
-                                      share the lane in round-robin order.
+Headers of several cameras waiting    Headers are classified one every two cycles in   ``test=cases``
+at the lane in one cycle              round-robin order, each against the open epoch,
+                                      and the cameras' frames share the lane in
+                                      round-robin order.
 A reset during a register transfer    The transfer ends as the specification, section  ``test=crossing``,
                                       5.2, gives for that reset.                       ``test=resets``
 ====================================  ===============================================  =======================

@@ -277,8 +277,10 @@ edge. They stay unchanged until the next transfer is accepted. A write with
 byte strobes other than 0xF raises no request and is refused at once. The core
 performs the access and raises an acknowledge level with the response and
 read data, the fabric side drops the request, and the core then drops the
-acknowledge. A write takes effect at the core edge that raises the
-acknowledge.
+acknowledge. The fabric side answers once the acknowledge has dropped and two
+fabric edges have passed since the edge that took it, so that its view of the
+core reset (section 5.2) postdates the acknowledge. A write takes effect at
+the core edge that raises the acknowledge.
 
 5.2 Resets
 ----------
