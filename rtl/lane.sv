@@ -476,9 +476,13 @@ module lane #(
             .gclk    (flight_clock[i])
         );
 
+        logic [9:0] value;
+
         always_ff @(posedge flight_clock[i]) begin
-            flight_entry[i] <= grant_entry;
+            value <= grant_entry;
         end
+
+        assign flight_entry[i] = value;
     end
 
     always_ff @(posedge clk or negedge rst_n) begin

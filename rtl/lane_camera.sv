@@ -223,9 +223,13 @@ module lane_camera #(
             .gclk    (stamp_clock[i])
         );
 
+        logic [8:0] value;
+
         always_ff @(posedge stamp_clock[i]) begin
-            stamp[i] <= now;
+            value <= now;
         end
+
+        assign stamp[i] = value;
 
         always_ff @(posedge clk or negedge rst_n) begin
             if (!rst_n) begin
