@@ -74,7 +74,9 @@
       "+test=crossing +seed=12 +axi=random",
       "+test=resets +case=smoke +seed=13 +ready=random",
       "+test=resets +case=random +seed=17",
-      "+test=directed +seed=19"
+      "+test=directed +seed=19",
+      "+test=lane",
+      "+test=acknowledge"
     ]
   },
   "spec": "doc/spec.rst",

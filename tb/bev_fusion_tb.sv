@@ -2179,6 +2179,768 @@ module bev_fusion_tb;
   endtask
 
   // ==========================================================================
+  // Lane arbitration and frame-end latency
+  // ==========================================================================
+
+  localparam int          PACKET_WAIT_LIMIT = 20000;
+  localparam logic [31:0] LANE_PERIOD       = 32'd1000;
+
+  typedef struct {
+    int          offset;
+    int          camera;
+    logic [33:0] beat;
+  } timed_beat_t;
+
+  // A beat queued at a falling core edge is presented after the next rising
+  // edge and accepted at the one after it, so beats with offsets n and n + 1
+  // are accepted at consecutive edges while tready stays high.
+  task automatic send_timed(input timed_beat_t beats [$]);
+    int last;
+    last = 0;
+    foreach (beats[i]) begin
+      if (beats[i].offset > last) last = beats[i].offset;
+    end
+    for (int n = 0; n <= last; n++) begin
+      @(negedge core_clk);
+      foreach (beats[i]) begin
+        if (beats[i].offset == n) cam_queue[beats[i].camera].push_back(beats[i].beat);
+      end
+    end
+  endtask
+
+  function automatic timed_beat_t timed(input int offset, input int camera, input logic [33:0] beat);
+    timed_beat_t entry;
+    entry.offset = offset;
+    entry.camera = camera;
+    entry.beat   = beat;
+    return entry;
+  endfunction
+
+  function automatic logic [33:0] header_beat(input logic [31:0] stamp);
+    return {1'b1, 1'b0, stamp};
+  endfunction
+
+  function automatic logic [63:0] discard_header(input logic [31:0] epoch_time, input int count);
+    return header_record(epoch_time, count) | (64'd1 << 42);
+  endfunction
+
+  // Unlike wait_records, gives up after a bounded number of cycles, so that
+  // a lost packet costs one scan time and not the stall limit.
+  task automatic wait_packet(input int unsigned count, input string what);
+    int unsigned start;
+    start = cycle;
+    while (records_received < count && cycle < start + PACKET_WAIT_LIMIT) core_step();
+    if (records_received < count) begin
+      fail($sformatf("%s: %0d of %0d records after %0d cycles", what, records_received, count,
+                     PACKET_WAIT_LIMIT));
+    end
+  endtask
+
+  task automatic wait_epoch(input logic [31:0] index, input string what);
+    logic [31:0] data;
+    int unsigned start;
+    start = cycle;
+    read_value(REG_EPOCH_INDEX, data);
+    while (data !== index && cycle < start + PACKET_WAIT_LIMIT) begin
+      repeat (100) core_step();
+      read_value(REG_EPOCH_INDEX, data);
+    end
+    if (data !== index) fail($sformatf("%s: EPOCH_INDEX %0d, expected %0d", what, data, index));
+  endtask
+
+  task automatic lane_start(input string name);
+    context_name = name;
+    restart();
+    compare_on = 1'b1;
+    expect_q.delete();
+    records_received = 0;
+    reg_write(REG_EPOCH_PERIOD, LANE_PERIOD, OKAY);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Headers waiting together
+  // --------------------------------------------------------------------------
+
+  // Camera 0's later header and camera 1's current header are accepted at
+  // the same edge, and camera 1's two pixels follow 31 and 32 edges later.
+  task automatic headers_together_test();
+    timed_beat_t beats [$];
+    logic [31:0] discards;
+    lane_start("headers together, one later");
+    point_camera(0, 40, 20, 0);
+    point_camera(1, 10, 20, 0);
+    reg_write(camera_reg(1, CAL_H00), 32'd3 << 10, OKAY);
+    reg_write(REG_CAM_ENABLE, 32'h3, OKAY);
+    expect_q.push_back(header_record(32'd0, 2));
+    expect_q.push_back(cell_record(10, 20, 8'd60, 4'd5, 4'h2));
+    expect_q.push_back(cell_record(13, 20, 8'd70, 4'd5, 4'h2));
+
+    beats.push_back(timed(0, 0, header_beat(LANE_PERIOD)));
+    beats.push_back(timed(0, 1, header_beat(32'd0)));
+    beats.push_back(timed(31, 1, pixel_beat(4'd5, 8'd60, 10'd0, 10'd0, 1'b0)));
+    beats.push_back(timed(32, 1, pixel_beat(4'd5, 8'd70, 10'd0, 10'd0, 1'b1)));
+    send_timed(beats);
+    wait_packet(3, "epoch 0 with camera 1's frame");
+    wait_epoch(32'd1, "after epoch 0");
+    repeat (100) core_step();
+    read_value(REG_DISCARDS0 + 12'h4, discards);
+    if (discards !== 32'h0) fail($sformatf("DISCARDS1 %0d, expected 0", discards));
+    reg_check(REG_UPDATES, 32'd2, OKAY);
+    if (expect_q.size() != 0) fail($sformatf("%0d records of epoch 0 missing", expect_q.size()));
+  endtask
+
+  // Three cameras each send a one-pixel frame in the open epoch and a second
+  // one for the next, all four beats back to back from the same edge.
+  task automatic three_cameras_test();
+    timed_beat_t beats [$];
+    logic [31:0] discards;
+    lane_start("three cameras, two frames each");
+    for (int c = 0; c < 3; c++) point_camera(c, 10 + 4 * c, 20, 0);
+    reg_write(REG_CAM_ENABLE, 32'h7, OKAY);
+    for (int epoch = 0; epoch < 2; epoch++) begin
+      expect_q.push_back(header_record(LANE_PERIOD * 32'(epoch), 3));
+      for (int c = 0; c < 3; c++) begin
+        expect_q.push_back(cell_record(10 + 4 * c, 20, 8'(40 + 10 * c), 4'(c + 1), 4'(1 << c)));
+      end
+    end
+
+    for (int c = 0; c < 3; c++) begin
+      beats.push_back(timed(0, c, header_beat(32'd0)));
+      beats.push_back(timed(0, c, pixel_beat(4'(c + 1), 8'(40 + 10 * c), 10'd0, 10'd0, 1'b1)));
+      beats.push_back(timed(0, c, header_beat(LANE_PERIOD)));
+      beats.push_back(timed(0, c, pixel_beat(4'(c + 1), 8'(40 + 10 * c), 10'd0, 10'd0, 1'b1)));
+    end
+    send_timed(beats);
+    wait_packet(4, "epoch 0 with three cameras");
+    wait_packet(8, "epoch 1 with three cameras");
+    for (int c = 0; c < 3; c++) begin
+      read_value(REG_DISCARDS0 + 12'(4 * c), discards);
+      if (discards !== 32'h0) fail($sformatf("DISCARDS%0d %0d, expected 0", c, discards));
+    end
+    if (expect_q.size() != 0) fail($sformatf("%0d records of epochs 0 and 1 missing", expect_q.size()));
+  endtask
+
+  // Cameras 0 and 1 are active from epoch 0. In epoch 1 camera 0 sends 300
+  // late one-beat frames back to back while camera 1 sends a current frame
+  // of 200 pixels, which land on column 10, rows 20 to 95, and off the grid
+  // from u = 76 on. Both streams must be served while the other has beats.
+  localparam int LATE_FRAMES   = 300;
+  localparam int STREAM_PIXELS = 200;
+  localparam int SHARE_WINDOW  = 300;
+  localparam int SHARE_PIXELS  = 50;
+  localparam int READY_LOW_RUN = 32;
+
+  task automatic late_stream_test();
+    timed_beat_t beats [$];
+    logic [63:0] record;
+    logic [31:0] data;
+    int unsigned pixels_before;
+    int unsigned beats_before;
+    int unsigned low_run;
+    int unsigned longest_low;
+    lane_start("late frames beside a current frame");
+    point_camera(0, 40, 20, 0);
+    point_camera(1, 10, 20, 0);
+    reg_write(camera_reg(1, CAL_H10), 32'd1 << 10, OKAY);
+    reg_write(REG_CAM_ENABLE, 32'h3, OKAY);
+
+    // epoch 0, both cameras active before either frame ends
+    expect_q.push_back(header_record(32'd0, 2));
+    expect_q.push_back(cell_record(10, 20, 8'd30, 4'd7, 4'h2));
+    expect_q.push_back(cell_record(40, 20, 8'd30, 4'd7, 4'h1));
+    cam_queue[0].push_back(header_beat(32'd0));
+    repeat (10) core_step();
+    cam_queue[1].push_back(header_beat(32'd0));
+    repeat (10) core_step();
+    cam_queue[0].push_back(pixel_beat(4'd7, 8'd30, 10'd0, 10'd0, 1'b1));
+    cam_queue[1].push_back(pixel_beat(4'd7, 8'd30, 10'd0, 10'd0, 1'b1));
+    wait_packet(3, "epoch 0");
+    wait_epoch(32'd1, "after epoch 0");
+
+    // epoch 1
+    record        = '0;
+    record[6:0]   = 7'd10;
+    record[13:7]  = 7'd10;
+    record[20:14] = 7'd20;
+    record[27:21] = 7'd95;
+    record[41:28] = 14'd76;
+    record[49:42] = 8'd60;
+    record[53:50] = 4'd7;
+    record[57:54] = 4'h2;
+    expect_q.push_back(discard_header(LANE_PERIOD, 1));
+    expect_q.push_back(record);
+    for (int i = 0; i < LATE_FRAMES; i++) beats.push_back(timed(0, 0, header_beat(32'd0)));
+    beats.push_back(timed(0, 0, header_beat(2 * LANE_PERIOD)));
+    beats.push_back(timed(0, 1, header_beat(LANE_PERIOD)));
+    for (int i = 0; i < STREAM_PIXELS; i++) begin
+      beats.push_back(timed(0, 1, pixel_beat(4'd7, 8'd60, 10'd0, 10'd0, logic'(i == STREAM_PIXELS - 1))));
+    end
+    pixels_before = pixels_accepted[1];
+    beats_before  = beats_accepted[0];
+    send_timed(beats);
+    low_run     = 0;
+    longest_low = 0;
+    repeat (SHARE_WINDOW) begin
+      @(negedge core_clk);
+      low_run = cam_tready[1] ? 0 : low_run + 1;
+      if (low_run > longest_low) longest_low = low_run;
+    end
+    $display("in %0d cycles: camera 0 %0d beats, camera 1 %0d pixels, cam1_tready low for %0d cycles at most",
+             SHARE_WINDOW, beats_accepted[0] - beats_before, pixels_accepted[1] - pixels_before, longest_low);
+    if (pixels_accepted[1] - pixels_before < SHARE_PIXELS) begin
+      fail($sformatf("camera 1 had %0d pixels accepted in %0d cycles beside camera 0's late headers, expected %0d or more",
+                     pixels_accepted[1] - pixels_before, SHARE_WINDOW, SHARE_PIXELS));
+    end
+    if (beats_accepted[0] - beats_before < SHARE_PIXELS) begin
+      fail($sformatf("camera 0 had %0d headers accepted in %0d cycles beside camera 1's pixels, expected %0d or more",
+                     beats_accepted[0] - beats_before, SHARE_WINDOW, SHARE_PIXELS));
+    end
+    if (longest_low > READY_LOW_RUN) begin
+      fail($sformatf("cam1_tready low for %0d cycles in a row, expected %0d at most", longest_low, READY_LOW_RUN));
+    end
+    wait_until_idle("late frames");
+    wait_packet(5, "epoch 1");
+    read_value(REG_DISCARDS0, data);
+    if (data !== 32'(LATE_FRAMES)) fail($sformatf("DISCARDS0 %0d, expected %0d", data, LATE_FRAMES));
+    read_value(REG_DISCARDS0 + 12'h4, data);
+    if (data !== 32'h0) fail($sformatf("DISCARDS1 %0d, expected 0", data));
+    reg_check(REG_DROPS, 32'(STREAM_PIXELS - 76), OKAY);
+    if (expect_q.size() != 0) fail($sformatf("%0d records of epochs 0 and 1 missing", expect_q.size()));
+  endtask
+
+  // --------------------------------------------------------------------------
+  // A camera enabled again after every camera was disabled
+  // --------------------------------------------------------------------------
+
+  // Disables every camera, optionally writes an epoch register, and enables
+  // camera 1 with a write that starts at a fabric edge. The header is queued
+  // offset falling edges after that start and the pixel four edges after
+  // the header. Reports whether the one-pixel frame reached the grid.
+  task automatic reenable_trial(input int offset, input logic [31:0] stamp, input logic [11:0] epoch_address,
+                                input logic [31:0] epoch_value, output bit served);
+    timed_beat_t beats [$];
+    logic [31:0] updates_before;
+    logic [31:0] updates_after;
+    int          status;
+    logic [1:0]  resp;
+    reg_write(REG_CAM_ENABLE, 32'h0, OKAY);
+    if (epoch_address != REG_ID) reg_write(epoch_address, epoch_value, OKAY);
+    read_value(REG_UPDATES, updates_before);
+    beats.push_back(timed(0, 1, header_beat(stamp)));
+    beats.push_back(timed(4, 1, pixel_beat(4'd4, 8'd80, 10'd0, 10'd0, 1'b1)));
+    bus_acquire();
+    fabric_step();
+    fork
+      begin
+        axi_write(REG_CAM_ENABLE, 32'h2, 4'hF);
+        status = xfer_status;
+        resp   = xfer_resp;
+      end
+      begin
+        repeat (offset) @(negedge core_clk);
+        send_timed(beats);
+      end
+    join
+    bus_release();
+    if (status != XFER_DONE || resp !== OKAY) fail("CAM_ENABLE write of 2 failed");
+    repeat (150) core_step();
+    read_value(REG_UPDATES, updates_after);
+    served = (updates_after != updates_before);
+  endtask
+
+  task automatic reenable_latency_check(input string what, input int epoch);
+    logic [31:0] latency;
+    read_value(REG_LIFT_LATENCY, latency);
+    $display("%s: LIFT_LATENCY %0d", what, latency);
+    if (latency !== LIFT_LATENCY_SPEC) begin
+      fail($sformatf("%s: LIFT_LATENCY %0d, expected %0d", what, latency, LIFT_LATENCY_SPEC));
+    end
+    wait_packet(2 * (epoch + 1), what);
+    wait_epoch(32'(epoch + 1), what);
+  endtask
+
+  task automatic reenable_test();
+    int          first_served;
+    bit          served;
+    int          epoch;
+    int          delays [3];
+    logic [31:0] base;
+    logic [31:0] period;
+    logic [31:0] discards;
+    lane_start("camera enabled again after all were disabled");
+    point_camera(1, 10, 20, 0);
+    reg_write(REG_CAM_ENABLE, 32'h2, OKAY);
+    expect_q.push_back(header_record(32'd0, 1));
+    expect_q.push_back(cell_record(10, 20, 8'd80, 4'd4, 4'h2));
+    cam_queue[1].push_back(header_beat(32'd0));
+    cam_queue[1].push_back(pixel_beat(4'd4, 8'd80, 10'd0, 10'd0, 1'b1));
+    wait_packet(2, "epoch 0");
+    wait_epoch(32'd1, "after epoch 0");
+    epoch = 1;
+
+    // The first offset whose header is served is accepted at the edge after
+    // the one at which the enable takes effect.
+    first_served = -1;
+    for (int offset = 0; offset < 40 && first_served < 0; offset++) begin
+      reenable_trial(offset, LANE_PERIOD * 32'(epoch), REG_ID, 32'h0, served);
+      if (served) first_served = offset;
+    end
+    $display("re-enabled camera: header served from offset %0d", first_served);
+    if (first_served < 1) begin
+      fail($sformatf("the sweep did not cross the enable edge: first served at offset %0d", first_served));
+      return;
+    end
+    expect_q.push_back(header_record(LANE_PERIOD * 32'(epoch), 1));
+    expect_q.push_back(cell_record(10, 20, 8'd80, 4'd4, 4'h2));
+    reenable_latency_check("header at the first edge after the enable", epoch);
+    epoch++;
+
+    // headers later after the enable
+    delays = '{10, 20, 25};
+    foreach (delays[i]) begin
+      expect_q.push_back(header_record(LANE_PERIOD * 32'(epoch), 1));
+      expect_q.push_back(cell_record(10, 20, 8'd80, 4'd4, 4'h2));
+      reenable_trial(first_served + delays[i], LANE_PERIOD * 32'(epoch), REG_ID, 32'h0, served);
+      if (!served) fail($sformatf("header %0d cycles later not served", delays[i]));
+      reenable_latency_check($sformatf("header %0d cycles after the first edge", delays[i]), epoch);
+      epoch++;
+    end
+
+    // A header stamped with the new E(k) is later against the old one, so
+    // it is served only when classified against the new epoch time.
+    base = 32'h0010_0000;
+    expect_q.push_back(header_record(base + LANE_PERIOD * 32'(epoch), 1));
+    expect_q.push_back(cell_record(10, 20, 8'd80, 4'd4, 4'h2));
+    reenable_trial(first_served, base + LANE_PERIOD * 32'(epoch), REG_EPOCH_BASE, base, served);
+    if (!served) fail("header stamped with the new EPOCH_BASE not served");
+    reenable_latency_check("EPOCH_BASE written while disabled", epoch);
+    epoch++;
+
+    period = 2 * LANE_PERIOD;
+    expect_q.push_back(header_record(base + period * 32'(epoch), 1));
+    expect_q.push_back(cell_record(10, 20, 8'd80, 4'd4, 4'h2));
+    reenable_trial(first_served, base + period * 32'(epoch), REG_EPOCH_PERIOD, period, served);
+    if (!served) fail("header stamped with the new EPOCH_PERIOD not served");
+    reenable_latency_check("EPOCH_PERIOD written while disabled", epoch);
+
+    read_value(REG_DISCARDS0 + 12'h4, discards);
+    if (discards !== 32'h0) fail($sformatf("DISCARDS1 %0d, expected 0", discards));
+    if (expect_q.size() != 0) fail($sformatf("%0d records missing", expect_q.size()));
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Next frame ending at the port while a mark is in flight
+  // --------------------------------------------------------------------------
+
+  // Header at edge 0, its only pixel with tlast at edge 21, the next header
+  // at edge gap and its only pixel at gap + 1. LIFT_LATENCY is read once the
+  // first mark has retired and before the next one can. A later frame waits
+  // for the next epoch and a late one is discarded.
+  task automatic next_frame_trial(input int gap, input bit later);
+    timed_beat_t beats [$];
+    logic [31:0] latency;
+    logic [31:0] discards;
+    string       what;
+    what = $sformatf("late header at edge %0d", gap);
+    if (later) what = $sformatf("later header at edge %0d", gap);
+    lane_start({"next frame ends at the port, ", what});
+    point_camera(0, 10, 20, 0);
+    reg_write(REG_CAM_ENABLE, 32'h1, OKAY);
+    if (later) begin
+      expect_q.push_back(header_record(32'd0, 1));
+      expect_q.push_back(cell_record(10, 20, 8'd50, 4'd2, 4'h1));
+      expect_q.push_back(header_record(LANE_PERIOD, 1));
+      expect_q.push_back(cell_record(10, 20, 8'd60, 4'd2, 4'h1));
+    end else begin
+      expect_q.push_back(discard_header(32'd0, 1));
+      expect_q.push_back(cell_record(10, 20, 8'd50, 4'd2, 4'h1));
+    end
+
+    beats.push_back(timed(0, 0, header_beat(32'd0)));
+    beats.push_back(timed(21, 0, pixel_beat(4'd2, 8'd50, 10'd0, 10'd0, 1'b1)));
+    beats.push_back(timed(gap, 0, header_beat(later ? LANE_PERIOD : -LANE_PERIOD)));
+    beats.push_back(timed(gap + 1, 0, pixel_beat(4'd2, 8'd60, 10'd0, 10'd0, 1'b1)));
+    send_timed(beats);
+    repeat (2 * LIFT_LATENCY_LIMIT) core_step();
+    read_value(REG_LIFT_LATENCY, latency);
+    $display("%s: LIFT_LATENCY %0d", what, latency);
+    if (latency !== LIFT_LATENCY_SPEC) begin
+      fail($sformatf("%s: LIFT_LATENCY %0d after the first mark, expected %0d", what, latency,
+                     LIFT_LATENCY_SPEC));
+    end
+    wait_packet(2, what);
+    if (later) wait_packet(4, what);
+    read_value(REG_DISCARDS0, discards);
+    if (discards !== (later ? 32'h0 : 32'h1)) fail($sformatf("%s: DISCARDS0 %0d", what, discards));
+    if (expect_q.size() != 0) fail($sformatf("%s: %0d records missing", what, expect_q.size()));
+  endtask
+
+  task automatic next_frame_test();
+    for (int later = 1; later >= 0; later--) begin
+      for (int gap = 22; gap <= 24; gap++) next_frame_trial(gap, later[0]);
+    end
+  endtask
+
+  task automatic lane_test();
+    headers_together_test();
+    three_cameras_test();
+    late_stream_test();
+    reenable_test();
+    next_frame_test();
+  endtask
+
+  // ==========================================================================
+  // Core reset at the acknowledge
+  // ==========================================================================
+
+  localparam real EDGE_LEAD_NS = 0.2;
+
+  // The core reset falls a little before or after a core edge of a transfer,
+  // counted from the fabric edge that accepts it. A read may end only with
+  // SLVERR or the register as it stood before the reset, and a write only
+  // with SLVERR or OKAY, and every register reads its reset value after.
+  task automatic reset_at_edge(input bit is_write, input int edge_index, input bit early);
+    realtime     accept_edge;
+    realtime     assert_time;
+    realtime     release_time;
+    string       label;
+    string       position;
+    string       access;
+    logic [31:0] expected;
+    int          waited;
+    position = "after";
+    access   = "read";
+    if (early) position = "before";
+    if (is_write) access = "write";
+    label = $sformatf("core reset %0.1f ns %s core edge %0d of a %s", EDGE_LEAD_NS, position, edge_index, access);
+    reg_write(camera_reg(3, CAL_H02), OLD_VALUE, OKAY);
+
+    bus_acquire();
+    fabric_step();
+    accept_edge  = $realtime - skew_ns + 2.0 * period_ns;
+    xfer_running = 1'b1;
+    fork
+      begin
+        if (is_write) axi_write(camera_reg(3, CAL_H02), NEW_VALUE, 4'hF);
+        else axi_read(camera_reg(3, CAL_H02));
+        held_status        = xfer_status;
+        held_resp          = xfer_resp;
+        held_rdata         = xfer_rdata;
+        held_accept_time   = xfer_accept_time;
+        held_response_time = xfer_response_time;
+        xfer_running       = 1'b0;
+      end
+    join_none
+    #(accept_edge + edge_index * period_ns + (early ? -EDGE_LEAD_NS : EDGE_LEAD_NS) - $realtime);
+    core_rst_n  = 1'b0;
+    assert_time = $realtime;
+    repeat (2 * RESET_FABRIC_CYCLES) @(posedge core_clk);
+    #(2.0 * skew_ns);
+    core_rst_n   = 1'b1;
+    release_time = $realtime;
+
+    waited = 0;
+    while (xfer_running && waited < 2000) begin
+      core_step();
+      waited++;
+    end
+    bus_release();
+    if (xfer_running) begin
+      fail({label, ": transfer never ended"});
+      return;
+    end
+
+    expected = 32'h0;
+    if (held_status != XFER_DONE) begin
+      fail({label, ": no response"});
+    end else if (held_accept_time > release_time) begin
+      if (held_resp !== OKAY) fail({label, ": transfer accepted after the reset not answered OKAY"});
+      if (!is_write && held_rdata !== 32'h0) fail({label, ": read after the reset did not return the reset value"});
+      if (is_write) expected = NEW_VALUE;
+    end else if (held_response_time >= 0.0 && held_response_time < assert_time && held_resp !== OKAY) begin
+      fail({label, ": response before the reset not OKAY"});
+    end else if (held_resp === OKAY) begin
+      if (!is_write && held_rdata !== OLD_VALUE) begin
+        fail($sformatf("%s: OKAY with %h, expected SLVERR or %h", label, held_rdata, OLD_VALUE));
+      end
+    end else if (held_resp !== SLVERR) begin
+      fail($sformatf("%s: response %0d", label, held_resp));
+    end
+    reg_check(camera_reg(3, CAL_H02), expected, OKAY);
+  endtask
+
+  // Zero-delay simulation clears every crossing register at once, so this
+  // sweep cannot see the race and is expected to pass on such a model.
+  task automatic acknowledge_sweep_test();
+    int span;
+    context_name = "core reset at the acknowledge";
+    restart();
+    measure_crossing();
+    for (int op = 0; op < 2; op++) begin
+      span = (op == 0 ? write_latency : read_latency) + 2;
+      for (int edge_index = 0; edge_index <= span; edge_index++) begin
+        reset_at_edge(op == 0, edge_index, 1'b1);
+        reset_at_edge(op == 0, edge_index, 1'b0);
+      end
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Slave alone against a core-side model
+  // --------------------------------------------------------------------------
+
+  // A second AXI4-Lite slave faces a model of the core side of the crossing.
+  // The model's reset pin reaches core_in_reset through two fabric_clk
+  // stages and clears the acknowledge, its response and the read data at
+  // the third core edge after it falls. In a race, the pin falls just before
+  // the core edge that captures the acknowledge, and the acknowledge is
+  // taken as 1 with read data mixed from the register and its reset value.
+  localparam logic [11:0] UNIT_ADDRESS = 12'h010;
+  localparam logic [31:0] UNIT_VALUE   = 32'h0000_1357;
+  localparam logic [31:0] UNIT_MIXED   = 32'h0000_1057;
+  localparam logic [31:0] UNIT_WRITTEN = 32'h0000_2468;
+  localparam real         RACE_LEAD_NS = 0.5;
+
+  localparam int RACE_NONE   = 0;
+  localparam int RACE_BEFORE = 1;
+  localparam int RACE_AFTER  = 2;
+
+  logic        unit_srst_n   = 1'b0;
+  logic        unit_pin_n    = 1'b1;
+  logic        unit_race     = 1'b0;
+  logic [1:0]  unit_seen     = '0;
+  logic [1:0]  unit_core_sync = '0;
+
+  logic [11:0] unit_awaddr   = '0;
+  logic        unit_awvalid  = 1'b0;
+  logic        unit_awready;
+  logic [31:0] unit_wdata    = '0;
+  logic [3:0]  unit_wstrb    = '0;
+  logic        unit_wvalid   = 1'b0;
+  logic        unit_wready;
+  logic [1:0]  unit_bresp;
+  logic        unit_bvalid;
+  logic        unit_bready   = 1'b0;
+  logic [11:0] unit_araddr   = '0;
+  logic        unit_arvalid  = 1'b0;
+  logic        unit_arready;
+  logic [31:0] unit_rdata;
+  logic [1:0]  unit_rresp;
+  logic        unit_rvalid;
+  logic        unit_rready   = 1'b0;
+
+  logic        unit_x_req;
+  logic        unit_x_we;
+  logic [9:0]  unit_x_addr;
+  logic [31:0] unit_x_wdata;
+  logic        unit_x_ack    = 1'b0;
+  logic        unit_x_err    = 1'b0;
+  logic [31:0] unit_x_rdata  = '0;
+  logic [31:0] unit_register = UNIT_VALUE;
+
+  axil_slave unit_slave (
+    .clk           (fabric_clk),
+    .srst_n        (unit_srst_n),
+    .core_in_reset (unit_seen[1]),
+    .awaddr        (unit_awaddr),
+    .awvalid       (unit_awvalid),
+    .awready       (unit_awready),
+    .wdata         (unit_wdata),
+    .wstrb         (unit_wstrb),
+    .wvalid        (unit_wvalid),
+    .wready        (unit_wready),
+    .bresp         (unit_bresp),
+    .bvalid        (unit_bvalid),
+    .bready        (unit_bready),
+    .araddr        (unit_araddr),
+    .arvalid       (unit_arvalid),
+    .arready       (unit_arready),
+    .rdata         (unit_rdata),
+    .rresp         (unit_rresp),
+    .rvalid        (unit_rvalid),
+    .rready        (unit_rready),
+    .x_req         (unit_x_req),
+    .x_we          (unit_x_we),
+    .x_addr        (unit_x_addr),
+    .x_wdata       (unit_x_wdata),
+    .x_ack         (unit_x_ack),
+    .x_err         (unit_x_err),
+    .x_rdata       (unit_x_rdata)
+  );
+
+  // fabric view of the core reset
+  always @(posedge fabric_clk) begin
+    unit_seen <= {unit_seen[0], !unit_pin_n};
+  end
+
+  // register of the model
+  always @(posedge core_clk or negedge unit_pin_n) begin
+    if (!unit_pin_n) begin
+      unit_register <= '0;
+    end else if (unit_x_req && unit_x_we && !unit_x_ack && !unit_core_sync[1]) begin
+      unit_register <= unit_x_wdata;
+    end
+  end
+
+  // acknowledge, response and read data
+  always @(posedge core_clk) begin
+    unit_core_sync <= {unit_core_sync[0], !unit_pin_n};
+    if (unit_core_sync[1]) begin
+      unit_x_ack   <= 1'b0;
+      unit_x_err   <= 1'b0;
+      unit_x_rdata <= '0;
+    end else if (unit_race && unit_x_req && !unit_x_ack) begin
+      unit_x_ack   <= 1'b1;
+      unit_x_err   <= 1'b0;
+      unit_x_rdata <= unit_x_we ? 32'h0 : UNIT_MIXED;
+    end else if (!unit_pin_n) begin
+      if (!unit_x_req) unit_x_ack <= 1'b0;
+    end else if (unit_x_req && !unit_x_ack) begin
+      unit_x_ack   <= 1'b1;
+      unit_x_err   <= 1'b0;
+      unit_x_rdata <= unit_x_we ? 32'h0 : unit_register;
+    end else if (!unit_x_req) begin
+      unit_x_ack <= 1'b0;
+    end
+  end
+
+  // One transfer on the second slave, with the model's reset pin falling
+  // as the race asks and held for the minimum reset length.
+  task automatic unit_transfer(input bit is_write, input logic [31:0] data, input int race,
+                               output bit answered, output logic [1:0] resp, output logic [31:0] rdata);
+    bit         fire_address;
+    bit         fire_data;
+    bit         fire_response;
+    logic [1:0] sampled_resp;
+    logic [31:0] sampled_data;
+    int         edges;
+    answered = 1'b0;
+    resp     = 2'bxx;
+    rdata    = 'x;
+    edges    = 0;
+    fabric_step();
+    unit_awaddr  = UNIT_ADDRESS;
+    unit_araddr  = UNIT_ADDRESS;
+    unit_wdata   = data;
+    unit_wstrb   = 4'hF;
+    unit_awvalid = is_write;
+    unit_wvalid  = is_write;
+    unit_arvalid = !is_write;
+    unit_bready  = 1'b1;
+    unit_rready  = 1'b1;
+    fork
+      begin
+        while (!answered && edges < 200) begin
+          @(negedge core_clk);
+          if (!fabric_clk) begin
+            fire_address  = is_write ? (unit_awvalid && unit_awready) : (unit_arvalid && unit_arready);
+            fire_data     = unit_wvalid && unit_wready;
+            fire_response = is_write ? (unit_bvalid && unit_bready) : (unit_rvalid && unit_rready);
+            sampled_resp  = is_write ? unit_bresp : unit_rresp;
+            sampled_data  = unit_rdata;
+            @(posedge fabric_clk);
+            edges++;
+            #(skew_ns);
+            if (fire_address) begin
+              unit_awvalid = 1'b0;
+              unit_arvalid = 1'b0;
+            end
+            if (fire_data) unit_wvalid = 1'b0;
+            if (fire_response) begin
+              answered = 1'b1;
+              resp     = sampled_resp;
+              rdata    = sampled_data;
+            end
+          end
+        end
+        unit_awvalid = 1'b0;
+        unit_wvalid  = 1'b0;
+        unit_arvalid = 1'b0;
+        unit_bready  = 1'b0;
+        unit_rready  = 1'b0;
+      end
+      begin
+        if (race != RACE_NONE) begin
+          @(posedge unit_x_req);
+          if (race == RACE_BEFORE) begin
+            @(negedge core_clk);
+            #(period_ns / 2.0 - RACE_LEAD_NS);
+            unit_race  = 1'b1;
+            unit_pin_n = 1'b0;
+            @(posedge core_clk);
+            #(skew_ns);
+            unit_race = 1'b0;
+          end else begin
+            @(posedge core_clk);
+            #(RACE_LEAD_NS);
+            unit_pin_n = 1'b0;
+          end
+          repeat (2 * RESET_FABRIC_CYCLES) @(posedge core_clk);
+          #(2.0 * skew_ns);
+          unit_pin_n = 1'b1;
+        end
+      end
+    join
+  endtask
+
+  task automatic unit_case(input bit is_write, input int race);
+    bit          answered;
+    logic [1:0]  resp;
+    logic [31:0] rdata;
+    string       label;
+    string       timing;
+    case (race)
+      RACE_NONE:   timing = "no reset";
+      RACE_BEFORE: timing = "core reset just before the acknowledge is captured";
+      default:     timing = "core reset just after the acknowledge is captured";
+    endcase
+    label = {"slave alone, ", is_write ? "write" : "read", ", ", timing};
+    context_name = label;
+
+    unit_transfer(1'b1, UNIT_VALUE, RACE_NONE, answered, resp, rdata);
+    if (!answered || resp !== OKAY) fail("setup write not answered OKAY");
+    unit_transfer(is_write, UNIT_WRITTEN, race, answered, resp, rdata);
+    $display("%s: answered %b, response %0d, data %h", label, answered, resp, rdata);
+    if (!answered) begin
+      fail("no response");
+    end else if (resp === SLVERR) begin
+      if (race == RACE_NONE) fail("SLVERR without a reset");
+    end else if (resp !== OKAY) begin
+      fail($sformatf("response %0d", resp));
+    end else if (!is_write && rdata !== UNIT_VALUE) begin
+      fail($sformatf("read answered OKAY with %h, expected SLVERR or %h", rdata, UNIT_VALUE));
+    end else if (is_write && race == RACE_BEFORE) begin
+      fail("write answered OKAY although the reset cleared the register before the acknowledge");
+    end
+
+    // back to idle, then the register as the transfer left it
+    repeat (8) fabric_step();
+    if (race == RACE_NONE) begin
+      unit_transfer(1'b0, 32'h0, RACE_NONE, answered, resp, rdata);
+      if (!answered || resp !== OKAY || rdata !== (is_write ? UNIT_WRITTEN : UNIT_VALUE)) begin
+        fail($sformatf("read back: response %0d, data %h", resp, rdata));
+      end
+    end
+  endtask
+
+  task automatic unit_acknowledge_test();
+    context_name = "slave alone";
+    unit_srst_n = 1'b0;
+    repeat (4) fabric_step();
+    unit_srst_n = 1'b1;
+    for (int op = 0; op < 2; op++) begin
+      unit_case(op == 1, RACE_NONE);
+      unit_case(op == 1, RACE_AFTER);
+      unit_case(op == 1, RACE_BEFORE);
+    end
+  endtask
+
+  task automatic acknowledge_test();
+    acknowledge_sweep_test();
+    unit_acknowledge_test();
+  endtask
+
+  // ==========================================================================
   // Main sequence
   // ==========================================================================
 
@@ -2222,6 +2984,12 @@ module bev_fusion_tb;
       end
       "directed": begin
         directed_test();
+      end
+      "lane": begin
+        lane_test();
+      end
+      "acknowledge": begin
+        acknowledge_test();
       end
       default: begin
         fail($sformatf("unknown test %s", test_name));
