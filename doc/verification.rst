@@ -69,6 +69,12 @@ Run                                           Checks
                                               and at 1 (below)
 ``test=directed``                             the requests that meet in Ukmerge-BEV ports and registers,
                                               section 6, and ``csr_rdata`` outside a response (below)
+``test=lane``                                 headers of several cameras at the lane together, a camera
+                                              enabled again after all were disabled, LIFT_LATENCY with
+                                              the next frame ending at the port first (below)
+``test=acknowledge``                          a core reset just before and after each core edge of a
+                                              write and a read, and the slave alone against a core-side
+                                              model (below)
 ============================================  ==========================================================
 
 The reset bypass is checked from an idle core with every camera ready. A
@@ -144,6 +150,53 @@ CAM_ENABLE as a header arrives         headers dropped from a disabled camera's 
 ``obj_tready`` low through a scan      epoch register writes not held for the label unit: THRESHOLD
                                        write answered while the records waited
 =====================================  ================================================================
+
+The checks of the lane and acknowledge runs are listed in the table below.
+Beats are queued at a falling core edge, so each is accepted at a known
+edge while ``tready`` stays high.
+
+=====================================  ================================================================
+Check                                  Method
+=====================================  ================================================================
+Headers together, one later            EPOCH_PERIOD 1000. Camera 0's later header and camera 1's
+                                       current one are accepted at one edge, and camera 1's two pixels
+                                       31 and 32 edges later. Epoch 0 must carry camera 1's two
+                                       objects, and DISCARDS1 must stay 0.
+Three cameras, two frames each         Cameras 0 to 2 each send a current header, a pixel, a later
+                                       header and a pixel, back to back from one edge. Epochs 0 and 1
+                                       must each carry three objects, and every DISCARDSn stay 0.
+Late frames beside a current frame     In epoch 1, camera 0 sends 300 late one-beat frames while
+                                       camera 1 sends a current frame of 200 pixels. In the first 300
+                                       cycles each camera must have 50 beats or more accepted, and
+                                       ``cam1_tready`` may stay low for 32 cycles at most. The epoch
+                                       must carry camera 1's object, with DISCARDS0 at 300.
+Camera enabled again                   Camera 1 alone, epoch 0 closed. CAM_ENABLE is written to 0 and
+                                       then to 2, and a one-pixel frame follows. A sweep finds the
+                                       first edge at which the header is served. There, 10, 20 and 25
+                                       cycles later, and after a write of EPOCH_BASE or EPOCH_PERIOD
+                                       while disabled, LIFT_LATENCY must read 17 and the frame must be
+                                       classified against the epoch time as it then stands.
+Next frame ends at the port first      Camera 0 alone, header at edge 0 and its only pixel at edge 21.
+                                       The next header comes at edge 22, 23 or 24, later or late, with
+                                       its only pixel one edge after it. LIFT_LATENCY must read 17
+                                       after the first mark has retired.
+Core reset at the acknowledge          The core reset falls 0.2 ns before and after each core edge
+                                       from the accepting fabric edge to two edges past the response.
+                                       A read must end with SLVERR or the register's old value, a
+                                       write with SLVERR or OKAY, and the register must read 0 after.
+Slave alone                            A second ``axil_slave`` faces a model of the core side, whose
+                                       reset pin reaches ``core_in_reset`` through two fabric stages.
+                                       With the pin falling 0.5 ns before the core edge that captures
+                                       the acknowledge, the model captures it with mixed read data.
+                                       A read must then end with SLVERR or the old value, and a write
+                                       with SLVERR. With the pin falling 0.5 ns after that edge, a
+                                       read must end with SLVERR or the old value. Without a reset,
+                                       both must end OKAY.
+=====================================  ================================================================
+
+The whole block is simulated without delays, so a core reset clears every
+crossing register at once, and the race between the reset and the
+acknowledge shows only in the slave-alone check.
 
 3 Mutants
 =========
