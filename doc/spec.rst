@@ -559,7 +559,7 @@ The RTL is frozen at commit dfb2519. Its floorplan netlist holds 867,895 um2
 of standard cells, which at 52% and 1.6:1 gives a core of 2,132.16 x
 1,330.56 um (1.602:1, 51.98% starting utilization) in a die of 2,152.32 x
 1,353.24 um (run place-4). After the freeze an RTL change needs a reason from
-a report, a review or a failing test. Seven such changes were made.
+a report, a review or a failing test. Nine such changes were made.
 
 In the first, the label line buffer became one packed 1,536-bit vector in
 place of an array of 128 12-bit entries, with the same function, because
@@ -638,6 +638,33 @@ passes with the same figures. On the placed database of ``12733b9`` divide 6
 holds 6.07 ns, the grid issue stage 6.59 ns and the grid read 5.65 ns, and
 every lift stage is at or above the floor. The change adds no flop: the
 round bit's register carries the carry.
+
+In the eighth, the lane was repaired where directed tests broke the rules of
+sections 3.2 and 6. Headers waiting at the lane were classified lowest camera
+first, so a run of one camera's late headers could hold another camera's
+header without limit. They are now classified in round-robin order, and the
+epoch does not close on the finished condition while an enabled camera that
+is not yet active has a header at the head of its buffer. The epoch time was
+rebuilt bit serially whenever every camera had been disabled, which held the
+headers for 33 cycles after the next enable. It is now rebuilt only after a
+write of EPOCH_BASE or EPOCH_PERIOD, four bits of ``k`` a cycle, and the
+rebuild ends 10 core cycles after the write, before the next register write
+can take effect. LIFT_LATENCY was read from one age counter per camera, which
+every frame end accepted at the port restarted. Each stored frame end now
+carries a flag, and its acceptance cycle follows the mark from the buffer to
+the retire, in (CAM_FIFO_DEPTH + 1) / 2 stamps per camera and 18 for the
+marks in flight.
+
+In the ninth, the fabric side of the register crossing answers two fabric
+edges after the edge that took the acknowledge (section 5.1). A core reset
+asserted just before the core edge that captures the acknowledge can leave
+the response and read data mixed, because their inputs depend on the reset's
+asynchronous assertion while the registers are reset synchronously. The
+fabric side now answers only once its view of the core reset postdates the
+acknowledge, with SLVERR if the reset shows, and every register access takes
+one fabric cycle longer. With both changes synthesis gives 48,557 cells, and
+the floorplan netlist holds 886,206 um2 of standard cells, 53.7% of the
+frozen core (run full-15).
 
 Both width and height follow from the cell area. Height beyond the planned
 1,262.5 um is shared by the south and north bands in proportion to their
