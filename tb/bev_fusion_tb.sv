@@ -2595,6 +2595,9 @@ module bev_fusion_tb;
 
   localparam real EDGE_LEAD_NS = 0.2;
 
+  int unsigned sweep_okay   = 0;
+  int unsigned sweep_slverr = 0;
+
   // The core reset falls a little before or after a core edge of a transfer,
   // counted from the fabric edge that accepts it. A read may end only with
   // SLVERR or the register as it stood before the reset, and a write only
@@ -2650,6 +2653,9 @@ module bev_fusion_tb;
       return;
     end
 
+    if (held_resp === SLVERR) sweep_slverr++;
+    else if (held_resp === OKAY) sweep_okay++;
+
     expected = 32'h0;
     if (held_status != XFER_DONE) begin
       fail({label, ": no response"});
@@ -2678,10 +2684,14 @@ module bev_fusion_tb;
     measure_crossing();
     for (int op = 0; op < 2; op++) begin
       span = (op == 0 ? write_latency : read_latency) + 2;
+      sweep_okay   = 0;
+      sweep_slverr = 0;
       for (int edge_index = 0; edge_index <= span; edge_index++) begin
         reset_at_edge(op == 0, edge_index, 1'b1);
         reset_at_edge(op == 0, edge_index, 1'b0);
       end
+      $display("core reset at %0d edge phases of a %s: %0d answered OKAY, %0d SLVERR", 2 * (span + 1),
+               op == 0 ? "write" : "read ", sweep_okay, sweep_slverr);
     end
   endtask
 
