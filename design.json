@@ -57,7 +57,8 @@
   "bench": {
     "top": "bev_fusion_tb",
     "files": [
-      "tb/bev_fusion_tb.sv"
+      "tb/bev_fusion_tb.sv",
+      "rtl/axil_slave.sv"
     ],
     "inc": [],
     "data": [
