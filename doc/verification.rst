@@ -181,7 +181,7 @@ Next frame ends at the port first      Camera 0 alone, header at edge 0 and its 
                                        its only pixel one edge after it. LIFT_LATENCY must read 17
                                        after the first mark has retired.
 Core reset at the acknowledge          The core reset falls 0.2 ns before and after each core edge
-                                       from the accepting fabric edge to two edges past the response.
+                                       from the accepting fabric edge until after the response.
                                        A read must end with SLVERR or the register's old value, a
                                        write with SLVERR or OKAY, and the register must read 0 after.
 Slave alone                            A second ``axil_slave`` faces a model of the core side, whose
