@@ -54,7 +54,10 @@ module lane_epoch (
     logic        recompute_start;
     logic        recompute_last;
     logic [3:0]  recompute_step;
+    logic [3:0]  digit_step;
     logic [3:0]  multiplier_digit;
+    logic [31:0] partial;
+    logic        partial_clock;
     logic        track_base;
     logic [31:0] augend;
     logic [31:0] addend;
@@ -216,13 +219,16 @@ module lane_epoch (
     // epoch 0 the time follows EPOCH_BASE directly. In a later epoch a write
     // of EPOCH_BASE or EPOCH_PERIOD rebuilds EPOCH_BASE + k x EPOCH_PERIOD
     // four bits of k at a time, most significant first, and holds headers
-    // until done. The rebuild ends 10 cycles after the write, and register
-    // writes are at least 12 core cycles apart, so it is over before a
-    // camera can be enabled again. An advance in the middle restarts it.
+    // until done. Each digit's product is registered a cycle ahead, so the
+    // loop through the epoch time holds one add. The rebuild ends 10 cycles
+    // after the write, and register writes are at least 12 core cycles
+    // apart, so it is over before a camera can be enabled again. An advance
+    // in the middle restarts it.
     assign track_base       = (cam_enable == 4'd0) & (epoch_index == 32'd0) & ~recompute_run;
     assign recompute_start  = recompute_pending & ~recompute_run & ~advance;
     assign recompute_last   = recompute_run & (recompute_step == 4'd8);
-    assign multiplier_digit = 4'(epoch_index >> {~recompute_step[2:0], 2'b00});
+    assign digit_step       = recompute_run ? recompute_step + 4'd1 : 4'd0;
+    assign multiplier_digit = 4'(epoch_index >> {~digit_step[2:0], 2'b00});
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -252,6 +258,17 @@ module lane_epoch (
         end
     end
 
+    clock_gate u_partial_gate (
+        .clk     (clk),
+        .en      (recompute_start | recompute_run),
+        .test_en (scan_en),
+        .gclk    (partial_clock)
+    );
+
+    always_ff @(posedge partial_clock) begin
+        partial <= 32'(epoch_period * multiplier_digit);
+    end
+
     always_comb begin
         augend = '0;
         addend = epoch_base;
@@ -262,7 +279,7 @@ module lane_epoch (
             augend = epoch_time;
         end else if (recompute_run) begin
             augend = (recompute_step == 4'd0) ? 32'd0 : {epoch_time[27:0], 4'b0000};
-            addend = 32'(epoch_period * multiplier_digit);
+            addend = partial;
         end
     end
 
