@@ -2581,12 +2581,120 @@ module bev_fusion_tb;
     end
   endtask
 
+  // --------------------------------------------------------------------------
+  // Frame-end marks in a row
+  // --------------------------------------------------------------------------
+
+  // Every camera sends one one-pixel frame per epoch, one mark at a time,
+  // and LIFT_LATENCY is read after each retire. In the last epoch of the
+  // train and in the epoch after it, camera 0 also sends the next epoch's
+  // header and one pixel, which wait through the close and the scan. The
+  // second of these marks waits 256 cycles longer than the first, so that
+  // a wait count that wraps at 512 cannot read 255 for both.
+  localparam int          TRAIN_EPOCHS         = 5;
+  localparam int          HOLD_SHIFT           = 256;
+  localparam logic [7:0]  HELD_CONF            = 8'd90;
+  localparam logic [31:0] LIFT_LATENCY_CEILING = 32'd255;
+
+  function automatic int train_column(input int camera);
+    return 10 + 8 * camera;
+  endfunction
+
+  function automatic int train_row(input int camera);
+    return 20 + 7 * camera;
+  endfunction
+
+  function automatic logic [7:0] train_conf(input int camera);
+    return 8'(40 + 10 * camera);
+  endfunction
+
+  task automatic train_packet(input int epoch, input bit held);
+    logic [7:0] conf;
+    expect_q.push_back(header_record(LANE_PERIOD * 32'(epoch), 4));
+    for (int c = 0; c < 4; c++) begin
+      conf = (c == 0 && held) ? HELD_CONF : train_conf(c);
+      expect_q.push_back(cell_record(train_column(c), train_row(c), conf, 4'(c + 1), 4'(1 << c)));
+    end
+  endtask
+
+  task automatic train_headers(input int epoch, input logic [3:0] cameras);
+    timed_beat_t beats [$];
+    for (int c = 0; c < 4; c++) begin
+      if (cameras[c]) beats.push_back(timed(0, c, header_beat(LANE_PERIOD * 32'(epoch))));
+    end
+    send_timed(beats);
+
+    // Headers are classified one every two cycles. The first pixel waits
+    // until all are taken, so that it finds the lane free.
+    repeat (16) core_step();
+  endtask
+
+  // The camera's pixel for the open epoch, then optionally the next epoch's
+  // header and pixel. LIFT_LATENCY is read once the first pixel's mark has
+  // retired.
+  task automatic train_step(input int epoch, input int camera, input bit own, input bit hold,
+                            input logic [31:0] expected);
+    timed_beat_t beats [$];
+    logic [31:0] latency;
+    logic [3:0]  class_code;
+    string       what;
+    what = $sformatf("epoch %0d, camera %0d", epoch, camera);
+    class_code = 4'(camera + 1);
+    if (own) beats.push_back(timed(0, camera, pixel_beat(class_code, train_conf(camera), 10'd0, 10'd0, 1'b1)));
+    if (hold) begin
+      beats.push_back(timed(1, camera, header_beat(LANE_PERIOD * 32'(epoch + 1))));
+      beats.push_back(timed(2, camera, pixel_beat(class_code, HELD_CONF, 10'd0, 10'd0, 1'b1)));
+    end
+    send_timed(beats);
+    repeat (2 * LIFT_LATENCY_LIMIT) core_step();
+    read_value(REG_LIFT_LATENCY, latency);
+    if (latency !== expected) fail($sformatf("%s: LIFT_LATENCY %0d, expected %0d", what, latency, expected));
+  endtask
+
+  task automatic mark_train_test();
+    logic [31:0] data;
+    int unsigned held_from;
+    bit          held;
+    bit          hold;
+    int          last;
+    lane_start("frame-end marks in a row");
+    for (int c = 0; c < 4; c++) point_camera(c, train_column(c), train_row(c), 0);
+    reg_write(REG_CAM_ENABLE, 32'hF, OKAY);
+    last      = TRAIN_EPOCHS - 1;
+    held_from = 0;
+
+    for (int epoch = 0; epoch <= last + 2; epoch++) begin
+      held = (epoch > last);
+      hold = (epoch == last || epoch == last + 1);
+      train_packet(epoch, held);
+      train_headers(epoch, held ? 4'hE : 4'hF);
+
+      // camera 0, own frame or the one held over the close
+      train_step(epoch, 0, !held, hold, held ? LIFT_LATENCY_CEILING : 32'(LIFT_LATENCY_SPEC));
+      if (held) $display("epoch %0d: held mark read %0d cycles after its acceptance", epoch, cycle - held_from);
+      if (hold) held_from = last_accept_cycle[0];
+      if (epoch == last + 1) repeat (HOLD_SHIFT) core_step();
+
+      for (int c = 1; c < 4; c++) train_step(epoch, c, 1'b1, 1'b0, 32'(LIFT_LATENCY_SPEC));
+      wait_packet(5 * (epoch + 1), $sformatf("train epoch %0d", epoch));
+      if (epoch <= last + 1) wait_epoch(32'(epoch + 1), $sformatf("after train epoch %0d", epoch));
+    end
+
+    for (int c = 0; c < 4; c++) begin
+      read_value(REG_DISCARDS0 + 12'(4 * c), data);
+      if (data !== 32'h0) fail($sformatf("DISCARDS%0d %0d, expected 0", c, data));
+    end
+    reg_check(REG_UPDATES, 32'(4 * (last + 3)), OKAY);
+    if (expect_q.size() != 0) fail($sformatf("%0d records of the train missing", expect_q.size()));
+  endtask
+
   task automatic lane_test();
     headers_together_test();
     three_cameras_test();
     late_stream_test();
     reenable_test();
     next_frame_test();
+    mark_train_test();
   endtask
 
   // ==========================================================================
