@@ -180,14 +180,13 @@ Next frame ends at the port first      Camera 0 alone, header at edge 0 and its 
                                        The next header comes at edge 22, 23 or 24, later or late, with
                                        its only pixel one edge after it. LIFT_LATENCY must read 17
                                        after the first mark has retired.
-Frame-end marks in a row               Cameras 0 to 3 each send a current one-pixel frame in epochs 0
-                                       to 4, one mark in flight at a time, so 20 marks pass the lane.
-                                       LIFT_LATENCY must read 17 after each retire, and each epoch
-                                       must carry the four objects. In epoch 4 camera 0 also sends
-                                       epoch 5's header and a pixel right after its frame. That mark
-                                       waits through the close and the scan, so LIFT_LATENCY must
-                                       read 255 after it retires, and 17 again for the other three
-                                       frames of epoch 5.
+Frame-end marks in a row               Cameras 0 to 3 each send a current one-pixel frame per epoch
+                                       in epochs 0 to 6, one mark in flight at a time. LIFT_LATENCY
+                                       must read 17 after each retire, and each epoch must carry the
+                                       four objects. In epochs 4 and 5 camera 0 also sends the next
+                                       epoch's header and pixel, which wait through the close and the
+                                       scan. The second of them is sent 256 cycles earlier against its
+                                       close. LIFT_LATENCY must read 255 after each has retired.
 Core reset at the acknowledge          The core reset falls 0.2 ns before and after each core edge
                                        from the accepting fabric edge until after the response.
                                        A read must end with SLVERR or the register's old value, a
