@@ -140,6 +140,7 @@ Offset   Name              Type  Reset        Write rule       Function
 0x01C    EPOCH_INDEX       RO    0x0                           open epoch ``k``
 0x020    UPDATES           RO    0x0                           grid writes, wraps at 2^32
 0x024    LIFT_LATENCY      RO    0x0                           ``[7:0]`` latency of the last frame-end mark
+                                                               to retire, in core cycles, saturating at 255
 0x028    DROPS             RO    0x0                           ``[15:0]`` pixels dropped in the lift
                                                                (specification, section 3.5) or off the
                                                                grid (section 3.6), saturating

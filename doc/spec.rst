@@ -407,8 +407,8 @@ Camera buffer entry                 a beat is stored in that entry
 Camera column and line              the camera takes a header or is granted a pixel
 Camera frame timestamp              the camera takes a header
 DISCARDSn                           the camera discards a frame
-Frame-end mark age                  the port accepts a frame-end mark, and then until the
-                                    age reaches 255
+Frame-end mark stamp                the port accepts a frame-end mark into that stamp
+Frame-end mark in flight            a frame-end mark is granted into that entry
 Lane output stage                   the lane grants a pixel and the pipeline advances
 Lane side band, lift stages of      the pipeline advances
 ``align``, ``project``, ``divide``
