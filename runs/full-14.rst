@@ -42,3 +42,13 @@ one slew miss after run full-13's stage). The database is
 
 Round 3 started at once and was ended by the end of the session, before
 it had written anything; the run goes on from round 3.
+
+3 End of the run
+================
+
+The build machine was replaced before the next session, and ``build_14``
+went with it, so rounds 3 and 4 and the final stage of run full-14 never
+ran. Its RTL has since been superseded by the eighth and ninth changes
+(specification section 8), so the run was not rebuilt. Run full-15
+(``runs/full-15.rst``) builds the changed RTL with the same flow, the
+long-net repair of ``aed27b7`` included.
