@@ -39,3 +39,23 @@ Check                 Result on ``3_place.odb``
 
 After the clock tree's repair, setup read -0.13 ns and hold +0.05 ns on
 placement parasitics.
+
+3 Clock tree and global route
+=============================
+
+The clock tree's setup repair on placement parasitics reported -2.965 ns
+at its start and -0.130 ns at its end, and its hold repair added 240
+buffers. Read again afterwards, ``u_lane.u_epoch.partial[4]`` stands at
+-1.153 ns: the setup repair's rebuffering strung about 40
+``sg13g2_buf_1`` in series on one net of the rebuild's digit product,
+each driving one load, as setup repair at global route had done on one
+path of run full-9. The repair rounds take such chains out
+(``flow/hold_trade.tcl``). The global route was not changed for it.
+
+The global route took 51 minutes, 31 of them in its setup repair, which
+could not move the chain (-1.886 ns at its start, -0.921 ns at its end).
+It ended with no overflow (Metal2 64.9%, Metal3 61.2%, Metal4 24.6%,
+Metal5 31.3%, 5,333,277 um), no antenna violation, and every clock net
+within the detour limit after the reroute (the north trunk segment
+2,023 um before, 338 um after, for a half perimeter of 329 um). Setup read
+-1.11 ns and hold +0.04 ns on global-route parasitics.

@@ -33,32 +33,38 @@ in `design.json`, documents and records, which the flow does not read.
 
 ## Targets
 
-| Target | Specification | Measured | Run |
+The table below gives each target with the figures of release 1.0 (run
+full-9, its whole sign-off run at `a37a42b` unless the row says otherwise)
+and of main (run full-15 at `f41c7bc`, and the bench, coverage and mutant
+checks of `signoff run --only lock,design,bench,coverage,mutants` at
+`87949f8`, whose RTL equals `f41c7bc`'s).
+
+| Target | Specification | Release 1.0 (full-9) | Main (full-15) |
 |---|---|---|---|
-| Sustained grid updates in 40,000 cycles | at least 20,000 | 34,348 | bench `test=workload` |
-| Lift latency, no contention | at most 24 cycles | 17 | bench `test=workload` |
-| Single-bank update rate | 1 per 2 cycles | 3,500 in 7,000 cycles | bench `test=single_bank` |
-| Setup at slow, placed | WNS no worse than -0.44 ns | -0.086 ns, TNS -0.27 ns (own script) | full-12 placement at `12733b9` |
-| Setup at slow, routed | 0 ns | met: +0.028 ns (`h_uv[22]` to `u_project.s2_partial[54]`), recovery +0.423 ns | full-9 sign-off |
-| Hold, routed | 0 ns | met at slow and fast, both modes: +0.021 ns at fast (a write lane to bank4's `A_DIN[55]`) | full-9 sign-off |
-| Port skew | 0.5 ns from the mean | met: core_clk 0.177 ns at slow, fabric_clk 0.016 ns | full-9 sign-off |
-| Clock-pin slew | 150 ps at typical | 49 ps | full-9 sign-off |
-| Slew, capacitance and fanout limits | none over | none at slow, typical or fast, in either mode (worst slew at slow 0.527 ns of 0.595 at bank0 `A_DIN[63]`) | full-9 sign-off |
-| Stage balance | every lift stage at least 5.22 ns after routing | routed (full-10, fifth RTL change): all 16 stages, shortest divide 6 at 5.31 ns, grid issue 6.87 ns; placed (full-12, seventh change): all 16 stages, shortest grid read at 5.65 ns, divide 6 6.07 ns, grid issue 6.59 ns | full-10 final database at `1f25169` (`make final-checks`, `runs/full-10.rst` section 10), full-12 placement at `12733b9` |
-| Fanout of lift registers | at most 32 loads | placed: worst 28; routed: worst 29 | full-12 placement, full-10 final database |
-| RTL against the final netlist | no difference | none in the random runs, the rest proved | full-9 sign-off |
-| Starting utilization | 52% | 51.93% | full-9 |
-| Outline | about 1.6:1, die at most 2,894,110 um2 | 1.601:1, die 2,144.64 x 1,349.46 um (2,894,110 um2) | full-9 |
-| Cells | about 33,000 (ceiling 66,000) | 46,654 cells in the synthesized netlist (46,634 with buffers and ties aside), 7,080 registers in the final netlist, CAM_FIFO_DEPTH 4 | full-9 sign-off |
-| Scan | 8 chains of nearly equal length | 878 to 880 flops each, 7,033 scan flops, 3 lockup latches, shift simulated on the final netlist | full-9 |
-| Clock tree | register insertion 3.0 ns, spread 0.5 ns, fabric_clk within 0.25 ns, SRAM lead 0.1 to 0.5 ns | 2.692 ns, 0.383 ns, +0.039 ns, 0.332 to 0.485 ns, all met | full-9 (`clock_tree.tcl`, `runs/full-9.rst` section 7) |
-| Routing | Metal2 to Metal5, no violation | 0 router violations, 0 opens, 0 shorts, 0 antenna violations, no global-route overflow, 4,029,710 um of wire | full-9 sign-off |
-| Kit DRC | no violation | 0 violations (the kit's deck, 862 rules) | full-9 sign-off |
-| Static IR drop | 3% per rail | 0.20% (2.41 mV, VSS) at most | full-9 sign-off |
-| Power, bench workload at typical | none given | 69.3 mW | full-9 sign-off |
-| Coverage, lines and branches | 90% | 99.2% and 98.3% | full-9 sign-off |
-| Mutants | 26 of 30, 14 of 20 control | 29 of 30 and 18 of 20 | full-9 sign-off |
-| Liberty views against flat timing | port slacks within 50 ps | 34.3 ps at slow, 17.3 ps at fast (1,220 port checks each) | full-9 hand-off views, written at `b5da756` without a port driver inside, against its sign-off run at `a37a42b` (`make handoff-check`) |
+| Sustained grid updates in 40,000 cycles | at least 20,000 | 34,348 (bench `test=workload`) | 34,349 (bench at `87949f8`) |
+| Lift latency, no contention | at most 24 cycles | 17 (bench `test=workload`) | 17 (bench at `87949f8`), and 17 for every mark of the lane run's 28-mark train |
+| Single-bank update rate | 1 per 2 cycles | 3,500 in 7,000 cycles | 3,500 in 7,000 cycles (bench at `87949f8`) |
+| Setup at slow, placed | WNS no worse than -0.44 ns | not recorded | -0.128 ns, TNS -0.39 ns (own script) |
+| Setup at slow, routed | 0 ns | met: +0.028 ns (`h_uv[22]` to `u_project.s2_partial[54]`), recovery +0.423 ns | not yet routed |
+| Hold, routed | 0 ns | met at slow and fast, both modes: +0.021 ns at fast (a write lane to bank4's `A_DIN[55]`) | not yet routed |
+| Port skew | 0.5 ns from the mean | met: core_clk 0.177 ns at slow, fabric_clk 0.016 ns | not yet routed |
+| Clock-pin slew | 150 ps at typical | 49 ps | not yet routed |
+| Slew, capacitance and fanout limits | none over | none at slow, typical or fast, in either mode (worst slew at slow 0.527 ns of 0.595 at bank0 `A_DIN[63]`) | not yet routed |
+| Stage balance | every lift stage at least 5.22 ns after routing | routed: grid issue 4.25 ns, a project row of `signoff/pending` then (fixed by the fifth change) | placed: all 16 stages, shortest grid issue at 5.99 ns; routed not yet measured |
+| Fanout of lift registers | at most 32 loads | routed: worst 28 | placed: worst 29 |
+| RTL against the final netlist | no difference | none in the random runs, the rest proved | not yet run |
+| Starting utilization | 52% | 51.93% | 53.7% (the outline is frozen) |
+| Outline | about 1.6:1, die at most 2,894,110 um2 | 1.601:1, die 2,144.64 x 1,349.46 um (2,894,110 um2) | the same outline |
+| Cells | about 33,000 (ceiling 66,000) | 46,654 cells in the synthesized netlist, 7,080 registers in the final netlist, CAM_FIFO_DEPTH 4 | 48,557 cells in the synthesized netlist, CAM_FIFO_DEPTH 4 |
+| Scan | 8 chains of nearly equal length | 878 to 880 flops each, 7,033 scan flops, 3 lockup latches, shift simulated on the final netlist | placed: 918 or 919 flops each, 7,351 scan flops, 2 lockup latches |
+| Clock tree | register insertion 3.0 ns, spread 0.5 ns, fabric_clk within 0.25 ns, SRAM lead 0.1 to 0.5 ns | 2.692 ns, 0.383 ns, +0.039 ns, 0.332 to 0.485 ns, all met (`clock_tree.tcl`) | not yet routed |
+| Routing | Metal2 to Metal5, no violation | 0 router violations, 0 opens, 0 shorts, 0 antenna violations, no global-route overflow, 4,029,710 um of wire | global route: no overflow, no antenna violation |
+| Kit DRC | no violation | 0 violations (the kit's deck, 862 rules) | not yet run |
+| Static IR drop | 3% per rail | 0.20% (2.41 mV, VSS) at most | not yet run |
+| Power, bench workload at typical | none given | 69.3 mW | not yet run |
+| Coverage, lines and branches | 90% | 99.2% and 98.3% | 99.25% and 98.59% (`87949f8`) |
+| Mutants | 26 of 30, 14 of 20 control | 29 of 30 and 18 of 20 | 28 of 30 and 18 of 20 (`87949f8`) |
+| Liberty views against flat timing | port slacks within 50 ps | 34.3 ps at slow, 17.3 ps at fast (1,220 port checks each), views written at `b5da756` | not yet built |
 
 ## What is closed and what is open
 
