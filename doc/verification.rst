@@ -208,41 +208,58 @@ acknowledge shows only in the slave-alone check.
 3 Mutants
 =========
 
-The mutant check of run full-6's whole sign-off caught 29 of the 30 drawn
-mutants and 18 of the 20 in control logic, against bars of 26 and 14, with
-survivors 22, 92 and 95. ``signoff run signoff/bev_fusion.toml --only
-lock,design,bench,coverage,mutants -j 2`` was run on commit ``0448eed`` and
-again on commit ``1198066``, which changes this document alone. Both passed
-every bench run and gave 99.2% line and 98.3% branch coverage. The run of
-``1198066`` caught 29 of 30 and 18 of 20, and its lines are given below.
+The latest mutant check ran ``signoff run signoff/bev_fusion.toml --only
+lock,design,bench,coverage,mutants -j 4`` on the RTL and testbench of commit
+``0659158``, with later commits changing documents alone. Every bench run
+passed, with 99.25% line and 98.59% branch coverage. The check caught 28 of
+the 30 drawn mutants and 18 of the 20 in control logic, against bars of 26
+and 14, with survivors 10, 22, 92 and 95. Its mutant lines are given below.
 
 .. code-block:: text
 
-   PASS  bench        14 of 14 items passed, 878 s
-   PASS  coverage     3 of 3 items passed, 873 s
-   PASS  mutants      2 of 2 items passed, 1848 s
-           note: all: set aside by rule, without proof, and redrawn: 10, 20. Each changes only a
-                 RAM's idle pins, unused reads or order of words, or scan mode
+   PASS  mutants      2 of 2 items passed, 1681 s
+           note: survivor 10 (all): rtl/label.sv:271: u_label.u_resolve.equiv_men stuck at 1
+                 in 'scan_equiv_men | resolve_equiv_men', in the logic of u_label.equiv_men
            note: survivor 22 (all): rtl/sync2.sv:14: u_core_srst.stage1 stuck at 1
-           note: survivor 92 (control): rtl/axil_slave.sv:98: bit 0 of a constant inverted in
+           note: survivor 92 (control): rtl/axil_slave.sv:100: bit 0 of a constant inverted in
                  'if (core_in_reset | ~awvalid | ~wvalid) begin', in the logic of u_axil.x_we
            note: survivor 95 (control): rtl/label.sv:43: u_label.u_fetch.run stuck at 1
 
-The run of ``0448eed`` caught 28 of 30 and 18 of 20. Mutant 10
-(``u_label.u_resolve.equiv_men`` stuck at 1 in the enable of the
-equivalence macro) survived there, and the later run set it aside, without
-proof, by its rule for the pins of a RAM.
+Mutants 22, 92 and 95 also survived the earlier runs on commits ``0448eed``
+and ``1198066``. Mutant 10 survived the first of them, and the second set it
+aside, without proof, by the rule for the pins of a RAM. The installed
+sign-off (version 1.6d) counts it as a survivor.
 
 3.1 Survivors
 -------------
 
-Mutants 22, 92 and 95 survive both runs. Each was read against the RTL and
-the specification, and none of them changes a port under inputs that keep
-to the specification. What each one changes is given in the table below.
+Each survivor was read against the RTL and the specification. Mutant 10
+changes no port under any input once the core reset has acted, and mutants
+22, 92 and 95 change none under inputs that keep to the specification. What
+each one changes is given in the table below.
 
 =============================================  ===============================================================
 Mutant                                         Change
 =============================================  ===============================================================
+10, ``u_resolve.equiv_men`` stuck at 1 in      The equivalence macro is enabled in every cycle. Where
+the enable of the equivalence macro            neither the scan nor the resolve enables it, the multiplexer
+                                               passes the resolve's write enable, which is low there, so
+                                               every added access is a read at the resolve's address and
+                                               the macro contents never change. A read only moves the held
+                                               read data, which ``equiv_value`` takes at the next edge. The
+                                               scan uses ``equiv_value`` only in ``CHASE``, and the resolve
+                                               only in ``PARENT``, ``ROOT`` and ``CHECK``. Each of these
+                                               states comes exactly two cycles after the read that it uses,
+                                               through one state (``WAIT``, ``PARENT_WAIT``, ``ROOT_WAIT``
+                                               or ``FIND_WAIT``) in which the macro is idle or writes. A
+                                               write leaves the read data as it is, because ``A_REN`` is
+                                               low with it. A read added in that cycle therefore reaches
+                                               ``equiv_value`` one cycle after the use. No such state lasts
+                                               a second cycle. ``CHASE`` could wait only on
+                                               ``stats_busy``, and a statistics fetch ends two cycles
+                                               after the cell that started it, by the first ``CHASE`` of a
+                                               link. Object records are loaded from the statistics macro
+                                               and the header fields, never from ``equiv_value``.
 22, ``u_core_srst.stage1`` stuck at 1          The core side of the crossing loses its synchronized core
                                                reset. ``x_ack``, ``x_err`` and ``x_rdata`` are no longer
                                                cleared at the third core edge after the assertion, and
@@ -250,11 +267,16 @@ Mutant                                         Change
                                                falls, because it follows ``x_req``, which the fabric side
                                                drops at the first fabric edge that sees the acknowledge or
                                                the core reset. An acknowledge raised before the assertion
-                                               is seen by the fabric side one or two core edges later,
-                                               before the third edge, so both designs give the same
-                                               response. ``x_err`` and ``x_rdata`` are loaded with every
-                                               acknowledge and read only with it. The datapath reset blocks
-                                               every request while the core reset is asserted. With
+                                               is seen by the fabric side one or two core edges later, and
+                                               it falls at the next core edge, by the third edge at the
+                                               latest. It therefore falls at the same edge in both
+                                               designs. ``RELEASE`` waits for that fall or for the core
+                                               reset to show through ``u_core_seen``, which the mutant
+                                               leaves alone, so both designs answer at the same fabric
+                                               edge with the same response. ``x_err`` and ``x_rdata`` are
+                                               loaded with every acknowledge and read only with it, in
+                                               ``REQUEST``. The datapath reset blocks every request while
+                                               the core reset is asserted. With
                                                ``test_mode`` at 1 it is released two core cycles before
                                                ``srst_n``, but the fabric side raises no request until it
                                                sees the core out of reset, two fabric cycles after the
@@ -284,11 +306,16 @@ places are listed in the table below.
 =============================================  ===============================================================
 Mutant                                         Specification
 =============================================  ===============================================================
-22                                             Ukmerge-BEV bird's-eye-view fusion engine, section 5.2: the
-                                               core reset clears the acknowledge, its response and the read
-                                               data at the third core edge after the assertion. The mutant
-                                               breaks this, but the ports do not show it, because the
-                                               acknowledge also falls with the request.
+10                                             Ukmerge-BEV bird's-eye-view fusion engine, section 7: each
+                                               macro is enabled only in a cycle in which it is read or
+                                               written, and the equivalence macro never while the label
+                                               unit is idle. The mutant breaks this, which costs power
+                                               alone. The records of section 3.7 do not change.
+22                                             Section 5.2 of the same document: the core reset clears the
+                                               acknowledge, its response and the read data at the third
+                                               core edge after the assertion. The mutant breaks this, but
+                                               the ports do not show it, because the acknowledge also falls
+                                               with the request, at the same edge in both designs.
 92                                             Section 5.1 of the same document: the direction is loaded at
                                                the fabric edge that accepts the transfer. The mutant loads
                                                it one fabric edge early, while no request is raised.
@@ -298,26 +325,28 @@ Mutant                                         Specification
                                                and while the core reset is asserted.
 =============================================  ===============================================================
 
-None of the three can be caught at the ports. Section 3.3 proves this for
+None of the four can be caught at the ports. Section 3.3 proves this for
 mutant 92 under any input, and for mutant 22 under every reset of at least
-the specification's minimum length. Mutant 95 rests on the reading above
-and on the side-by-side simulation of section 3.2. The internal signals
-that they change cannot be checked either. The mutant check simulates each
-mutant as one flat netlist of the RTL, read without its assertions, in
+the specification's minimum length, both on the slave before ``RELEASE``
+waited for its view of the core reset. Mutants 10 and 95 rest on the
+reading above and on the side-by-side simulation of section 3.2. The
+internal signals that they change cannot be checked either. The mutant
+check simulates each mutant as one flat netlist of the RTL, read without
+its assertions, in
 which no net of the crossing or of the label unit keeps its name. The same
 runs simulate the synthesized and the final netlists, in which the gates
 are cloned and renamed, and a bench under sign-off makes no reference into
 the design. No check was added to the testbench for them, so no new check
-had to be seen failing. The three stay as survivors, which the bars allow
+had to be seen failing. The four stay as survivors, which the bars allow
 for.
 
 3.2 Side-by-side simulation
 ---------------------------
 
-Each survivor was put by hand into a copy of the RTL outside the
-repository, together with mutant 106 of the same draw (``u_axil.x_we``
-stuck at 1), which the mutant check catches, as a control. The edits are
-listed in the table below.
+Mutants 22, 92 and 95 were each put by hand into a copy of the RTL outside
+the repository, together with mutant 106 of the same draw
+(``u_axil.x_we`` stuck at 1), which the mutant check catches, as a control.
+The edits are listed in the table below.
 
 =======  ======================================================================================
 Mutant   Edit of the copy
@@ -387,6 +416,30 @@ granted, and their counts of pixels in flight wrapped, which held a write of
 EPOCH_PERIOD. Silicon resets these registers by level.
 With the all-ones start of the mutant check every register sees its reset
 edge.
+
+Mutant 10 was compared in the same way on the RTL and testbench of commit
+``0659158``, with a ``label`` copy in which ``assign equiv_men = 1'b1``.
+The control was mutant 25 of the latest draw (bit 1 of the equivalence
+macro's data input stuck at 0), which the mutant check catches. Besides the
+twelve runs of the testbench, the case generator's random case was written
+again with generator seeds 101 to 200 in place of its own, into the scratch
+folder. The 100 cases were run with ``test=cases +ready=random
++gaps=random``, and the first eight of them also with ``test=resets``
+(seeds 21 to 28). Every run started as in the mutant check and ended with
+BENCH PASS. The results are listed in the table below.
+
+=================================================  ==========  ===========  =========================
+Runs                                               Cycles      Differences  Runs in which the
+                                                               of 10        control differs
+=================================================  ==========  ===========  =========================
+The twelve runs of the testbench                   1,625,408   0            9 (every run with a scan)
+100 random cases, ``test=cases``                   4,875,710   0            100
+8 random cases, ``test=resets``                    2,681,706   0            8
+=================================================  ==========  ===========  =========================
+
+In 7,213,201 of the 9,182,824 compared cycles the label unit was busy and
+neither the scan nor the resolve enabled the macro, so the mutant added a
+read there.
 
 3.3 Crossing proof and stress
 -----------------------------
