@@ -328,12 +328,11 @@ Mutant                                         Specification
 None of the four can be caught at the ports. Section 3.3 proves this for
 mutant 92 under any input, and for mutant 22 under every reset of at least
 the specification's minimum length, both on the slave before ``RELEASE``
-waited for its view of the core reset. Mutants 10 and 95 rest on the
-reading above and on the side-by-side simulation of section 3.2. The
-internal signals that they change cannot be checked either. The mutant
-check simulates each mutant as one flat netlist of the RTL, read without
-its assertions, in
-which no net of the crossing or of the label unit keeps its name. The same
+waited for its view of the core reset. On the present slave, mutant 22
+rests on the reading above and the side-by-side simulation of section 3.2,
+as do mutants 10 and 95. The internal signals that they change cannot be
+checked either. The mutant check simulates each mutant as one flat netlist
+of the RTL, read without its assertions, in which no net of the crossing or of the label unit keeps its name. The same
 runs simulate the synthesized and the final netlists, in which the gates
 are cloned and renamed, and a bench under sign-off makes no reference into
 the design. No check was added to the testbench for them, so no new check
@@ -440,6 +439,23 @@ The twelve runs of the testbench                   1,625,408   0            9 (e
 In 7,213,201 of the 9,182,824 compared cycles the label unit was busy and
 neither the scan nor the resolve enabled the macro, so the mutant added a
 read there.
+
+Mutant 22 was compared again on the same commit, after ``RELEASE`` had come
+to wait for the slave's view of the core reset, with the ``sync2`` edit of
+the table above. The control was the edit of mutant 106 above, which is
+mutant 105 of the latest draw. The twelve runs of the testbench were
+repeated, together with seeds 21 to 28 of ``test=crossing +axi=random`` and
+of ``test=resets +case=random``. Every run ended with BENCH PASS. The
+results are listed in the table below.
+
+=================================================  ==========  ===========  =========================
+Runs                                               Cycles      Differences  Runs in which the
+                                                               of 22        control differs
+=================================================  ==========  ===========  =========================
+The twelve runs of the testbench                   1,625,408   0            12
+``test=crossing +axi=random``, 8 seeds             323,026     0            8
+``test=resets +case=random``, 8 seeds              2,651,126   0            8
+=================================================  ==========  ===========  =========================
 
 3.3 Crossing proof and stress
 -----------------------------
