@@ -332,12 +332,12 @@ waited for its view of the core reset. On the present slave, mutant 22
 rests on the reading above and the side-by-side simulation of section 3.2,
 as do mutants 10 and 95. The internal signals that they change cannot be
 checked either. The mutant check simulates each mutant as one flat netlist
-of the RTL, read without its assertions, in which no net of the crossing or of the label unit keeps its name. The same
-runs simulate the synthesized and the final netlists, in which the gates
-are cloned and renamed, and a bench under sign-off makes no reference into
-the design. No check was added to the testbench for them, so no new check
-had to be seen failing. The four stay as survivors, which the bars allow
-for.
+of the RTL, read without its assertions, in which no net of the crossing or
+of the label unit keeps its name. The same runs simulate the synthesized
+and the final netlists, in which the gates are cloned and renamed, and a
+bench under sign-off makes no reference into the design. No check was added
+to the testbench for them, so no new check had to be seen failing. The four
+stay as survivors, which the bars allow for.
 
 3.2 Side-by-side simulation
 ---------------------------
