@@ -24,6 +24,12 @@ source $::env(FLOW_SCRIPTS)/clone_procs.tcl
 # equivalence matches. The inverted loads of a cluster share one inverter.
 # Each copy adds a load to the register ahead of it, so the passes repeat
 # until no lift register is above the limit.
+#
+# A register's D can itself be a load of a register split in the same pass,
+# its own Q among them (a toggle bit whose D is its inverted Q), and the
+# repeater that drove it is deleted with the other loads. So the copies are
+# joined to their original's pins only once every load of the pass has its
+# new driver, and a copy whose original has no D net then stops the flow.
 set copies  0
 set removed 0
 set wide    {x}
@@ -63,6 +69,7 @@ for {set pass 1} {$pass <= 4 && [llength $wide] > 0} {incr pass} {
         }
         lappend wide [list $inst $net $loads]
     }
+    set made {}
     foreach entry $wide {
         lassign $entry inst net loads
         set index 0
@@ -72,12 +79,7 @@ for {set pass 1} {$pass <= 4 && [llength $wide] > 0} {incr pass} {
                 set driver $net
             } else {
                 set clone [odb::dbInst_create $block [$inst getMaster] $name]
-                foreach pin {D CLK RESET_B SCE} {
-                    set shared [[$inst findITerm $pin] getNet]
-                    if {$shared ne "NULL"} {
-                        [$clone findITerm $pin] connect $shared
-                    }
-                }
+                lappend made [list $clone $inst]
                 set driver [odb::dbNet_create $block "${name}_q"]
                 [$clone findITerm Q] connect $driver
                 $clone setLocation {*}[centre $group]
@@ -104,6 +106,17 @@ for {set pass 1} {$pass <= 4 && [llength $wide] > 0} {incr pass} {
                 $gate setPlacementStatus PLACED
             }
             incr index
+        }
+    }
+    foreach pair $made {
+        lassign $pair clone inst
+        foreach pin {D CLK RESET_B SCE} {
+            set shared [[$inst findITerm $pin] getNet]
+            if {$shared ne "NULL"} {
+                [$clone findITerm $pin] connect $shared
+            } elseif {$pin eq "D"} {
+                utl::error FLW 939 "[$clone getName]: [$inst getName] has no D net to share"
+            }
         }
     }
     utl::info FLW 940 "Pass $pass: [llength $wide] lift registers above $group_limit loads"
