@@ -5,8 +5,11 @@ Run full-15: the lane and register-crossing repairs
 1 Setup
 =======
 
-Run full-15 is ``make final`` in an empty build folder at ``f41c7bc``, the
-first build of the eighth and ninth RTL changes (specification section 8).
+Run full-15 is ``make final`` at ``3e3a30c``, the first build of the
+eighth and ninth RTL changes (specification section 8). Its synthesis and
+floorplan ran at ``f41c7bc``, whose RTL and flow equal ``3e3a30c``'s except
+for the register cloning of placement (section 4), and every stage from
+placement on ran again after that fix.
 The flow is the one of runs full-12 to full-14: the repair rounds with the
 buffer-chain fix of ``ddb5314`` and the long-net repair of ``33871ed`` and
 ``aed27b7``. The thread counts are those of the Makefiles (placement 4,
@@ -59,3 +62,24 @@ Metal5 31.3%, 5,333,277 um), no antenna violation, and every clock net
 within the detour limit after the reroute (the north trunk segment
 2,023 um before, 338 um after, for a half perimeter of 329 um). Setup read
 -1.11 ns and hold +0.04 ns on global-route parasitics.
+
+4 A fault of the register cloning
+=================================
+
+Round 1 had started on the routed database (setup -1.496 ns, hold
+-0.038 ns on the extracted wires, 22 slew and 13 load misses) and had taken
+out seven buffer chains of 11 to 39 buffers (156 in all, the chain above
+from -0.925 to +3.413 ns), when a CI run of the same commit failed
+sign-off's ``constrained`` check on the placed database: two endpoints,
+``u_lane.flight_read[0]_reg_clone1_1/D`` and ``..._clone1_2/D``, were
+unconstrained. The copies had no D connection at all. The bit toggles, so
+synthesis made its D the inverted Q, and that inverter was one of the
+repeaters that ``flow/clone_registers.tcl`` takes out with a split
+register's own loads. The copies were then made and read the original's D
+net, which no longer existed, and the script left the pin open. The
+routed design was therefore wrong, and the run was stopped.
+
+``3e3a30c`` joins the copies to their original's pins only after every load
+of the pass has its new driver, and stops the flow (FLW-0939) if an original
+still has no D net. Placement, the clock tree, routing and the rounds then
+ran again from the floorplan database.
