@@ -8,9 +8,8 @@ Run full-15: the lane and register-crossing repairs
 Run full-15 is ``make final`` at ``3e3a30c``, the first build of the
 eighth and ninth RTL changes (specification section 8). Its synthesis and
 floorplan ran at ``f41c7bc``, whose RTL and flow equal ``3e3a30c``'s except
-for the register cloning of placement (section 4), and every stage from
-placement on ran again after that fix.
-The flow is the one of runs full-12 to full-14: the repair rounds with the
+for the register cloning of placement (section 3), and every stage from
+placement on ran again after that fix. The flow is the one of runs full-12 to full-14: the repair rounds with the
 buffer-chain fix of ``ddb5314`` and the long-net repair of ``33871ed`` and
 ``aed27b7``. The thread counts are those of the Makefiles (placement 4,
 clock tree 8, routing and repair rounds 12, fill and final stage 8).
@@ -21,39 +20,20 @@ start read -0.438 ns at placement, at the epoch time, whose loop held the
 rebuild's 4 x 32 product and its add in one cycle. ``f41c7bc`` registers
 the product a cycle ahead, and the run was started again.
 
-2 Placement
-===========
+2 The start at f41c7bc
+======================
 
-Synthesis gives 48,557 cells (46,654 in run full-9), and the floorplan
-netlist holds 886,206 um2 of standard cells, 53.7% of the frozen core. The
-own checks of the placed database all pass. They are listed in the table
-below.
-
-====================  ===============================================================
-Check                 Result on ``3_place.odb``
-====================  ===============================================================
-``placed_slack``      worst setup -0.128 ns (``u_project.s2_partial[135]``), TNS
-                      -0.39 ns, against a bar of -0.44 ns
-``check_floorplan``   19 items pass. Scan has 8 chains of 918 or 919 flops (7,351 scan
-                      flops) and 2 lockup latches
-``stage_balance``     16 stages at or above 5.22 ns, shortest grid issue at 5.99 ns
-``fanout``            3,047 lift registers at or below 32 loads, worst 29
-====================  ===============================================================
-
-After the clock tree's repair, setup read -0.13 ns and hold +0.05 ns on
-placement parasitics.
-
-3 Clock tree and global route
-=============================
-
-The clock tree's setup repair on placement parasitics reported -2.965 ns
-at its start and -0.130 ns at its end, and its hold repair added 240
-buffers. Read again afterwards, ``u_lane.u_epoch.partial[4]`` stands at
--1.153 ns: the setup repair's rebuffering strung about 40
-``sg13g2_buf_1`` in series on one net of the rebuild's digit product,
-each driving one load, as setup repair at global route had done on one
-path of run full-9. The repair rounds take such chains out
-(``flow/hold_trade.tcl``). The global route was not changed for it.
+The start at ``f41c7bc`` ran to round 1 and was stopped there
+(section 3). Its figures stand here because the restart repeats the same
+flow up to the register cloning. Its placement read -0.128 ns
+(``u_project.s2_partial[135]``), TNS -0.39 ns. The clock tree's setup
+repair on placement parasitics reported -2.965 ns at its start and
+-0.130 ns at its end, and its hold repair added 240 buffers. Read again
+afterwards, ``u_lane.u_epoch.partial[4]`` stood at -1.153 ns: the setup
+repair's rebuffering had strung about 40 ``sg13g2_buf_1`` in series on one
+net of the rebuild's digit product, each driving one load, as setup repair
+at global route had done on one path of run full-9. The repair rounds take
+such chains out (``flow/hold_trade.tcl``).
 
 The global route took 51 minutes, 31 of them in its setup repair, which
 could not move the chain (-1.886 ns at its start, -0.921 ns at its end).
@@ -61,16 +41,17 @@ It ended with no overflow (Metal2 64.9%, Metal3 61.2%, Metal4 24.6%,
 Metal5 31.3%, 5,333,277 um), no antenna violation, and every clock net
 within the detour limit after the reroute (the north trunk segment
 2,023 um before, 338 um after, for a half perimeter of 329 um). Setup read
--1.11 ns and hold +0.04 ns on global-route parasitics.
+-1.11 ns and hold +0.04 ns on global-route parasitics. The detailed route
+took 36 minutes at 12 threads and ended with no violation. On the
+extracted wires round 1 read setup -1.496 ns and hold -0.038 ns, with 22
+slew and 13 load misses, and took out seven buffer chains of 11 to 39
+buffers (156 in all; the chain above went from -0.925 to +3.413 ns).
 
-4 A fault of the register cloning
+3 A fault of the register cloning
 =================================
 
-Round 1 had started on the routed database (setup -1.496 ns, hold
--0.038 ns on the extracted wires, 22 slew and 13 load misses) and had taken
-out seven buffer chains of 11 to 39 buffers (156 in all, the chain above
-from -0.925 to +3.413 ns), when a CI run of the same commit failed
-sign-off's ``constrained`` check on the placed database: two endpoints,
+While round 1 ran, a CI run of the same commit failed sign-off's
+``constrained`` check on the placed database: two endpoints,
 ``u_lane.flight_read[0]_reg_clone1_1/D`` and ``..._clone1_2/D``, were
 unconstrained. The copies had no D connection at all. The bit toggles, so
 synthesis made its D the inverted Q, and that inverter was one of the
@@ -80,6 +61,30 @@ net, which no longer existed, and the script left the pin open. The
 routed design was therefore wrong, and the run was stopped.
 
 ``3e3a30c`` joins the copies to their original's pins only after every load
-of the pass has its new driver, and stops the flow (FLW-0939) if an original
-still has no D net. Placement, the clock tree, routing and the rounds then
-ran again from the floorplan database.
+of the pass has its new driver, and stops the flow (FLW-0939) if an
+original still has no D net. On ``3_2_place_iop.odb`` with the D of
+``u_lane.flight_read[0]_reg`` disconnected beforehand, the script stops
+with ``[ERROR FLW-0939] u_lane.flight_read\[0\]_reg_clone1_1:
+u_lane.flight_read\[0\]_reg has no D net to share``, and on the same
+database as it is every copy of that register gets a D net. Placement, the
+clock tree, routing and the rounds then ran again from the floorplan
+database.
+
+4 Placement
+===========
+
+The cloning pass split 83 registers and then 2 (129 copies). The own
+checks of the placed database all pass, and sign-off's early run
+(``signoff run --early``) passes ``constrained``, ``exceptions`` and
+``sdc``. The checks are listed in the table below.
+
+====================  ===============================================================
+Check                 Result on ``3_place.odb``
+====================  ===============================================================
+``placed_slack``      worst setup -0.177 ns (``u_project.s2_partial[135]``), TNS
+                      -0.55 ns, against a bar of -0.44 ns
+``check_floorplan``   19 items pass, 53.67% utilization at floorplan. Scan has 8
+                      chains of 919 flops (7,352 scan flops) and 2 lockup latches
+``stage_balance``     16 stages at or above 5.22 ns, shortest grid issue at 6.01 ns
+``fanout``            3,048 lift registers at or below 32 loads, worst 29
+====================  ===============================================================
