@@ -25,40 +25,40 @@ carries the fifth to ninth changes after the freeze (specification section
 8): the quotient's rounding in the grid issue stage and its round carry in
 divide 6, for stage balance, resets on divide's stage 5 registers, for the
 `rtl` comparison, and the lane and register-crossing repairs. Its flow adds
-a fourth repair round and the long-net repair with a load margin. Run
-full-15 (`runs/full-15.rst`) is the build of main at `f41c7bc`: its
-placement passes every own check, and the run was still going on at this
-commit. The commits after `f41c7bc` change the testbench, the bench list
-in `design.json`, documents and records, which the flow does not read.
+a fourth repair round, the long-net repair with a load margin, and
+register copies that join their original's pins after the cloning pass.
+Run full-15 (`runs/full-15.rst`) is `make final` of `3e3a30c`, whose RTL
+and flow equal main's: its placement passes every own check and sign-off's
+early run, and the run was still going on at this commit.
 
 ## Targets
 
 The table below gives each target with the figures of release 1.0 (run
 full-9, its whole sign-off run at `a37a42b` unless the row says otherwise)
-and of main (run full-15 at `f41c7bc`, and the bench, coverage and mutant
+and of main (run full-15 at `3e3a30c`, and the bench, coverage and mutant
 checks of `signoff run --only lock,design,bench,coverage,mutants` at
-`87949f8`, whose RTL equals `f41c7bc`'s).
+`87949f8`, whose RTL and testbench equal main's).
 
 | Target | Specification | Release 1.0 (full-9) | Main (full-15) |
 |---|---|---|---|
 | Sustained grid updates in 40,000 cycles | at least 20,000 | 34,348 (bench `test=workload`) | 34,349 (bench at `87949f8`) |
 | Lift latency, no contention | at most 24 cycles | 17 (bench `test=workload`) | 17 (bench at `87949f8`), and 17 for every mark of the lane run's 28-mark train |
 | Single-bank update rate | 1 per 2 cycles | 3,500 in 7,000 cycles | 3,500 in 7,000 cycles (bench at `87949f8`) |
-| Setup at slow, placed | WNS no worse than -0.44 ns | not recorded | -0.128 ns, TNS -0.39 ns (own script) |
+| Setup at slow, placed | WNS no worse than -0.44 ns | not recorded | -0.177 ns, TNS -0.55 ns (own script) |
 | Setup at slow, routed | 0 ns | met: +0.028 ns (`h_uv[22]` to `u_project.s2_partial[54]`), recovery +0.423 ns | not yet routed |
 | Hold, routed | 0 ns | met at slow and fast, both modes: +0.021 ns at fast (a write lane to bank4's `A_DIN[55]`) | not yet routed |
 | Port skew | 0.5 ns from the mean | met: core_clk 0.177 ns at slow, fabric_clk 0.016 ns | not yet routed |
 | Clock-pin slew | 150 ps at typical | 49 ps | not yet routed |
 | Slew, capacitance and fanout limits | none over | none at slow, typical or fast, in either mode (worst slew at slow 0.527 ns of 0.595 at bank0 `A_DIN[63]`) | not yet routed |
-| Stage balance | every lift stage at least 5.22 ns after routing | routed: grid issue 4.25 ns, a project row of `signoff/pending` then (fixed by the fifth change) | placed: all 16 stages, shortest grid issue at 5.99 ns; routed not yet measured |
+| Stage balance | every lift stage at least 5.22 ns after routing | routed: grid issue 4.25 ns, a project row of `signoff/pending` then (fixed by the fifth change) | placed: all 16 stages, shortest grid issue at 6.01 ns; routed not yet measured |
 | Fanout of lift registers | at most 32 loads | routed: worst 28 | placed: worst 29 |
 | RTL against the final netlist | no difference | none in the random runs, the rest proved | not yet run |
-| Starting utilization | 52% | 51.93% | 53.7% (the outline is frozen) |
+| Starting utilization | 52% | 51.93% | 53.67% (the outline is frozen) |
 | Outline | about 1.6:1, die at most 2,894,110 um2 | 1.601:1, die 2,144.64 x 1,349.46 um (2,894,110 um2) | the same outline |
 | Cells | about 33,000 (ceiling 66,000) | 46,654 cells in the synthesized netlist, 7,080 registers in the final netlist, CAM_FIFO_DEPTH 4 | 48,557 cells in the synthesized netlist, CAM_FIFO_DEPTH 4 |
-| Scan | 8 chains of nearly equal length | 878 to 880 flops each, 7,033 scan flops, 3 lockup latches, shift simulated on the final netlist | placed: 918 or 919 flops each, 7,351 scan flops, 2 lockup latches |
+| Scan | 8 chains of nearly equal length | 878 to 880 flops each, 7,033 scan flops, 3 lockup latches, shift simulated on the final netlist | placed: 919 flops each, 7,352 scan flops, 2 lockup latches |
 | Clock tree | register insertion 3.0 ns, spread 0.5 ns, fabric_clk within 0.25 ns, SRAM lead 0.1 to 0.5 ns | 2.692 ns, 0.383 ns, +0.039 ns, 0.332 to 0.485 ns, all met (`clock_tree.tcl`) | not yet routed |
-| Routing | Metal2 to Metal5, no violation | 0 router violations, 0 opens, 0 shorts, 0 antenna violations, no global-route overflow, 4,029,710 um of wire | global route: no overflow, no antenna violation |
+| Routing | Metal2 to Metal5, no violation | 0 router violations, 0 opens, 0 shorts, 0 antenna violations, no global-route overflow, 4,029,710 um of wire | not yet routed |
 | Kit DRC | no violation | 0 violations (the kit's deck, 862 rules) | not yet run |
 | Static IR drop | 3% per rail | 0.20% (2.41 mV, VSS) at most | not yet run |
 | Power, bench workload at typical | none given | 69.3 mW | not yet run |
