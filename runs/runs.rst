@@ -184,6 +184,10 @@ full-13     33871ed   long nets  -0.109       -0.302       +0.032        0      
                                                                                    (DRT)
 full-14     aed27b7   long nets  -0.104       -0.232       +0.033        0         0      not read     ``full-14.rst``
                                                                                    (DRT)
+full-15a    f41c7bc   round 1    -1.496       not read     -0.038        0         0      not read     ``full-15.rst``
+                      (stopped)  (routed)                                          (DRT)
+full-15     3e3a30c   place      -0.177 own   -0.55 own    not run       not run   not    886,206      ``full-15.rst``
+                                                                                   run    floorplan
 ==========  ========  =========  ===========  ===========  ============  ========  =====  ===========  ====================
 
 The overflow of place-0 and place-1 is that of a global-route trial on the
