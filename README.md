@@ -98,6 +98,16 @@ Open:
   bank capture registers hovered at their 0.60 pF load limit from one
   routing to the next (`runs/full-14.rst`). Whether run full-15's rounds
   close both is open.
+- The path into the rebuild's registered digit product
+  (`u_lane.u_epoch.partial[28]`) read -0.92 ns on run full-15's
+  global-route parasitics, against -0.07 ns on placement parasitics.
+  Branch `epoch_shift` (`52c1347`, bench passing, not built) shifts the
+  digits through flops so that the product reads a 2:1 select. Whether
+  it is needed depends on run full-15's repair rounds.
+- The bench writes EPOCH_BASE and EPOCH_PERIOD only in epoch 1, so the
+  rebuild is exercised with k = 1 alone and its higher digits are not
+  checked by any run. Reaching an epoch of 16 or more takes 16 scans
+  (about 200,000 cycles), which the bench's time budget can hold.
 - The hand-off views and the release run for main wait for that sign-off.
 - Branch `detour` (`038e510`) routes a clock-trunk net ahead of the signal
   nets when the global route's reroute leaves it long, as in run full-11.
