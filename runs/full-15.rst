@@ -88,3 +88,28 @@ Check                 Result on ``3_place.odb``
 ``stage_balance``     16 stages at or above 5.22 ns, shortest grid issue at 6.01 ns
 ``fanout``            3,048 lift registers at or below 32 loads, worst 29
 ====================  ===============================================================
+
+5 Clock tree and routing
+========================
+
+The clock tree took 10 minutes. Its setup repair ended at +0.012 ns on
+placement parasitics and its hold repair at +0.050 ns. Read again
+afterwards, the worst endpoint is ``u_project.s2_partial[135]`` at
+-0.130 ns. The global route took 40 minutes, 34 of them in its setup
+repair, which started at -1.325 ns (a clock-gate enable of the label line
+buffer) and ended at -0.669 ns on ``u_lane.u_epoch.partial[28]``, the
+path into the rebuild's registered digit product. That path reads
+-0.07 ns on placement parasitics, so most of it is wire between the
+epoch registers and the rebuild. The route ended with no overflow
+(Metal2 65.0%, Metal3 60.3%, Metal4 24.2%, Metal5 30.4%, 5,250,045 um),
+no antenna violation and no clock net detoured, at setup -0.92 ns and hold
++0.05 ns on global-route parasitics. The detailed route took 44 minutes at
+12 threads and ended with no violation (4,059,818 um, 453,810 vias), and
+the antenna check found none. The MD5 checksums begin ``dc468e1f``
+(``4_cts.odb``), ``8f63d8ca`` (``5_1_grt.odb``) and ``13019abf`` (the
+router's database, kept as ``5_2_route_before_eco.odb``).
+
+On the extracted wires round 1 read setup -0.882 ns and hold +0.017 ns,
+with 11 slew and 8 load misses and 3 early clock roots. It found six
+buffer chains of the setup repairs on setup paths and took out five (120
+buffers), the worst from -0.727 to +3.445 ns.
