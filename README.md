@@ -45,8 +45,8 @@ checks of `signoff run --only lock,design,bench,coverage,mutants` at
 | Lift latency, no contention | at most 24 cycles | 17 (bench `test=workload`) | 17 (bench at `87949f8`), and 17 for every mark of the lane run's 28-mark train |
 | Single-bank update rate | 1 per 2 cycles | 3,500 in 7,000 cycles | 3,500 in 7,000 cycles (bench at `87949f8`) |
 | Setup at slow, placed | WNS no worse than -0.44 ns | not recorded | -0.177 ns, TNS -0.55 ns (own script) |
-| Setup at slow, routed | 0 ns | met: +0.028 ns (`h_uv[22]` to `u_project.s2_partial[54]`), recovery +0.423 ns | not yet routed |
-| Hold, routed | 0 ns | met at slow and fast, both modes: +0.021 ns at fast (a write lane to bank4's `A_DIN[55]`) | not yet routed |
+| Setup at slow, routed | 0 ns | met: +0.028 ns (`h_uv[22]` to `u_project.s2_partial[54]`), recovery +0.423 ns | router's database: -0.882 ns (round 1's reading on the extracted wires); the repair rounds were under way |
+| Hold, routed | 0 ns | met at slow and fast, both modes: +0.021 ns at fast (a write lane to bank4's `A_DIN[55]`) | router's database: +0.017 ns (round 1's reading) |
 | Port skew | 0.5 ns from the mean | met: core_clk 0.177 ns at slow, fabric_clk 0.016 ns | not yet routed |
 | Clock-pin slew | 150 ps at typical | 49 ps | not yet routed |
 | Slew, capacitance and fanout limits | none over | none at slow, typical or fast, in either mode (worst slew at slow 0.527 ns of 0.595 at bank0 `A_DIN[63]`) | not yet routed |
@@ -58,7 +58,7 @@ checks of `signoff run --only lock,design,bench,coverage,mutants` at
 | Cells | about 33,000 (ceiling 66,000) | 46,654 cells in the synthesized netlist, 7,080 registers in the final netlist, CAM_FIFO_DEPTH 4 | 48,557 cells in the synthesized netlist, CAM_FIFO_DEPTH 4 |
 | Scan | 8 chains of nearly equal length | 878 to 880 flops each, 7,033 scan flops, 3 lockup latches, shift simulated on the final netlist | placed: 919 flops each, 7,352 scan flops, 2 lockup latches |
 | Clock tree | register insertion 3.0 ns, spread 0.5 ns, fabric_clk within 0.25 ns, SRAM lead 0.1 to 0.5 ns | 2.692 ns, 0.383 ns, +0.039 ns, 0.332 to 0.485 ns, all met (`clock_tree.tcl`) | not yet routed |
-| Routing | Metal2 to Metal5, no violation | 0 router violations, 0 opens, 0 shorts, 0 antenna violations, no global-route overflow, 4,029,710 um of wire | not yet routed |
+| Routing | Metal2 to Metal5, no violation | 0 router violations, 0 opens, 0 shorts, 0 antenna violations, no global-route overflow, 4,029,710 um of wire | router's database before the repair rounds: 0 router violations, 0 antenna violations, no global-route overflow, 4,059,818 um of wire |
 | Kit DRC | no violation | 0 violations (the kit's deck, 862 rules) | not yet run |
 | Static IR drop | 3% per rail | 0.20% (2.41 mV, VSS) at most | not yet run |
 | Power, bench workload at typical | none given | 69.3 mW | not yet run |
