@@ -101,18 +101,15 @@ Open:
 - The path into the rebuild's registered digit product
   (`u_lane.u_epoch.partial[28]`) read -0.92 ns on run full-15's
   global-route parasitics, against -0.07 ns on placement parasitics.
-  Branch `epoch_shift` (`52c1347`, bench passing, not built) shifts the
-  digits through flops so that the product reads a 2:1 select. Whether
-  it is needed depends on run full-15's repair rounds.
+  Loading the digits of k at the rebuild's start and shifting them
+  through flops would leave a 2:1 select before the product. That change
+  passed the bench in a trial outside main and was not built. Whether it
+  is needed depends on run full-15's repair rounds.
 - The bench writes EPOCH_BASE and EPOCH_PERIOD only in epoch 1, so the
   rebuild is exercised with k = 1 alone and its higher digits are not
   checked by any run. Reaching an epoch of 16 or more takes 16 scans
   (about 200,000 cycles), which the bench's time budget can hold.
 - The hand-off views and the release run for main wait for that sign-off.
-- Branch `detour` (`038e510`) routes a clock-trunk net ahead of the signal
-  nets when the global route's reroute leaves it long, as in run full-11.
-  It is not merged, since the builds since run full-12 pass the
-  clock-detour check without it.
 
 Two scripts of earlier layout fixes stay in `flow/` outside the build and
 CI: `flow/delay_chains.tcl` and `flow/port_nets.tcl` ran on run full-2 at
