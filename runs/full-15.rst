@@ -113,3 +113,17 @@ On the extracted wires round 1 read setup -0.882 ns and hold +0.017 ns,
 with 11 slew and 8 load misses and 3 early clock roots. It found six
 buffer chains of the setup repairs on setup paths and took out five (120
 buffers), the worst from -0.727 to +3.445 ns.
+
+6 Round 1 and where the run stands
+==================================
+
+Round 1 ended with setup -0.379 ns and hold +0.031 ns on the extracted
+wires after routing every signal net again, with no router violation. One
+slew and five load misses remain, four of them SRAM read-data pins with
+no stronger driver (``u_grid.bank2`` ``A_DOUT[4]`` and ``[5]``, ``bank3``
+``A_DOUT[49]``, ``bank4`` ``A_DOUT[21]``). Its database is
+``5_2_route_eco1.odb`` (MD5 prefix ``91338f78``) in ``build_15``. Round 2
+had started and was stopped at the end of the session before it wrote
+anything. The run goes on from round 2 (the round scripts skip a round
+whose marked output exists), then the long-net stage, rounds 3 and 4,
+fill and the final stage.

@@ -188,6 +188,8 @@ full-15a    f41c7bc   round 1    -1.496       not read     -0.038        0      
                       (stopped)  (routed)                                          (DRT)
 full-15     3e3a30c   place      -0.177 own   -0.55 own    not run       not run   not    886,206      ``full-15.rst``
                                                                                    run    floorplan
+full-15     3e3a30c   round 1    -0.379       not read     +0.031        0         0      not read     ``full-15.rst``
+                      (routed)                                                     (DRT)
 ==========  ========  =========  ===========  ===========  ============  ========  =====  ===========  ====================
 
 The overflow of place-0 and place-1 is that of a global-route trial on the

@@ -29,7 +29,9 @@ a fourth repair round, the long-net repair with a load margin, and
 register copies that join their original's pins after the cloning pass.
 Run full-15 (`runs/full-15.rst`) is `make final` of `3e3a30c`, whose RTL
 and flow equal main's: its placement passes every own check and sign-off's
-early run, and the run was still going on at this commit.
+early run, and the run stands after its first repair round (setup
+-0.379 ns, hold +0.031 ns, no router violation), with rounds 2 to 4, the
+long-net stage and the final stage still to run.
 
 ## Targets
 
@@ -45,8 +47,8 @@ checks of `signoff run --only lock,design,bench,coverage,mutants` at
 | Lift latency, no contention | at most 24 cycles | 17 (bench `test=workload`) | 17 (bench at `87949f8`), and 17 for every mark of the lane run's 28-mark train |
 | Single-bank update rate | 1 per 2 cycles | 3,500 in 7,000 cycles | 3,500 in 7,000 cycles (bench at `87949f8`) |
 | Setup at slow, placed | WNS no worse than -0.44 ns | not recorded | -0.177 ns, TNS -0.55 ns (own script) |
-| Setup at slow, routed | 0 ns | met: +0.028 ns (`h_uv[22]` to `u_project.s2_partial[54]`), recovery +0.423 ns | router's database: -0.882 ns (round 1's reading on the extracted wires); the repair rounds were under way |
-| Hold, routed | 0 ns | met at slow and fast, both modes: +0.021 ns at fast (a write lane to bank4's `A_DIN[55]`) | router's database: +0.017 ns (round 1's reading) |
+| Setup at slow, routed | 0 ns | met: +0.028 ns (`h_uv[22]` to `u_project.s2_partial[54]`), recovery +0.423 ns | after round 1 of 4: -0.379 ns on the extracted wires (-0.882 ns on the router's database); rounds 2 to 4 and the long-net stage have not run |
+| Hold, routed | 0 ns | met at slow and fast, both modes: +0.021 ns at fast (a write lane to bank4's `A_DIN[55]`) | after round 1: +0.031 ns at slow |
 | Port skew | 0.5 ns from the mean | met: core_clk 0.177 ns at slow, fabric_clk 0.016 ns | not yet routed |
 | Clock-pin slew | 150 ps at typical | 49 ps | not yet routed |
 | Slew, capacitance and fanout limits | none over | none at slow, typical or fast, in either mode (worst slew at slow 0.527 ns of 0.595 at bank0 `A_DIN[63]`) | not yet routed |
