@@ -54,7 +54,7 @@ module lane_epoch (
     logic        recompute_start;
     logic        recompute_last;
     logic [3:0]  recompute_step;
-    logic [3:0]  digit_step;
+    logic [27:0] digits;
     logic [3:0]  multiplier_digit;
     logic [31:0] partial;
     logic        partial_clock;
@@ -227,8 +227,7 @@ module lane_epoch (
     assign track_base       = (cam_enable == 4'd0) & (epoch_index == 32'd0) & ~recompute_run;
     assign recompute_start  = recompute_pending & ~recompute_run & ~advance;
     assign recompute_last   = recompute_run & (recompute_step == 4'd8);
-    assign digit_step       = recompute_run ? recompute_step + 4'd1 : 4'd0;
-    assign multiplier_digit = 4'(epoch_index >> {~digit_step[2:0], 2'b00});
+    assign multiplier_digit = recompute_run ? digits[27:24] : epoch_index[31:28];
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -265,8 +264,11 @@ module lane_epoch (
         .gclk    (partial_clock)
     );
 
+    // The digits of k after the first are shifted up a digit a cycle, so
+    // the product reads its digit from flops.
     always_ff @(posedge partial_clock) begin
         partial <= 32'(epoch_period * multiplier_digit);
+        digits  <= recompute_run ? {digits[23:0], 4'd0} : epoch_index[27:0];
     end
 
     always_comb begin
