@@ -649,7 +649,9 @@ rebuilt bit serially whenever every camera had been disabled, which held the
 headers for 33 cycles after the next enable. It is now rebuilt only after a
 write of EPOCH_BASE or EPOCH_PERIOD, four bits of ``k`` a cycle, and the
 rebuild ends 10 core cycles after the write, before the next register write
-can take effect. LIFT_LATENCY was read from one age counter per camera, which
+can take effect. The digits of ``k`` are loaded into flops at the start of
+the rebuild and shifted one digit a cycle, so that each digit's product
+reads its digit from a register. LIFT_LATENCY was read from one age counter per camera, which
 every frame end accepted at the port restarted. Each stored frame end now
 carries a flag, and its acceptance cycle follows the mark from the buffer to
 the retire, in (CAM_FIFO_DEPTH + 1) / 2 stamps per camera and 18 for the

@@ -114,16 +114,53 @@ with 11 slew and 8 load misses and 3 early clock roots. It found six
 buffer chains of the setup repairs on setup paths and took out five (120
 buffers), the worst from -0.727 to +3.445 ns.
 
-6 Round 1 and where the run stands
-==================================
+6 Round 1
+=========
 
 Round 1 ended with setup -0.379 ns and hold +0.031 ns on the extracted
 wires after routing every signal net again, with no router violation. One
 slew and five load misses remain, four of them SRAM read-data pins with
 no stronger driver (``u_grid.bank2`` ``A_DOUT[4]`` and ``[5]``, ``bank3``
 ``A_DOUT[49]``, ``bank4`` ``A_DOUT[21]``). Its database is
-``5_2_route_eco1.odb`` (MD5 prefix ``91338f78``) in ``build_15``. Round 2
-had started and was stopped at the end of the session before it wrote
-anything. The run goes on from round 2 (the round scripts skip a round
-whose marked output exists), then the long-net stage, rounds 3 and 4,
-fill and the final stage.
+``5_2_route_eco1.odb`` (MD5 prefix ``91338f78``) in ``build_15``.
+
+7 Round 2 and the end of the run
+================================
+
+Round 2 started again in the next session (round 1 skipped itself by its
+mark). It found no early clock root and no buffer chain, sized
+``place26050`` up to ``sg13g2_buf_4`` for its load, and its setup sizing
+left the worst slack where it was:
+
+.. code-block:: text
+
+   == Round 2: before the repair
+   worst slack max -0.379
+   worst slack min 0.031
+   tns max -2.461
+   == Round 2: after setup sizing on the extracted wires
+   worst slack max -0.379
+   worst slack min 0.031
+   tns max -1.621
+
+The sizing tried all 105 violating endpoints and sized 26 cells, and the
+worst one stayed ``u_lane.u_epoch.partial[28]``. Timed on round 1's
+database and extraction at slow, that path is logic depth rather than
+wire. It starts at ``u_lane.u_epoch.recompute_step[0]`` (clock at
+2.652 ns), and its data takes 8.27 ns through 45 cells, none of them
+driving more than 0.06 pF. About 1.9 ns go to the step increment and the
+8:1 digit select of ``epoch_index`` and the rest to the 4 x 32 product.
+The capture register needs 0.327 ns of setup. Capture clock
+delay does not reach it. The outgoing paths of the product registers
+have 2.03 ns to spare and their hold at fast 0.46 ns, but their clock
+(2.63 ns on the late arrival) could move at most 0.21 ns before the
+register spread of the clock-tree targets (0.5 ns, lowest register
+2.339 ns) is exceeded.
+
+The change that loads the digits of k at the rebuild's start and shifts
+them through flops takes the increment and the select out of that path
+(specification section 8, eighth change). It went into main as
+``e8241dc``. Round 2 was stopped in its detailed route, before it wrote a
+database, and run full-16 builds that commit from synthesis
+(``runs/full-16.rst``). Run full-15 ends here. Its databases stay in
+``build_15`` and are not signed off.

@@ -190,6 +190,8 @@ full-15     3e3a30c   place      -0.177 own   -0.55 own    not run       not run
                                                                                    run    floorplan
 full-15     3e3a30c   round 1    -0.379       not read     +0.031        0         0      not read     ``full-15.rst``
                       (routed)                                                     (DRT)
+full-15     3e3a30c   round 2    -0.379       -1.621       +0.031        0         not    not read     ``full-15.rst``
+                      (stopped)  sizing       sizing                               run
 ==========  ========  =========  ===========  ===========  ============  ========  =====  ===========  ====================
 
 The overflow of place-0 and place-1 is that of a global-route trial on the

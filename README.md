@@ -27,27 +27,31 @@ divide 6, for stage balance, resets on divide's stage 5 registers, for the
 `rtl` comparison, and the lane and register-crossing repairs. Its flow adds
 a fourth repair round, the long-net repair with a load margin, and
 register copies that join their original's pins after the cloning pass.
-Run full-15 (`runs/full-15.rst`) is `make final` of `3e3a30c`, whose RTL
-and flow equal main's: its placement passes every own check and sign-off's
-early run, and the run stands after its first repair round (setup
--0.379 ns, hold +0.031 ns, no router violation), with rounds 2 to 4, the
-long-net stage and the final stage still to run.
+Run full-15 (`runs/full-15.rst`, `make final` of `3e3a30c`) passed every
+own check and sign-off's early run at placement, and was stopped in its
+second repair round: the path into the epoch-time rebuild's digit product
+(`u_lane.u_epoch.partial[28]`) held setup at -0.379 ns through that
+round's sizing, on logic depth rather than wire. `e8241dc` loads the
+digits of k into flops at the rebuild's start and shifts them, and run
+full-16 (`runs/full-16.rst`) builds main at that commit from synthesis. It
+is under way, so main has no routed figures yet.
 
 ## Targets
 
 The table below gives each target with the figures of release 1.0 (run
 full-9, its whole sign-off run at `a37a42b` unless the row says otherwise)
-and of main (run full-15 at `3e3a30c`, and the bench, coverage and mutant
-checks of `signoff run --only lock,design,bench,coverage,mutants` at
-`87949f8`, whose RTL and testbench equal main's).
+and of run full-15 (`3e3a30c`, main before the digit change of `e8241dc`;
+its bench, coverage and mutant figures are those of `signoff run --only
+lock,design,bench,coverage,mutants` at `87949f8`, whose RTL and testbench
+equal `3e3a30c`'s).
 
-| Target | Specification | Release 1.0 (full-9) | Main (full-15) |
+| Target | Specification | Release 1.0 (full-9) | Run full-15 (`3e3a30c`) |
 |---|---|---|---|
 | Sustained grid updates in 40,000 cycles | at least 20,000 | 34,348 (bench `test=workload`) | 34,349 (bench at `87949f8`) |
 | Lift latency, no contention | at most 24 cycles | 17 (bench `test=workload`) | 17 (bench at `87949f8`), and 17 for every mark of the lane run's 28-mark train |
 | Single-bank update rate | 1 per 2 cycles | 3,500 in 7,000 cycles | 3,500 in 7,000 cycles (bench at `87949f8`) |
 | Setup at slow, placed | WNS no worse than -0.44 ns | not recorded | -0.177 ns, TNS -0.55 ns (own script) |
-| Setup at slow, routed | 0 ns | met: +0.028 ns (`h_uv[22]` to `u_project.s2_partial[54]`), recovery +0.423 ns | after round 1 of 4: -0.379 ns on the extracted wires (-0.882 ns on the router's database); rounds 2 to 4 and the long-net stage have not run |
+| Setup at slow, routed | 0 ns | met: +0.028 ns (`h_uv[22]` to `u_project.s2_partial[54]`), recovery +0.423 ns | -0.379 ns on the extracted wires after round 1 (-0.882 ns on the router's database), and still -0.379 ns after round 2's sizing (`u_lane.u_epoch.partial[28]`); the run stopped there |
 | Hold, routed | 0 ns | met at slow and fast, both modes: +0.021 ns at fast (a write lane to bank4's `A_DIN[55]`) | after round 1: +0.031 ns at slow |
 | Port skew | 0.5 ns from the mean | met: core_clk 0.177 ns at slow, fabric_clk 0.016 ns | not yet routed |
 | Clock-pin slew | 150 ps at typical | 49 ps | not yet routed |
@@ -91,22 +95,16 @@ of them fails outside `signoff/pending`.
 
 Open:
 
-- A routed design of main and its whole sign-off run. Run full-15 builds
-  main's RTL (`runs/full-15.rst`). No build of the fifth to ninth RTL
+- A routed design of main and its whole sign-off run. Run full-16 builds
+  main's RTL (`runs/full-16.rst`). No build of the fifth to ninth RTL
   changes has been signed off. The last build that went through its
   repair rounds, run full-14 of the seventh change, read setup -0.104 ns
-  after its long-net stage, held by project's `s2_partial` registers,
+  after its long-net stage, held by the project's `s2_partial` registers,
   whose clock arrived 0.25 ns before their launching registers', and two
   bank capture registers hovered at their 0.60 pF load limit from one
-  routing to the next (`runs/full-14.rst`). Whether run full-15's rounds
-  close both is open.
-- The path into the rebuild's registered digit product
-  (`u_lane.u_epoch.partial[28]`) read -0.92 ns on run full-15's
-  global-route parasitics, against -0.07 ns on placement parasitics.
-  Loading the digits of k at the rebuild's start and shifting them
-  through flops would leave a 2:1 select before the product. That change
-  passed the bench in a trial outside main and was not built. Whether it
-  is needed depends on run full-15's repair rounds.
+  routing to the next (`runs/full-14.rst`). Run full-15 read
+  `u_project.s2_partial[135]` at -0.306 ns after round 1, and four SRAM
+  read-data pins over their load limit.
 - The bench writes EPOCH_BASE and EPOCH_PERIOD only in epoch 1, so the
   rebuild is exercised with k = 1 alone and its higher digits are not
   checked by any run. Reaching an epoch of 16 or more takes 16 scans
