@@ -2459,6 +2459,8 @@ module bev_fusion_tb;
     wait_epoch(32'(epoch + 1), what);
   endtask
 
+  int reenable_offset = 0;
+
   task automatic reenable_test();
     int          first_served;
     bit          served;
@@ -2486,6 +2488,7 @@ module bev_fusion_tb;
       if (served) first_served = offset;
     end
     $display("re-enabled camera: header served from offset %0d", first_served);
+    reenable_offset = first_served;
     if (first_served < 1) begin
       fail($sformatf("the sweep did not cross the enable edge: first served at offset %0d", first_served));
       return;
@@ -2688,6 +2691,191 @@ module bev_fusion_tb;
     if (expect_q.size() != 0) fail($sformatf("%0d records of the train missing", expect_q.size()));
   endtask
 
+  // --------------------------------------------------------------------------
+  // Epoch time rebuilt at a two-digit index
+  // --------------------------------------------------------------------------
+
+  // Camera 0 alone runs a chain of epochs with one-pixel frames queued back
+  // to back, so each next header waits as a later one and closes its epoch.
+  // At k = 0x11, 0x13, 0x15 and 0x1F every camera is disabled, epoch
+  // registers are written, and four cameras send headers at the limits of
+  // the rebuilt E(k). The periods are odd, so that h and P - h differ, and
+  // below 2^32 / 3, so that a header two periods ahead is still later.
+  localparam logic [31:0] CHAIN_BASE   = 32'hC3A5_96E1;
+  localparam logic [31:0] CHAIN_PERIOD = 32'h2F3A_91C7;
+  localparam logic [31:0] BASE_11      = 32'h8E1D_5A3B;
+  localparam logic [31:0] PERIOD_11    = 32'h4B3D_2E19;
+  localparam logic [31:0] PERIOD_13    = 32'h1D6F_A4C5;
+  localparam logic [31:0] BASE_15      = 32'h5F20_C7D9;
+  localparam logic [31:0] BASE_1F      = 32'h2A4F_E38D;
+  localparam logic [31:0] PERIOD_1F    = 32'h3C8B_1F57;
+  localparam int          REBUILD_ROW  = 40;
+
+  logic [31:0] model_base     = '0;
+  logic [31:0] model_period   = '0;
+  int unsigned model_discards = 0;
+  int unsigned model_updates  = 0;
+
+  function automatic logic [31:0] epoch_time(input int index);
+    return model_base + 32'(index) * model_period;
+  endfunction
+
+  function automatic logic [31:0] half_period();
+    return 32'($signed(model_period) >>> 1);
+  endfunction
+
+  function automatic int rebuild_column(input int camera);
+    return 30 + 10 * camera;
+  endfunction
+
+  function automatic logic [63:0] rebuild_cell(input int camera, input logic [7:0] conf);
+    return cell_record(rebuild_column(camera), REBUILD_ROW, conf, 4'(camera + 2), 4'(1 << camera));
+  endfunction
+
+  function automatic logic [33:0] rebuild_pixel(input int camera, input logic [7:0] conf);
+    return pixel_beat(4'(camera + 2), conf, 10'd0, 10'd0, 1'b1);
+  endfunction
+
+  // Epoch k: camera 0 late by one, cameras 1 and 2 current at either limit,
+  // camera 3 later at its limit. Each camera's next header is later in
+  // epoch k and current in epoch k + 1, where every camera has one object.
+  // The enable takes effect just before the headers arrive, at the offset
+  // that the re-enable sweep found.
+  task automatic rebuild_point(input int index, input bit base_written, input logic [31:0] base,
+                               input bit period_written, input logic [31:0] period);
+    timed_beat_t beats [$];
+    logic [31:0] now;
+    logic [31:0] next;
+    logic [31:0] half;
+    logic [31:0] data;
+    int          status;
+    logic [1:0]  resp;
+    int unsigned records;
+    string       what;
+    what = $sformatf("rebuild at k = 0x%0h", index);
+    context_name = what;
+    records = records_received;
+
+    // epoch registers with every camera disabled
+    reg_write(REG_CAM_ENABLE, 32'h0, OKAY);
+    if (base_written) begin
+      reg_write(REG_EPOCH_BASE, base, OKAY);
+      model_base = base;
+    end
+    if (period_written) begin
+      reg_write(REG_EPOCH_PERIOD, period, OKAY);
+      model_period = period;
+    end
+    reg_check(REG_EPOCH_INDEX, 32'(index), OKAY);
+    now  = epoch_time(index);
+    half = half_period();
+    next = now + model_period;
+    $display("%s: E(k) %h, P %h, h %h", what, now, model_period, half);
+
+    expect_q.push_back(discard_header(now, 2));
+    expect_q.push_back(rebuild_cell(1, 8'd41));
+    expect_q.push_back(rebuild_cell(2, 8'd42));
+    expect_q.push_back(header_record(next, 4));
+    for (int c = 0; c < 4; c++) expect_q.push_back(rebuild_cell(c, 8'(60 + c)));
+
+    beats.push_back(timed(0, 0, header_beat(now - half - 32'd1)));
+    beats.push_back(timed(1, 0, rebuild_pixel(0, 8'd40)));
+    beats.push_back(timed(2, 0, header_beat(next)));
+    beats.push_back(timed(3, 0, rebuild_pixel(0, 8'd60)));
+    beats.push_back(timed(0, 1, header_beat(now - half)));
+    beats.push_back(timed(1, 1, rebuild_pixel(1, 8'd41)));
+    beats.push_back(timed(2, 1, header_beat(next + model_period - half - 32'd1)));
+    beats.push_back(timed(3, 1, rebuild_pixel(1, 8'd61)));
+    beats.push_back(timed(0, 2, header_beat(now + model_period - half - 32'd1)));
+    beats.push_back(timed(1, 2, rebuild_pixel(2, 8'd42)));
+    beats.push_back(timed(2, 2, header_beat(next + 32'd1)));
+    beats.push_back(timed(3, 2, rebuild_pixel(2, 8'd62)));
+    beats.push_back(timed(0, 3, header_beat(now + model_period - half)));
+    beats.push_back(timed(1, 3, rebuild_pixel(3, 8'd63)));
+
+    bus_acquire();
+    fabric_step();
+    fork
+      begin
+        axi_write(REG_CAM_ENABLE, 32'hF, 4'hF);
+        status = xfer_status;
+        resp   = xfer_resp;
+      end
+      begin
+        repeat (reenable_offset) @(negedge core_clk);
+        send_timed(beats);
+      end
+    join
+    bus_release();
+    if (status != XFER_DONE || resp !== OKAY) fail("CAM_ENABLE write of F failed");
+
+    wait_packet(records + 3, {what, ", epoch k"});
+    wait_epoch(32'(index + 1), {what, ", after epoch k"});
+    wait_packet(records + 8, {what, ", epoch k + 1"});
+    wait_epoch(32'(index + 2), {what, ", after epoch k + 1"});
+    model_discards++;
+    model_updates += 6;
+    for (int c = 0; c < 4; c++) begin
+      read_value(REG_DISCARDS0 + 12'(4 * c), data);
+      if (data !== (c == 0 ? 32'(model_discards) : 32'h0)) begin
+        fail($sformatf("%s: DISCARDS%0d %0d, expected %0d", what, c, data, c == 0 ? model_discards : 0));
+      end
+    end
+  endtask
+
+  // Camera 0 alone, headers at 0, -h and P - h - 1 in turn.
+  task automatic rebuild_chain(input int first, input int count);
+    logic [31:0] half;
+    logic [31:0] offset;
+    int unsigned records;
+    int          index;
+    context_name = $sformatf("chain from k = 0x%0h", first);
+    reg_write(REG_CAM_ENABLE, 32'h1, OKAY);
+    half    = half_period();
+    records = records_received;
+    for (int n = 0; n < count; n++) begin
+      index = first + n;
+      case (index % 3)
+        0:       offset = 32'd0;
+        1:       offset = -half;
+        default: offset = model_period - half - 32'd1;
+      endcase
+      expect_q.push_back(header_record(epoch_time(index), 1));
+      expect_q.push_back(rebuild_cell(0, 8'(20 + index)));
+      cam_queue[0].push_back(header_beat(epoch_time(index) + offset));
+      cam_queue[0].push_back(rebuild_pixel(0, 8'(20 + index)));
+    end
+    for (int n = 0; n < count; n++) begin
+      wait_packet(records + 2 * (n + 1), $sformatf("chain epoch 0x%0h", first + n));
+    end
+    wait_epoch(32'(first + count), "after the chain");
+    model_updates += count;
+  endtask
+
+  task automatic rebuild_test();
+    lane_start("epoch time rebuilt at a two-digit index");
+    for (int c = 0; c < 4; c++) point_camera(c, rebuild_column(c), REBUILD_ROW, 0);
+    reg_write(REG_EPOCH_BASE, CHAIN_BASE, OKAY);
+    reg_write(REG_EPOCH_PERIOD, CHAIN_PERIOD, OKAY);
+    model_base     = CHAIN_BASE;
+    model_period   = CHAIN_PERIOD;
+    model_discards = 0;
+    model_updates  = 0;
+
+    rebuild_chain(0, 'h11);
+    rebuild_point('h11, 1'b1, BASE_11, 1'b1, PERIOD_11);
+    rebuild_point('h13, 1'b0, 32'h0, 1'b1, PERIOD_13);
+    rebuild_point('h15, 1'b1, BASE_15, 1'b0, 32'h0);
+    rebuild_chain('h17, 'h1F - 'h17);
+    rebuild_point('h1F, 1'b1, BASE_1F, 1'b1, PERIOD_1F);
+
+    reg_check(REG_EPOCH_BASE, model_base, OKAY);
+    reg_check(REG_EPOCH_PERIOD, model_period, OKAY);
+    reg_check(REG_UPDATES, 32'(model_updates), OKAY);
+    reg_check(REG_DROPS, 32'h0, OKAY);
+    if (expect_q.size() != 0) fail($sformatf("%0d records of the rebuild test missing", expect_q.size()));
+  endtask
+
   task automatic lane_test();
     headers_together_test();
     three_cameras_test();
@@ -2695,6 +2883,7 @@ module bev_fusion_tb;
     reenable_test();
     next_frame_test();
     mark_train_test();
+    rebuild_test();
   endtask
 
   // ==========================================================================
