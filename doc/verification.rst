@@ -71,7 +71,8 @@ Run                                           Checks
                                               section 6, and ``csr_rdata`` outside a response (below)
 ``test=lane``                                 headers of several cameras at the lane together, a camera
                                               enabled again after all were disabled, LIFT_LATENCY with
-                                              the next frame ending at the port first (below)
+                                              the next frame ending at the port first, the epoch time
+                                              rebuilt at k = 0x11 to 0x1F (below)
 ``test=acknowledge``                          a core reset just before and after each core edge of a
                                               write and a read, and the slave alone against a core-side
                                               model (below)
@@ -187,6 +188,19 @@ Frame-end marks in a row               Cameras 0 to 3 each send a current one-pi
                                        epoch's header and pixel, which wait through the close and the
                                        scan. The second of them is sent 256 cycles earlier against its
                                        close. LIFT_LATENCY must read 255 after each has retired.
+Epoch time rebuilt at k = 0x11 to      Camera 0 alone closes epochs 0 to 0x10 and 0x17 to 0x1E with
+0x1F                                   one-pixel frames queued back to back, headers at 0, -h and
+                                       P - h - 1 in turn. At k = 0x11, 0x13, 0x15 and 0x1F every
+                                       camera is disabled and both epoch registers, EPOCH_PERIOD
+                                       alone, EPOCH_BASE alone and both again are written. The
+                                       periods are odd and large enough for k x P to wrap. The four
+                                       cameras are then enabled at the edge that the re-enable sweep
+                                       found, with headers at -h - 1, -h, P - h - 1 and P - h
+                                       against the new E(k). EPOCH_INDEX must read k after the
+                                       writes. Epoch k must carry the two current frames with the
+                                       discard flag and epoch k + 1 all four frames, every header
+                                       record must hold the epoch time of the specification, and
+                                       only DISCARDS0 may count, once for each late frame.
 Core reset at the acknowledge          The core reset falls 0.2 ns before and after each core edge
                                        from the accepting fabric edge until after the response.
                                        A read must end with SLVERR or the register's old value, a
@@ -200,6 +214,10 @@ Slave alone                            A second ``axil_slave`` faces a model of 
                                        read must end with SLVERR or the old value. Without a reset,
                                        both must end OKAY.
 =====================================  ================================================================
+
+The rebuild check was seen to fail on a copy of the testbench that writes
+EPOCH_PERIOD 2 higher at k = 0x11 than it expects. The header record of epoch
+0x11 then carried 0x8D2D6A06 in place of 0x8D2D69E4, which is 17 x 2 higher.
 
 The whole block is simulated without delays, so a core reset clears every
 crossing register at once, and the race between the reset and the
