@@ -43,3 +43,40 @@ Check                 Result on ``3_place.odb``
 ``fanout``            3,078 lift registers at or below 32 loads, worst 29
                       (``u_lane.flight_read[0]_reg_clone1_2``)
 ====================  ===============================================================
+
+3 Clock tree and routing
+========================
+
+The clock tree took 11 minutes. It gave 29 early roots one buffer each,
+and the region means on placement parasitics were 2.644 ns (south),
+2.678 ns (north) and 2.680 ns (west), with ``fabric_clk`` padded to the
+same 2.667 ns as ``core_clk``. Its setup repair ended at +0.02 ns and its
+hold repair at +0.05 ns on placement parasitics. Read again afterwards,
+``u_align.s1_dt[2]`` stood at -0.879 ns behind 44 ``sg13g2_buf_1`` in
+series, a chain of the setup repair's rebuffering that the repair rounds
+take out (round 1 below). On the same parasitics the path into the digit
+product, now from ``epoch_index[28]`` through the 2:1 digit select to
+``u_lane.u_epoch.partial[31]``, had +0.065 ns.
+
+The global route took 23 minutes, 9 of them in its setup repair, and
+ended at setup -0.45 ns (TNS -8.82 ns) and hold +0.05 ns on global-route
+parasitics, with no overflow (Metal2 64.7%, Metal3 62.3%, Metal4 25.3%,
+Metal5 33.4%, 5,463,712 um) and no clock net detoured. The detailed route
+took 30 minutes at 12 threads and ended with no violation and no antenna
+violation (4,232,377 um, 462,057 vias). The MD5 checksums begin
+``89b95176`` (``4_cts.odb``), ``1ea970ba`` (``5_1_grt.odb``) and
+``171520e0`` (the router's database, ``5_2_route_before_eco.odb``).
+
+On the extracted wires of the router's database the digit product's
+paths hold +0.47 ns (``partial[31]``), where run full-15's
+``partial[28]`` still read -0.379 ns after its first round, so the digit
+shift closes that path. The worst paths are now the project's last stage (``p_high[26]``,
+-1.14 ns) and the enables of the label unit's clock gates (about
+-1.0 ns), which the rounds size, with 27 slew and 17 load misses for the
+long-net stage.
+
+A second change was tried at placement before these figures were read.
+It formed the digit product by two levels of 3:2 compressors and a
+parallel-prefix carry, and the product's paths then held 1.00 ns at
+placement with ideal clocks. Synthesis mapped its carry back to a chain
+of about 25 gates. It was not needed and was not built.
