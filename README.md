@@ -33,43 +33,44 @@ second repair round: the path into the epoch-time rebuild's digit product
 (`u_lane.u_epoch.partial[28]`) held setup at -0.379 ns through that
 round's sizing, on logic depth rather than wire. `e8241dc` loads the
 digits of k into flops at the rebuild's start and shifts them, and run
-full-16 (`runs/full-16.rst`) builds main at that commit from synthesis. It
-is under way, so main has no routed figures yet.
+full-16 (`runs/full-16.rst`) builds main at that commit from synthesis.
+On its router's database the digit product's paths hold +0.47 ns. The
+run is in its repair rounds, so main has no signed-off figures yet.
 
 ## Targets
 
 The table below gives each target with the figures of release 1.0 (run
 full-9, its whole sign-off run at `a37a42b` unless the row says otherwise)
-and of run full-15 (`3e3a30c`, main before the digit change of `e8241dc`;
-its bench, coverage and mutant figures are those of `signoff run --only
-lock,design,bench,coverage,mutants` at `87949f8`, whose RTL and testbench
-equal `3e3a30c`'s).
+and of main (run full-16 of `e8241dc`, whose RTL and flow equal main's,
+and the bench, coverage and mutant checks of `signoff run --only
+lock,design,bench,coverage,mutants` at `5e88004`, whose RTL and testbench
+equal main's). Run full-15's figures are in `runs/full-15.rst`.
 
-| Target | Specification | Release 1.0 (full-9) | Run full-15 (`3e3a30c`) |
+| Target | Specification | Release 1.0 (full-9) | Main (run full-16, `e8241dc`) |
 |---|---|---|---|
-| Sustained grid updates in 40,000 cycles | at least 20,000 | 34,348 (bench `test=workload`) | 34,349 (bench at `87949f8`) |
-| Lift latency, no contention | at most 24 cycles | 17 (bench `test=workload`) | 17 (bench at `87949f8`), and 17 for every mark of the lane run's 28-mark train |
-| Single-bank update rate | 1 per 2 cycles | 3,500 in 7,000 cycles | 3,500 in 7,000 cycles (bench at `87949f8`) |
-| Setup at slow, placed | WNS no worse than -0.44 ns | not recorded | -0.177 ns, TNS -0.55 ns (own script) |
-| Setup at slow, routed | 0 ns | met: +0.028 ns (`h_uv[22]` to `u_project.s2_partial[54]`), recovery +0.423 ns | -0.379 ns on the extracted wires after round 1 (-0.882 ns on the router's database), and still -0.379 ns after round 2's sizing (`u_lane.u_epoch.partial[28]`); the run stopped there |
-| Hold, routed | 0 ns | met at slow and fast, both modes: +0.021 ns at fast (a write lane to bank4's `A_DIN[55]`) | after round 1: +0.031 ns at slow |
-| Port skew | 0.5 ns from the mean | met: core_clk 0.177 ns at slow, fabric_clk 0.016 ns | not yet routed |
-| Clock-pin slew | 150 ps at typical | 49 ps | not yet routed |
-| Slew, capacitance and fanout limits | none over | none at slow, typical or fast, in either mode (worst slew at slow 0.527 ns of 0.595 at bank0 `A_DIN[63]`) | not yet routed |
-| Stage balance | every lift stage at least 5.22 ns after routing | routed: grid issue 4.25 ns, a project row of `signoff/pending` then (fixed by the fifth change) | placed: all 16 stages, shortest grid issue at 6.01 ns; routed not yet measured |
+| Sustained grid updates in 40,000 cycles | at least 20,000 | 34,348 (bench `test=workload`) | 34,349 (bench at `5e88004`) |
+| Lift latency, no contention | at most 24 cycles | 17 (bench `test=workload`) | 17 (bench at `5e88004`), and 17 for every mark of the lane run's 28-mark train |
+| Single-bank update rate | 1 per 2 cycles | 3,500 in 7,000 cycles | 3,500 in 7,000 cycles (bench at `5e88004`) |
+| Setup at slow, placed | WNS no worse than -0.44 ns | not recorded | -0.081 ns, TNS -0.20 ns (own script) |
+| Setup at slow, routed | 0 ns | met: +0.028 ns (`h_uv[22]` to `u_project.s2_partial[54]`), recovery +0.423 ns | router's database before the repair rounds: -1.137 ns on the extracted wires (`p_high[26]`); the rounds are under way |
+| Hold, routed | 0 ns | met at slow and fast, both modes: +0.021 ns at fast (a write lane to bank4's `A_DIN[55]`) | router's database before the rounds: -0.056 ns |
+| Port skew | 0.5 ns from the mean | met: core_clk 0.177 ns at slow, fabric_clk 0.016 ns | not yet measured on the routed design |
+| Clock-pin slew | 150 ps at typical | 49 ps | not yet measured on the routed design |
+| Slew, capacitance and fanout limits | none over | none at slow, typical or fast, in either mode (worst slew at slow 0.527 ns of 0.595 at bank0 `A_DIN[63]`) | router's database before the rounds: 27 slew and 17 load misses on the extracted wires, for the rounds and the long-net stage |
+| Stage balance | every lift stage at least 5.22 ns after routing | routed: grid issue 4.25 ns, a project row of `signoff/pending` then (fixed by the fifth change) | placed: grid read 4.90 ns, a project row of `signoff/pending` (wire-dependent: 6.09 ns in run full-15 on the same grid RTL); routed not yet measured |
 | Fanout of lift registers | at most 32 loads | routed: worst 28 | placed: worst 29 |
 | RTL against the final netlist | no difference | none in the random runs, the rest proved | not yet run |
-| Starting utilization | 52% | 51.93% | 53.67% (the outline is frozen) |
+| Starting utilization | 52% | 51.93% | 54.33% (the outline is frozen) |
 | Outline | about 1.6:1, die at most 2,894,110 um2 | 1.601:1, die 2,144.64 x 1,349.46 um (2,894,110 um2) | the same outline |
-| Cells | about 33,000 (ceiling 66,000) | 46,654 cells in the synthesized netlist, 7,080 registers in the final netlist, CAM_FIFO_DEPTH 4 | 48,557 cells in the synthesized netlist, CAM_FIFO_DEPTH 4 |
-| Scan | 8 chains of nearly equal length | 878 to 880 flops each, 7,033 scan flops, 3 lockup latches, shift simulated on the final netlist | placed: 919 flops each, 7,352 scan flops, 2 lockup latches |
-| Clock tree | register insertion 3.0 ns, spread 0.5 ns, fabric_clk within 0.25 ns, SRAM lead 0.1 to 0.5 ns | 2.692 ns, 0.383 ns, +0.039 ns, 0.332 to 0.485 ns, all met (`clock_tree.tcl`) | not yet routed |
-| Routing | Metal2 to Metal5, no violation | 0 router violations, 0 opens, 0 shorts, 0 antenna violations, no global-route overflow, 4,029,710 um of wire | router's database before the repair rounds: 0 router violations, 0 antenna violations, no global-route overflow, 4,059,818 um of wire |
+| Cells | about 33,000 (ceiling 66,000) | 46,654 cells in the synthesized netlist, 7,080 registers in the final netlist, CAM_FIFO_DEPTH 4 | 49,035 cells in the synthesized netlist, CAM_FIFO_DEPTH 4 |
+| Scan | 8 chains of nearly equal length | 878 to 880 flops each, 7,033 scan flops, 3 lockup latches, shift simulated on the final netlist | placed: 922 or 923 flops each, 7,382 scan flops, 2 lockup latches |
+| Clock tree | register insertion 3.0 ns, spread 0.5 ns, fabric_clk within 0.25 ns, SRAM lead 0.1 to 0.5 ns | 2.692 ns, 0.383 ns, +0.039 ns, 0.332 to 0.485 ns, all met (`clock_tree.tcl`) | not yet measured on the routed design |
+| Routing | Metal2 to Metal5, no violation | 0 router violations, 0 opens, 0 shorts, 0 antenna violations, no global-route overflow, 4,029,710 um of wire | router's database before the rounds: 0 router violations, 0 antenna violations, no global-route overflow, 4,232,377 um of wire |
 | Kit DRC | no violation | 0 violations (the kit's deck, 862 rules) | not yet run |
 | Static IR drop | 3% per rail | 0.20% (2.41 mV, VSS) at most | not yet run |
 | Power, bench workload at typical | none given | 69.3 mW | not yet run |
-| Coverage, lines and branches | 90% | 99.2% and 98.3% | 99.25% and 98.59% (`87949f8`) |
-| Mutants | 26 of 30, 14 of 20 control | 29 of 30 and 18 of 20 | 28 of 30 and 18 of 20 (`87949f8`) |
+| Coverage, lines and branches | 90% | 99.2% and 98.3% | 99.25% and 98.60% (`5e88004`) |
+| Mutants | 26 of 30, 14 of 20 control | 29 of 30 and 18 of 20 | 28 of 30 and 18 of 20 (`5e88004`) |
 | Liberty views against flat timing | port slacks within 50 ps | 34.3 ps at slow, 17.3 ps at fast (1,220 port checks each), views written at `b5da756` | not yet built |
 
 ## What is closed and what is open
@@ -105,10 +106,11 @@ Open:
   routing to the next (`runs/full-14.rst`). Run full-15 read
   `u_project.s2_partial[135]` at -0.306 ns after round 1, and four SRAM
   read-data pins over their load limit.
-- The bench writes EPOCH_BASE and EPOCH_PERIOD only in epoch 1, so the
-  rebuild is exercised with k = 1 alone and its higher digits are not
-  checked by any run. Reaching an epoch of 16 or more takes 16 scans
-  (about 200,000 cycles), which the bench's time budget can hold.
+- The lane run rebuilds the epoch time at k = 0x11, 0x13, 0x15 and 0x1F,
+  so the two lowest digits of k are checked with non-zero values. The six
+  higher digit positions are exercised only with zeros, since a third
+  digit needs k of at least 0x111 (273 scans, about 3.4 M cycles), beyond
+  the bench's time budget.
 - The hand-off views and the release run for main wait for that sign-off.
 
 Two scripts of earlier layout fixes stay in `flow/` outside the build and
