@@ -80,3 +80,31 @@ It formed the digit product by two levels of 3:2 compressors and a
 parallel-prefix carry, and the product's paths then held 1.00 ns at
 placement with ideal clocks. Synthesis mapped its carry back to a chain
 of about 25 gates. It was not needed and was not built.
+
+4 Round 1
+=========
+
+On the extracted wires of the router's database round 1 read setup
+-1.137 ns (TNS -108.3 ns) and hold -0.056 ns, with 27 slew and 17 load
+misses and 2 early clock roots (3 buffers). It took out four buffer chains
+of the setup repairs (59 buffers), the 44-buffer chain to
+``u_align.s1_dt[2]`` among them (37 of its buffers, -0.227 to +0.139 ns).
+859 cells were new, resized or moved, and every signal net was routed
+again (56 router violations after the first passes, none at the end). The
+round took 33 minutes and ended, on the extracted wires after routing,
+at:
+
+.. code-block:: text
+
+   == Round 1: after the repair and routing
+   worst slack max -0.339
+   worst slack min 0.028
+   tns max -1.448
+
+Sixteen endpoints miss. The worst, ``l_line_product[24]`` (-0.339 ns),
+loses 0.84 ns in one ``sg13g2_nor4_2`` that drives 0.075 pF of wire at
+1.03 ns of slew, the kind of driver that the long-net stage buffers. The
+project's ``s2_partial[135]`` follows at -0.20 ns. Thirteen slew and seven
+load misses remain, among them bank5's ``A_ADDR[8]`` at 2.30 ns of slew,
+two ``bank_capture`` outputs at 0.74 and 0.68 pF and five SRAM read-data
+pins at 0.07 to 0.08 pF. The digit product's paths hold +0.47 ns.
