@@ -108,3 +108,25 @@ project's ``s2_partial[135]`` follows at -0.20 ns. Thirteen slew and seven
 load misses remain, among them bank5's ``A_ADDR[8]`` at 2.30 ns of slew,
 two ``bank_capture`` outputs at 0.74 and 0.68 pF and five SRAM read-data
 pins at 0.07 to 0.08 pF. The digit product's paths hold +0.47 ns.
+
+5 Round 2
+=========
+
+Round 2 found no early clock root and no buffer chain, and its setup
+sizing left the worst slack at -0.339 ns: ``l_line_product[24]``'s
+``sg13g2_nor4_2`` has no stronger variant. Slew and load repair and the
+reroute left the same thirteen slew and seven load misses, since
+``repair_design`` buffers them on a Steiner estimate of each net, and the
+round ended at:
+
+.. code-block:: text
+
+   == Round 2: after the repair and routing
+   worst slack max -0.451
+   worst slack min 0.034
+   tns max -2.117
+
+with no router violation. Thirteen endpoints miss: ``l_line_product[24]``
+at -0.45 ns, the project's ``s2_partial[133]`` to ``[135]`` and
+``p_high[24]`` to ``[26]`` at -0.10 to -0.24 ns, and two more lane line
+products.
