@@ -29,8 +29,10 @@ route: cts
 # leaves a round alone that it has run on the same database already, and
 # writes a round with nothing to repair unchanged), with the long-net
 # repair (long_nets.tcl, marked the same way) between the second and the
-# third, then fill, the final stage and the GDS. Each of them routes every
-# signal net again on the kept guides, at 12 threads.
+# third, then the detour repair (detours.tcl, marked the same way), fill,
+# the final stage and the GDS. The rounds and the long-net repair route
+# every signal net again on the kept guides, and the detour repair only the
+# nets that it changes, at 12 threads.
 LOGS = $(WORK_HOME)/logs/ihp-sg13g2/bev_fusion/base
 final eco: route
 	for round in 1 2; do \
@@ -46,6 +48,9 @@ final eco: route
 	        2>&1 | tee $(LOGS)/5_2_route_eco$$round.log; \
 	    test $${PIPESTATUS[0]} -eq 0 || exit 1; \
 	done
+	RESULTS=$(RESULTS_DIR) openroad -exit -no_init -threads 12 $(CURDIR)/detours.tcl \
+	    2>&1 | tee $(LOGS)/5_2_route_detours.log; \
+	    test $${PIPESTATUS[0]} -eq 0
 	$(ORFS) NUM_CORES=8 do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
 
 # The final stage without the repair round (runs full-2 to full-5)
