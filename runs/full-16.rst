@@ -130,3 +130,67 @@ with no router violation. Thirteen endpoints miss: ``l_line_product[24]``
 at -0.45 ns, the project's ``s2_partial[133]`` to ``[135]`` and
 ``p_high[24]`` to ``[26]`` at -0.10 to -0.24 ns, and two more lane line
 products.
+
+6 Long nets
+===========
+
+The long-net stage found 15 slew and 17 load misses (with 10% more wire
+capacitance at slow) and 85 drivers of nets longer than 200 um on paths
+within 0.15 ns of setup. It inserted 24 buffers and sized up 4 drivers for
+slew and load, and inserted 35 buffers and sized up 30 drivers for setup,
+a buffer beside ``l_line_product[24]``'s ``_42504_`` among them. Hold
+repair found nothing in either mode. Routing every net again left no
+router violation and no antenna violation, and the stage ended at:
+
+.. code-block:: text
+
+   == Long nets: after the repair and routing
+   worst slack max -0.257
+   worst slack min 0.030
+   tns max -1.056
+
+with no load miss and one slew miss. ``_81584_`` (an
+``sg13g2_a221oi_1`` beside bank4's west edge) drives one
+``sg13g2_nand2_1`` 75 um north through 0.146 pF at 2.90 ns of slew,
+against its limit of 2.51 ns. Its global-route guide runs 300 um west on
+Metal3, north on Metal4 and back east on Metal5, round a crowded column,
+and every round kept that guide, because the net never changed. The
+long-net stage does not group loads within 150 um of their driver.
+
+7 Round 3
+=========
+
+Round 3 found no early clock root, no buffer chain and no load miss. Its
+setup sizing (17 cells) moved the worst slack from -0.257 to -0.256 ns
+and the slack after its slew, load and hold repair read -0.249 ns. 186
+cells were new, resized or moved, every signal net was routed again, and
+one antenna pass repaired four nets. It ended with no router violation at:
+
+.. code-block:: text
+
+   == Round 3: after the repair and routing
+   worst slack max -0.300
+   worst slack min 0.033
+   tns max -1.201
+
+The worst endpoint is ``u_project.s2_partial[135]``. Its path loses
+0.67 ns in ``_51526_``, an ``sg13g2_xnor2_1`` that drives a net of 197 um
+(0.054 pF) to an ``sg13g2_buf_8``, just under the long-net stage's 200 um,
+and its capture clock comes 0.27 ns before its launch clock on the
+derated arrivals. The slew miss of ``_81584_`` remains at 2.87 ns.
+
+8 Round 4 and the detour stage
+==============================
+
+Round 4's setup sizing moved the worst slack from -0.300 to -0.299 ns
+(7 cells). The rounds can only size, and neither ``_51526_`` nor
+``_81584_`` has a stronger variant. The run's ``make`` was stopped during
+round 3, so that a new stage (``flow/detours.tcl``, ``2285a70``) could
+run between round 4 and fill. The stage buffers a driver over its slew or
+load limit whose loads lie within 150 um when its routed wire spans over
+three times their half perimeter, and treats the drivers of nets between
+150 and 200 um on paths within 0.15 ns of setup as the long-net stage
+treats longer ones. A dry run on round 3's database found ``_39946_`` (the
+net of ``_81584_``, a wire spanning 386 um for a half perimeter of 79 um)
+and 26 drivers, ``_51526_`` among them. The flow's ``make final`` runs the
+stage since ``2285a70``.

@@ -89,8 +89,9 @@ capture registers), `scan_en` held at 0 for the timing repairs with the
 shift mode's hold repaired in a pass of its own, routing without
 `-allow_congestion`, antenna repair, four repair rounds on the routed and
 extracted database (`flow/eco.tcl`) with the long-net repair between the
-second and the third (`flow/long_nets.tcl`), all run by `make final`, and
-fill without decap. `make signoff` runs that flow, the own checks of the
+second and the third (`flow/long_nets.tcl`) and the repair of detoured and
+mid-length nets after the fourth (`flow/detours.tcl`), all run by `make
+final`, and fill without decap. `make signoff` runs that flow, the own checks of the
 placed and the routed design and the whole sign-off run, and fails if any
 of them fails outside `signoff/pending`.
 
@@ -141,7 +142,7 @@ are the kit's.
 | `make cases` | regenerate `tests/cases/` from the reference model |
 | `make bench` | `signoff run signoff/bev_fusion.toml --only lock,design,bench` |
 | `make place` | synthesis, floorplan and placement in `build/flow` |
-| `make final` | the clock tree, routing, up to four repair rounds on the routed database (`flow/eco.tcl`; a round with nothing to repair writes its start database unchanged) with the long-net repair between rounds 2 and 3 (`flow/long_nets.tcl`), fill and GDS; `make -C flow final-noeco` stops short of the rounds |
+| `make final` | the clock tree, routing, up to four repair rounds on the routed database (`flow/eco.tcl`; a round with nothing to repair writes its start database unchanged) with the long-net repair between rounds 2 and 3 (`flow/long_nets.tcl`) and the detour repair after round 4 (`flow/detours.tcl`), fill and GDS; `make -C flow final-noeco` stops short of the rounds |
 | `make signoff` | the whole flow, the own checks of the placed and routed design (`flow-checks`, `final-checks`) and the whole sign-off run; fails if any of them fails outside `signoff/pending` |
 | `make handoff` | GDS, LEF, Liberty and SPEF at slow and fast, netlists and the integration SDC in `build/handoff`, from the routed database (`doc/handoff.rst`) |
 | `make handoff-check` | reads every view back; the Liberty check needs a sign-off run of the same database (`SIGNOFF_OUT`, default `build/signoff/bev_fusion`) |
