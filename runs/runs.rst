@@ -192,6 +192,18 @@ full-15     3e3a30c   round 1    -0.379       not read     +0.031        0      
                       (routed)                                                     (DRT)
 full-15     3e3a30c   round 2    -0.379       -1.621       +0.031        0         not    not read     ``full-15.rst``
                       (stopped)  sizing       sizing                               run
+full-16     e8241dc   place      -0.081 own   -0.20 own    not run       not run   not    897,085      ``full-16.rst``
+                                                                                   run    floorplan
+full-16     e8241dc   grt        -0.45 flow   -8.82 flow   +0.05 flow    0         not    5,463,712    ``full-16.rst``
+                                                                                   run    um wire
+full-16     e8241dc   round 1    -0.339       -1.448       +0.028        0         0      not read     ``full-16.rst``
+                                                                                   (DRT)
+full-16     e8241dc   round 2    -0.451       -2.117       +0.034        0         0      not read     ``full-16.rst``
+                                                                                   (DRT)
+full-16     e8241dc   long nets  -0.257       -1.056       +0.030        0         0      not read     ``full-16.rst``
+                                                                                   (DRT)
+full-16     e8241dc   round 3    -0.300       -1.201       +0.033        0         0      not read     ``full-16.rst``
+                                                                                   (DRT)
 ==========  ========  =========  ===========  ===========  ============  ========  =====  ===========  ====================
 
 The overflow of place-0 and place-1 is that of a global-route trial on the
