@@ -15,11 +15,11 @@
 # slew or load limit on the extracted wires, whose loads all lie within
 # 150 um of it and whose routed wire spans a box over three times its pins'
 # half perimeter and 200 um larger, gets an sg13g2_buf_8 beside it that
-# takes all its loads. The drivers of nets between 150 and 200 um on paths
-# within the setup margin are treated as the long-net stage treats longer
-# ones (below). Only new and resized cells move. The database carries a
-# mark (this script's checksum and the round's mark), and one with nothing
-# to repair is written unchanged under it.
+# takes all its loads. The drivers of nets over 150 um, or with over 200 um
+# of wire, on paths within the setup margin are treated as the long-net
+# stage treats longer ones (below). Only new and resized cells move. The
+# database carries a mark (this script's checksum and the round's mark),
+# and one with nothing to repair is written unchanged under it.
 
 set root    [file normalize [file join [file dirname [info script]] ..]]
 set results $::env(RESULTS)
@@ -41,27 +41,60 @@ foreach macro $macros {
 if {![file exists $routed]} {
     utl::error FLW 900 "No routed database $routed"
 }
-read_db $routed
-set block [ord::get_db_block]
 
 # ----------------------------------------------------------------------------
 # Marks
 # ----------------------------------------------------------------------------
 
-proc string_property {name} {
-    set property [odb::dbStringProperty_find [ord::get_db_block] $name]
-    return [expr {$property eq "NULL" ? "none" : [$property getValue]}]
+# The stage keeps its start database, round 4's, as 5_2_route_eco4.odb and
+# writes 5_2_route.odb. Once it has run, a changed script starts again from
+# that copy.
+set kept $results/5_2_route_eco4.odb
+proc properties_of {odb} {
+    set probe $::results/detours_mark.tcl
+    set handle [open $probe w]
+    puts $handle "read_db $odb"
+    puts $handle {set p [odb::dbIntProperty_find [ord::get_db_block] eco_round]}
+    puts $handle {puts "PROPERTY eco_round [expr {$p eq {NULL} ? 0 : [$p getValue]}]"}
+    foreach name {eco_script detour_script} {
+        puts $handle "set p \[odb::dbStringProperty_find \[ord::get_db_block\] $name\]"
+        puts $handle "puts \"PROPERTY $name \[expr {\$p eq {NULL} ? {none} : \[\$p getValue\]}\]\""
+    }
+    close $handle
+    set text [exec openroad -exit -no_init $probe 2>@1]
+    set found {}
+    foreach name {eco_round eco_script detour_script} {
+        if {![regexp "PROPERTY $name (\\S+)" $text -> value]} {
+            utl::error FLW 900 "Could not read the marks of $odb"
+        }
+        dict set found $name $value
+    }
+    return $found
 }
-set round [odb::dbIntProperty_find $block eco_round]
-set round [expr {$round eq "NULL" ? 0 : [$round getValue]}]
-if {$round != 4 && !$dry} {
-    utl::error FLW 901 "$routed is round $round's database, not round 4's: run flow/eco.tcl rounds 1 to 4 first"
-}
-set mark [lindex [exec md5sum << "$script [string_property eco_script]"] 0]
-if {[string_property detour_script] eq $mark} {
+set marks [properties_of $routed]
+set mark  [lindex [exec md5sum << "$script [dict get $marks eco_script]"] 0]
+if {[dict get $marks detour_script] eq $mark} {
     utl::info FLW 902 "Detours were repaired on this database by this script already"
     exit
 }
+if {[dict get $marks detour_script] eq "none"} {
+    if {[dict get $marks eco_round] != 4 && !$dry} {
+        utl::error FLW 901 "$routed is round [dict get $marks eco_round]'s database, not round 4's: run flow/eco.tcl rounds 1 to 4 first"
+    }
+    if {!$dry} {
+        file copy -force $routed $kept
+    }
+    set start $routed
+} else {
+    if {![file exists $kept] ||
+        [dict get [properties_of $kept] eco_script] ne [dict get $marks eco_script]} {
+        utl::error FLW 901 "$routed carries an older detour repair, and round 4's database $kept is missing or not its start"
+    }
+    set start $kept
+}
+read_db $start
+set block [ord::get_db_block]
+
 proc write_marked {} {
     set block [ord::get_db_block]
     set property [odb::dbStringProperty_find $block detour_script]
@@ -200,6 +233,27 @@ proc wire_span {net} {
     expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) +
           ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}
 }
+# Length of a net's routed wire, from its path segments
+proc wire_length {net} {
+    set decoder [odb::dbWireDecoder]
+    $decoder begin [$net getWire]
+    set length 0
+    set last   {}
+    while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        if {$opcode == $odb::dbWireDecoder_POINT || $opcode == $odb::dbWireDecoder_POINT_EXT} {
+            lassign [$decoder getPoint] x y
+            if {[llength $last] == 2} {
+                lassign $last lx ly
+                incr length [expr {abs($x - $lx) + abs($y - $ly)}]
+            }
+            set last [list $x $y]
+        } elseif {$opcode in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION \
+                                  $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]} {
+            set last {}
+        }
+    }
+    return $length
+}
 proc center {iterm} {
     set box [$iterm getBBox]
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -246,17 +300,20 @@ foreach name [lsort -unique $pins] {
 }
 utl::info FLW 907 "[llength [lsort -unique $pins]] pins over a limit, [dict size $detoured] detoured nets among their nets"
 
-# Drivers of nets between 150 and 200 um (half perimeter) on the paths
-# within the rounds' setup margin. The long-net stage takes such drivers
-# from 200 um up, and the rounds only size cells: in run full-16,
-# _51526_, an sg13g2_xnor2_1 into u_project.s2_partial[135], drove a net of
-# 197 um through 0.054 pF (0.67 ns), and the path held -0.30 ns through
-# rounds 3 and 4. A buffer or inverter below the strongest but one is made
-# sg13g2_buf_8 or sg13g2_inv_8, any other driver gets an sg13g2_buf_8
-# beside it for all its loads. The drivers are read into names first.
+# Drivers of nets over 150 um (half perimeter) or with over 200 um of
+# routed wire on the paths within the rounds' setup margin. The long-net
+# stage takes drivers of nets from 200 um up before round 3, and the rounds
+# only size cells: in run full-16, _51526_, an sg13g2_xnor2_1 into
+# u_project.s2_partial[135], drove a net of 197 um through 0.054 pF
+# (0.67 ns), and the path held -0.30 ns through rounds 3 and 4; after a
+# buffer beside it the path to s2_partial[134] still lost 0.65 ns in
+# _51586_, an sg13g2_xor2_1 driving 0.056 pF over a shorter span. A buffer
+# or inverter below the strongest but one is made sg13g2_buf_8 or
+# sg13g2_inv_8, any other driver gets an sg13g2_buf_8 beside it for all its
+# loads. The drivers are read into names first.
 set setup_margin 0.15
 set mid_hpwl     150.0
-set long_hpwl    200.0
+set mid_wire     200.0
 set strong {
     sg13g2_buf_1 sg13g2_buf_8  sg13g2_buf_2 sg13g2_buf_8  sg13g2_buf_4 sg13g2_buf_8
     sg13g2_inv_1 sg13g2_inv_8  sg13g2_inv_2 sg13g2_inv_8  sg13g2_inv_4 sg13g2_inv_8
@@ -279,7 +336,8 @@ foreach net [$block getNets] {
     if {$driver eq "" || [llength $xs] < 2 || [llength [$net getBTerms]] > 0} continue
     set hpwl [expr {(([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) +
                      ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])) / double($dbu)}]
-    if {$hpwl <= $mid_hpwl || $hpwl > $long_hpwl} continue
+    if {$hpwl <= $mid_hpwl &&
+        ([$net getWire] eq "NULL" || [wire_length $net] / double($dbu) <= $mid_wire)} continue
     set name "[[$driver getInst] getName]/[[$driver getMTerm] getName]"
     set pin  [get_pins -quiet $name]
     if {[llength $pin] != 1} {
@@ -296,8 +354,8 @@ foreach net [$block getNets] {
                                [[[$driver getInst] getMaster] getName] [$net getName] $hpwl $slack]
     }
 }
-utl::info FLW 912 [format "%d drivers of nets between %.0f and %.0f um within %.2f ns of setup" \
-                       [dict size $setup_drivers] $mid_hpwl $long_hpwl $setup_margin]
+utl::info FLW 912 [format "%d drivers of nets over %.0f um or with over %.0f um of wire within %.2f ns of setup" \
+                       [dict size $setup_drivers] $mid_hpwl $mid_wire $setup_margin]
 
 if {$dry} {
     utl::info FLW 908 "DETOURS_DRY set: the stage stops before any change"
