@@ -59,6 +59,10 @@ proc is_repeater {master} {
 
 # Every leaf input pin and output port counts once. Clock pins and clock
 # nets are left out, and a clock-gate enable counts as an ordinary load.
+# Antenna diodes are no logic load and are left out too: in run full-16 the
+# router's antenna repair put 14 on the buffer tree of
+# u_project.g_stage[1].u_gate.en, which then read 42 loads for 27 clock-gate
+# copies and one register.
 proc leaf_loads {net} {
     if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} {
         return 0
@@ -69,6 +73,9 @@ proc leaf_loads {net} {
             continue
         }
         set inst [$iterm getInst]
+        if {[[$inst getMaster] getType] eq "CORE_ANTENNACELL"} {
+            continue
+        }
         if {[is_repeater [$inst getMaster]]} {
             foreach output [$inst getITerms] {
                 if {[$output isOutputSignal]} {
