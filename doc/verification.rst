@@ -568,7 +568,8 @@ Script                     Checks                                           Seen
                            ending at the banks' request and write pins,     full-2's placed database, whose grid read
                            measured with ideal clocks                       held 2.86 ns
 ``fanout.tcl``             no lift register above 32 loads through          the placed database before cloning
-                           buffers and inverters                            (45 registers over)
+                           buffers and inverters, antenna diodes left       (45 registers over); run full-16's first
+                           out                                              final database with a limit of 27 (19 over)
 ``clock_tree.tcl``         core_clk insertion delay at most 3.0 ns and      the tree as built, before the SRAM clock pins
                            spread at most 0.5 ns, fabric_clk mean within    were moved (all eight SRAMs late); run full-2's
                            0.25 ns of core_clk's, each SRAM 0.1 to 0.5 ns   placed tree with the trunks (spread 0.651 ns,
