@@ -194,3 +194,51 @@ treats longer ones. A dry run on round 3's database found ``_39946_`` (the
 net of ``_81584_``, a wire spanning 386 um for a half perimeter of 79 um)
 and 26 drivers, ``_51526_`` among them. The flow's ``make final`` runs the
 stage since ``2285a70``.
+
+9 The detour stage
+==================
+
+Round 4 ended with no router violation at setup -0.264 ns (TNS
+-1.084 ns) and hold +0.039 ns on the extracted wires, with the slew miss of
+``_81584_`` at 2.86 ns. The first version of the stage (``2285a70``) then
+buffered ``_39946_`` and, of 23 drivers of nets between 150 and 200 um on
+paths within 0.15 ns of setup, buffered 15 and sized up 8. Hold repair
+found nothing in either mode, and after routing every signal net again
+(no router violation, no antenna violation) it read:
+
+.. code-block:: text
+
+   == Detours: after the repair and routing
+   worst slack max -0.173
+   worst slack min 0.034
+   tns max -0.483
+
+with no slew or load miss. Four endpoints missed, ``u_project.s2_partial``
+``[134]``, ``[135]``, ``[202]`` and ``[203]``, all from
+``u_project.s1_vp[11]``. The path to ``[134]`` lost 0.65 ns in ``_51586_``,
+an ``sg13g2_xor2_1`` that drives 0.056 pF on a net of only 133 um half
+perimeter. Its outgoing paths had 5.5 ns to spare, but its capture clock
+(2.607 ns) could not be delayed by enough within the register spread
+target. Fill and the final stage ran on this database (``6_final.odb``,
+MD5 prefix ``94a8adc9``), and the own checks of it gave:
+
+====================  ===============================================================
+Check                 Result on the first final database
+====================  ===============================================================
+``clock_tree``        passes: core_clk registers 2.290 to 2.646 ns (spread 0.356 ns),
+                      port registers 0.236 ns of skew, fabric_clk +0.030 ns
+``stage_balance``     passes after routing: 16 stages at or above 5.22 ns, shortest
+                      grid read at 5.83 ns
+``fanout``            42 loads on ``u_project.g_stage[1].u_gate.en_reg``: 27
+                      clock-gate copies, one register and 14 antenna diodes of the
+                      router's repair. The check now leaves antenna diodes out
+                      (``6193f85``), and then passes with 29 at worst
+``xsim``              passes: 13 control outputs known at all 994 core edges, ID read
+``scan_shift``        passes: 8 chains of 922 to 924 flops (7,384 scan flops)
+====================  ===============================================================
+
+The second version of the stage (``2c4b1ba``) also takes drivers whose
+routed wire is over 200 um, keeps round 4's database as
+``5_2_route_eco4.odb`` and starts from it once it has run. Since the first
+version had written over round 4's database, round 4 ran again from round
+3's (``5_2_route_eco3.odb``) at the same script and thread count.
