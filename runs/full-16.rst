@@ -242,3 +242,60 @@ routed wire is over 200 um, keeps round 4's database as
 ``5_2_route_eco4.odb`` and starts from it once it has run. Since the first
 version had written over round 4's database, round 4 ran again from round
 3's (``5_2_route_eco3.odb``) at the same script and thread count.
+
+10 Where the run stands
+=======================
+
+Round 4 ran again from round 3's database and ended exactly as before
+(-0.264 ns, TNS -1.084 ns, hold +0.039 ns). The second version of the
+detour stage then buffered ``_39946_`` and, of 25 drivers on paths within
+0.15 ns of setup, buffered 16 (``_51526_`` and ``_51586_`` among them) and
+sized up 9. Hold repair found nothing, routing every signal net again
+left no router violation, and the stage ended at:
+
+.. code-block:: text
+
+   == Detours: after the repair and routing
+   worst slack max -0.203
+   worst slack min 0.033
+   tns max -0.525
+
+with no slew or load miss. Five endpoints miss or touch zero, all
+``u_project.s2_partial`` registers fed from ``u_project.s1_vp[11]``:
+``[134]`` -0.20 ns, ``[203]`` -0.19 ns, ``[202]`` -0.09 ns, ``[133]``
+-0.05 ns and ``[135]`` 0.00 ns. Taking the weak drivers off one path
+shows the next one of the same stage, and each routing of every net moves
+these endpoints by a few tens of picoseconds. The repairs on the routed
+design have not closed the project's stage 2. Its registers have over
+5 ns to spare on their outgoing paths, so moving part of the stage 2 logic
+into stage 3 would give the slack, but that is an RTL change and a run
+from synthesis, not made here.
+
+Fill, the final stage and the GDS ran on this database: ``6_final.odb``
+(MD5 prefix ``908a261b``), ``5_2_route.odb`` (``e9633414``) and round 4's
+copy ``5_2_route_eco4.odb`` (``85d36f81``), all in ``build_16``. The whole
+sign-off run was not started, since setup misses.
+
+``make -k final-checks`` on this final database (worktree at ``3d573e7``,
+whose flow and scripts equal ``2c4b1ba``'s with the fanout check of
+``6193f85``) passed every own check:
+
+====================  ===============================================================
+Check                 Result on ``6_final.odb`` and ``6_final.spef``
+====================  ===============================================================
+``check_floorplan``   19 items pass, 54.33% utilization at floorplan, 70.68% in the
+                      final database with fill; 8 chains of 922 to 924 flops
+``stage_balance``     16 stages at or above 5.22 ns, shortest grid read at 5.82 ns
+``fanout``            3,079 lift registers at or below 32 loads, worst 29
+``clock_tree``        core_clk registers 2.285 to 2.660 ns (spread 0.375 ns), port
+                      registers 0.233 ns of skew (core_clk) and 0.183 ns
+                      (fabric_clk), fabric_clk +0.010 ns from core_clk's mean
+``xsim``              13 control outputs known at all 994 core edges, ID read
+                      0x42560100
+``scan_shift``        8 chains, 7,384 scan flops, a 2,102-cycle pattern intact
+====================  ===============================================================
+
+The routed layout (Metal2 to TopMetal1, from ``6_final.gds``):
+
+.. image:: full-16.png
+   :width: 100%

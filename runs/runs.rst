@@ -204,6 +204,12 @@ full-16     e8241dc   long nets  -0.257       -1.056       +0.030        0      
                                                                                    (DRT)
 full-16     e8241dc   round 3    -0.300       -1.201       +0.033        0         0      not read     ``full-16.rst``
                                                                                    (DRT)
+full-16     e8241dc   round 4    -0.264       -1.084       +0.039        0         0      not read     ``full-16.rst``
+                                                                                   (DRT)
+full-16     2285a70   detours    -0.173       -0.483       +0.034        0         0      not read     ``full-16.rst``
+                      (first)                                                      (DRT)
+full-16     2c4b1ba   detours,   -0.203       -0.525       +0.033        0         0      not read     ``full-16.rst``
+                      GDS                                                          (DRT)
 ==========  ========  =========  ===========  ===========  ============  ========  =====  ===========  ====================
 
 The overflow of place-0 and place-1 is that of a global-route trial on the

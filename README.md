@@ -33,9 +33,12 @@ second repair round: the path into the epoch-time rebuild's digit product
 (`u_lane.u_epoch.partial[28]`) held setup at -0.379 ns through that
 round's sizing, on logic depth rather than wire. `e8241dc` loads the
 digits of k into flops at the rebuild's start and shifts them, and run
-full-16 (`runs/full-16.rst`) builds main at that commit from synthesis.
-On its router's database the digit product's paths hold +0.47 ns. The
-run is in its repair rounds, so main has no signed-off figures yet.
+full-16 (`runs/full-16.rst`) built main at that commit from synthesis to
+GDS, the detour stage of `2c4b1ba` included. The digit product's paths
+hold +0.47 ns on its router's database, and its final database has no
+router violation and no slew or load miss, but setup misses by
+-0.203 ns (TNS -0.525 ns) in the project's stage 2, so it was not sent to
+sign-off.
 
 ## Targets
 
@@ -97,16 +100,17 @@ of them fails outside `signoff/pending`.
 
 Open:
 
-- A routed design of main and its whole sign-off run. Run full-16 builds
-  main's RTL (`runs/full-16.rst`). No build of the fifth to ninth RTL
-  changes has been signed off. The last build that went through its
-  repair rounds, run full-14 of the seventh change, read setup -0.104 ns
-  after its long-net stage, held by the project's `s2_partial` registers,
-  whose clock arrived 0.25 ns before their launching registers', and two
-  bank capture registers hovered at their 0.60 pF load limit from one
-  routing to the next (`runs/full-14.rst`). Run full-15 read
-  `u_project.s2_partial[135]` at -0.306 ns after round 1, and four SRAM
-  read-data pins over their load limit.
+- A signed-off layout of main. No build of the fifth to ninth RTL
+  changes has been signed off. Run full-16's final database misses setup
+  by -0.203 ns at five `u_project.s2_partial` registers fed from
+  `u_project.s1_vp[11]` (project stage 2), as runs full-14 (-0.104 ns)
+  and full-15 (-0.306 ns after round 1) did. Four repair rounds, the
+  long-net stage and two versions of the detour stage each took weak
+  drivers off one path and showed the next, and each routing of every net
+  moved these endpoints by tens of picoseconds. The registers have over
+  5 ns to spare on their outgoing paths, so moving part of stage 2's logic
+  into stage 3 (an RTL change and a run from synthesis) is the fix in
+  view.
 - The lane run rebuilds the epoch time at k = 0x11, 0x13, 0x15 and 0x1F,
   so the two lowest digits of k are checked with non-zero values. The six
   higher digit positions are exercised only with zeros, since a third
