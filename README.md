@@ -44,31 +44,32 @@ sign-off.
 
 The table below gives each target with the figures of release 1.0 (run
 full-9, its whole sign-off run at `a37a42b` unless the row says otherwise)
-and of main (run full-16 of `e8241dc`, whose RTL and flow equal main's,
-and the bench, coverage and mutant checks of `signoff run --only
+and of main (run full-16 of `e8241dc` to round 4 and of `2c4b1ba` from the
+detour stage on, whose RTL and flow equal main's, and the bench, coverage
+and mutant checks of `signoff run --only
 lock,design,bench,coverage,mutants` at `5e88004`, whose RTL and testbench
 equal main's). Run full-15's figures are in `runs/full-15.rst`.
 
-| Target | Specification | Release 1.0 (full-9) | Main (run full-16, `e8241dc`) |
+| Target | Specification | Release 1.0 (full-9) | Main (run full-16) |
 |---|---|---|---|
 | Sustained grid updates in 40,000 cycles | at least 20,000 | 34,348 (bench `test=workload`) | 34,349 (bench at `5e88004`) |
 | Lift latency, no contention | at most 24 cycles | 17 (bench `test=workload`) | 17 (bench at `5e88004`), and 17 for every mark of the lane run's 28-mark train |
 | Single-bank update rate | 1 per 2 cycles | 3,500 in 7,000 cycles | 3,500 in 7,000 cycles (bench at `5e88004`) |
 | Setup at slow, placed | WNS no worse than -0.44 ns | not recorded | -0.081 ns, TNS -0.20 ns (own script) |
-| Setup at slow, routed | 0 ns | met: +0.028 ns (`h_uv[22]` to `u_project.s2_partial[54]`), recovery +0.423 ns | router's database before the repair rounds: -1.137 ns on the extracted wires (`p_high[26]`); the rounds are under way |
-| Hold, routed | 0 ns | met at slow and fast, both modes: +0.021 ns at fast (a write lane to bank4's `A_DIN[55]`) | router's database before the rounds: -0.056 ns |
-| Port skew | 0.5 ns from the mean | met: core_clk 0.177 ns at slow, fabric_clk 0.016 ns | not yet measured on the routed design |
-| Clock-pin slew | 150 ps at typical | 49 ps | not yet measured on the routed design |
-| Slew, capacitance and fanout limits | none over | none at slow, typical or fast, in either mode (worst slew at slow 0.527 ns of 0.595 at bank0 `A_DIN[63]`) | router's database before the rounds: 27 slew and 17 load misses on the extracted wires, for the rounds and the long-net stage |
-| Stage balance | every lift stage at least 5.22 ns after routing | routed: grid issue 4.25 ns, a project row of `signoff/pending` then (fixed by the fifth change) | placed: grid read 4.90 ns, a project row of `signoff/pending` (wire-dependent: 6.09 ns in run full-15 on the same grid RTL); routed not yet measured |
-| Fanout of lift registers | at most 32 loads | routed: worst 28 | placed: worst 29 |
+| Setup at slow, routed | 0 ns | met: +0.028 ns (`h_uv[22]` to `u_project.s2_partial[54]`), recovery +0.423 ns | missed: -0.203 ns, TNS -0.525 ns on the flow's extracted wires of the final database (five `u_project.s2_partial` endpoints); not sent to sign-off |
+| Hold, routed | 0 ns | met at slow and fast, both modes: +0.021 ns at fast (a write lane to bank4's `A_DIN[55]`) | +0.033 ns on the flow's extracted wires (sign-off not run) |
+| Port skew | 0.5 ns from the mean | met: core_clk 0.177 ns at slow, fabric_clk 0.016 ns | own check: core_clk 0.233 ns, fabric_clk 0.183 ns (sign-off not run) |
+| Clock-pin slew | 150 ps at typical | 49 ps | not measured (sign-off not run) |
+| Slew, capacitance and fanout limits | none over | none at slow, typical or fast, in either mode (worst slew at slow 0.527 ns of 0.595 at bank0 `A_DIN[63]`) | none over at slow on the flow's extracted wires, test inputs free (sign-off not run) |
+| Stage balance | every lift stage at least 5.22 ns after routing | routed: grid issue 4.25 ns, a project row of `signoff/pending` then (fixed by the fifth change) | routed: all 16 stages, shortest grid read at 5.82 ns; placed: grid read 4.90 ns, a project row of `signoff/pending` (wire-dependent: 6.09 ns in run full-15 on the same grid RTL) |
+| Fanout of lift registers | at most 32 loads | routed: worst 28 | routed: worst 29 (antenna diodes left out) |
 | RTL against the final netlist | no difference | none in the random runs, the rest proved | not yet run |
 | Starting utilization | 52% | 51.93% | 54.33% (the outline is frozen) |
 | Outline | about 1.6:1, die at most 2,894,110 um2 | 1.601:1, die 2,144.64 x 1,349.46 um (2,894,110 um2) | the same outline |
 | Cells | about 33,000 (ceiling 66,000) | 46,654 cells in the synthesized netlist, 7,080 registers in the final netlist, CAM_FIFO_DEPTH 4 | 49,035 cells in the synthesized netlist, CAM_FIFO_DEPTH 4 |
-| Scan | 8 chains of nearly equal length | 878 to 880 flops each, 7,033 scan flops, 3 lockup latches, shift simulated on the final netlist | placed: 922 or 923 flops each, 7,382 scan flops, 2 lockup latches |
-| Clock tree | register insertion 3.0 ns, spread 0.5 ns, fabric_clk within 0.25 ns, SRAM lead 0.1 to 0.5 ns | 2.692 ns, 0.383 ns, +0.039 ns, 0.332 to 0.485 ns, all met (`clock_tree.tcl`) | not yet measured on the routed design |
-| Routing | Metal2 to Metal5, no violation | 0 router violations, 0 opens, 0 shorts, 0 antenna violations, no global-route overflow, 4,029,710 um of wire | router's database before the rounds: 0 router violations, 0 antenna violations, no global-route overflow, 4,232,377 um of wire |
+| Scan | 8 chains of nearly equal length | 878 to 880 flops each, 7,033 scan flops, 3 lockup latches, shift simulated on the final netlist | 922 to 924 flops each, 7,384 scan flops, 2 lockup latches, shift simulated on the final netlist |
+| Clock tree | register insertion 3.0 ns, spread 0.5 ns, fabric_clk within 0.25 ns, SRAM lead 0.1 to 0.5 ns | 2.692 ns, 0.383 ns, +0.039 ns, 0.332 to 0.485 ns, all met (`clock_tree.tcl`) | 2.660 ns, 0.375 ns, +0.010 ns, all met (`clock_tree.tcl` on the final database) |
+| Routing | Metal2 to Metal5, no violation | 0 router violations, 0 opens, 0 shorts, 0 antenna violations, no global-route overflow, 4,029,710 um of wire | final database: 0 router violations, 0 antenna violations (the flow's checks), no global-route overflow |
 | Kit DRC | no violation | 0 violations (the kit's deck, 862 rules) | not yet run |
 | Static IR drop | 3% per rail | 0.20% (2.41 mV, VSS) at most | not yet run |
 | Power, bench workload at typical | none given | 69.3 mW | not yet run |
