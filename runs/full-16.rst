@@ -274,7 +274,21 @@ from synthesis, not made here.
 Fill, the final stage and the GDS ran on this database: ``6_final.odb``
 (MD5 prefix ``908a261b``), ``5_2_route.odb`` (``e9633414``) and round 4's
 copy ``5_2_route_eco4.odb`` (``85d36f81``), all in ``build_16``. The whole
-sign-off run was not started, since setup misses.
+sign-off run was not started, since setup misses. Sign-off's timing checks
+alone (``signoff run signoff/bev_fusion.toml --only timing -j 8`` in the
+run's worktree, 3 minutes) agree with the flow's figures to the
+picosecond and fail only ``slack``:
+
+.. code-block:: text
+
+   FAIL  slack        35 of 36 items passed
+         setup/func/slow_1p08V_125C  -0.20286 ns, u_project.s1_vp[11]_reg/Q to
+                                     u_project.s2_partial[134]_reg/D; 5 of 16405
+                                     endpoints miss, by 0.5248 ns in all
+         hold/func/fast_1p32V_m40C   0.032728 ns, scan_lockup_3/Q to u_cam1.line[6]_reg/SCD
+         recovery/func/slow_1p08V_125C  0.20694 ns
+   PASS  parasitics, electrical, corners, constrained, clocks, exceptions, sdc
+   figures: clock_slew_ps 65.679, port_skew_ns 0.237
 
 ``make -k final-checks`` on this final database (worktree at ``3d573e7``,
 whose flow and scripts equal ``2c4b1ba``'s with the fanout check of

@@ -37,8 +37,9 @@ full-16 (`runs/full-16.rst`) built main at that commit from synthesis to
 GDS, the detour stage of `2c4b1ba` included. The digit product's paths
 hold +0.47 ns on its router's database, and its final database has no
 router violation and no slew or load miss, but setup misses by
--0.203 ns (TNS -0.525 ns) in the project's stage 2, so it was not sent to
-sign-off.
+-0.203 ns (TNS -0.525 ns) in the project's stage 2. Sign-off's timing
+checks alone (`signoff run --only timing`) give the same figure and pass
+every other timing item, and the whole sign-off run was not started.
 
 ## Targets
 
@@ -56,11 +57,11 @@ equal main's). Run full-15's figures are in `runs/full-15.rst`.
 | Lift latency, no contention | at most 24 cycles | 17 (bench `test=workload`) | 17 (bench at `5e88004`), and 17 for every mark of the lane run's 28-mark train |
 | Single-bank update rate | 1 per 2 cycles | 3,500 in 7,000 cycles | 3,500 in 7,000 cycles (bench at `5e88004`) |
 | Setup at slow, placed | WNS no worse than -0.44 ns | not recorded | -0.081 ns, TNS -0.20 ns (own script) |
-| Setup at slow, routed | 0 ns | met: +0.028 ns (`h_uv[22]` to `u_project.s2_partial[54]`), recovery +0.423 ns | missed: -0.203 ns, TNS -0.525 ns on the flow's extracted wires of the final database (five `u_project.s2_partial` endpoints); not sent to sign-off |
-| Hold, routed | 0 ns | met at slow and fast, both modes: +0.021 ns at fast (a write lane to bank4's `A_DIN[55]`) | +0.033 ns on the flow's extracted wires (sign-off not run) |
-| Port skew | 0.5 ns from the mean | met: core_clk 0.177 ns at slow, fabric_clk 0.016 ns | own check: core_clk 0.233 ns, fabric_clk 0.183 ns (sign-off not run) |
-| Clock-pin slew | 150 ps at typical | 49 ps | not measured (sign-off not run) |
-| Slew, capacitance and fanout limits | none over | none at slow, typical or fast, in either mode (worst slew at slow 0.527 ns of 0.595 at bank0 `A_DIN[63]`) | none over at slow on the flow's extracted wires, test inputs free (sign-off not run) |
+| Setup at slow, routed | 0 ns | met: +0.028 ns (`h_uv[22]` to `u_project.s2_partial[54]`), recovery +0.423 ns | missed: -0.203 ns, 5 endpoints by 0.525 ns in all (`u_project.s1_vp[11]` to `u_project.s2_partial[134]`), from `signoff run --only timing` on the final database; recovery +0.207 ns |
+| Hold, routed | 0 ns | met at slow and fast, both modes: +0.021 ns at fast (a write lane to bank4's `A_DIN[55]`) | met at slow, typical and fast, both modes: +0.033 ns at fast (`--only timing`) |
+| Port skew | 0.5 ns from the mean | met: core_clk 0.177 ns at slow, fabric_clk 0.016 ns | met: core_clk 0.237 ns at slow (`--only timing`) |
+| Clock-pin slew | 150 ps at typical | 49 ps | 66 ps (`--only timing`) |
+| Slew, capacitance and fanout limits | none over | none at slow, typical or fast, in either mode (worst slew at slow 0.527 ns of 0.595 at bank0 `A_DIN[63]`) | none over (`--only timing`, electrical check) |
 | Stage balance | every lift stage at least 5.22 ns after routing | routed: grid issue 4.25 ns, a project row of `signoff/pending` then (fixed by the fifth change) | routed: all 16 stages, shortest grid read at 5.82 ns; placed: grid read 4.90 ns, a project row of `signoff/pending` (wire-dependent: 6.09 ns in run full-15 on the same grid RTL) |
 | Fanout of lift registers | at most 32 loads | routed: worst 28 | routed: worst 29 (antenna diodes left out) |
 | RTL against the final netlist | no difference | none in the random runs, the rest proved | not yet run |
