@@ -313,3 +313,30 @@ The routed layout (Metal2 to TopMetal1, from ``6_final.gds``):
 
 .. image:: full-16.png
    :width: 100%
+
+Sign-off's layout and logic groups alone (``signoff run
+signoff/bev_fusion.toml --only layout,logic -j 12``, 10 minutes) passed
+``size``, ``placement``, ``structure``, ``crossings``, ``grid``,
+``antenna``, ``macros``, ``equiv``, ``routing`` (0 of 68,917 signal nets
+open, no violation, no short), ``power`` (69.19 mW on the workload at
+typical, 100% of pins annotated) and ``ir`` (0.148% on VDD, 0.171% on
+VSS), and failed ``rtl``:
+
+.. code-block:: text
+
+   FAIL  rtl          4 of 6 items passed
+         registers  1486 of 7179 registers' next states differ from the RTL:
+                    l_cls[0], l_cls[1], l_cls[2], l_cls[3], l_conf[0] and 1481 more
+         macros     604 of 2076 macro inputs differ from the RTL:
+                    u_grid.bank5.u_macro/A_ADDR[0] ... and 599 more
+         ports, outputs (255 of 255 proved), clocks, resets pass
+
+Its list of points names 671 registers that differ, 815 that it did not
+match (``a_up[1]`` to ``[17]`` among the first), 31 undecided
+(``l_line_product[22]`` to ``[24]`` and ``u_lane.u_epoch.partial`` among
+them) and 312 register copies found only in the final netlist. ``equiv``
+proved the final netlist equal to the synthesized one, so the difference
+lies between the RTL and synthesis or in how the check matches the
+registers. The last run whose ``rtl`` check passed is run full-9; the
+check was not run on the register cloning of placement or on the rebuild
+changes before this run. The cause was not found in this session.

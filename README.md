@@ -64,7 +64,7 @@ equal main's). Run full-15's figures are in `runs/full-15.rst`.
 | Slew, capacitance and fanout limits | none over | none at slow, typical or fast, in either mode (worst slew at slow 0.527 ns of 0.595 at bank0 `A_DIN[63]`) | none over (`--only timing`, electrical check) |
 | Stage balance | every lift stage at least 5.22 ns after routing | routed: grid issue 4.25 ns, a project row of `signoff/pending` then (fixed by the fifth change) | routed: all 16 stages, shortest grid read at 5.82 ns; placed: grid read 4.90 ns, a project row of `signoff/pending` (wire-dependent: 6.09 ns in run full-15 on the same grid RTL) |
 | Fanout of lift registers | at most 32 loads | routed: worst 28 | routed: worst 29 (antenna diodes left out) |
-| RTL against the final netlist | no difference | none in the random runs, the rest proved | not yet run |
+| RTL against the final netlist | no difference | none in the random runs, the rest proved | fails: 1,486 of 7,179 registers' next states and 604 of 2,076 macro inputs differ or are not proved (`--only layout,logic`); outputs 255 of 255 proved; cause not found |
 | Starting utilization | 52% | 51.93% | 54.33% (the outline is frozen) |
 | Outline | about 1.6:1, die at most 2,894,110 um2 | 1.601:1, die 2,144.64 x 1,349.46 um (2,894,110 um2) | the same outline |
 | Cells | about 33,000 (ceiling 66,000) | 46,654 cells in the synthesized netlist, 7,080 registers in the final netlist, CAM_FIFO_DEPTH 4 | 49,035 cells in the synthesized netlist, CAM_FIFO_DEPTH 4 |
@@ -72,8 +72,8 @@ equal main's). Run full-15's figures are in `runs/full-15.rst`.
 | Clock tree | register insertion 3.0 ns, spread 0.5 ns, fabric_clk within 0.25 ns, SRAM lead 0.1 to 0.5 ns | 2.692 ns, 0.383 ns, +0.039 ns, 0.332 to 0.485 ns, all met (`clock_tree.tcl`) | 2.660 ns, 0.375 ns, +0.010 ns, all met (`clock_tree.tcl` on the final database) |
 | Routing | Metal2 to Metal5, no violation | 0 router violations, 0 opens, 0 shorts, 0 antenna violations, no global-route overflow, 4,029,710 um of wire | final database: 0 router violations, 0 antenna violations (the flow's checks), no global-route overflow |
 | Kit DRC | no violation | 0 violations (the kit's deck, 862 rules) | not yet run |
-| Static IR drop | 3% per rail | 0.20% (2.41 mV, VSS) at most | not yet run |
-| Power, bench workload at typical | none given | 69.3 mW | not yet run |
+| Static IR drop | 3% per rail | 0.20% (2.41 mV, VSS) at most | 0.17% (2.06 mV, VSS) at most (`--only layout,logic`) |
+| Power, bench workload at typical | none given | 69.3 mW | 69.2 mW (`--only layout,logic`) |
 | Coverage, lines and branches | 90% | 99.2% and 98.3% | 99.25% and 98.60% (`5e88004`) |
 | Mutants | 26 of 30, 14 of 20 control | 29 of 30 and 18 of 20 | 28 of 30 and 18 of 20 (`5e88004`) |
 | Liberty views against flat timing | port slacks within 50 ps | 34.3 ps at slow, 17.3 ps at fast (1,220 port checks each), views written at `b5da756` | not yet built |
@@ -118,6 +118,13 @@ Open:
   higher digit positions are exercised only with zeros, since a third
   digit needs k of at least 0x111 (273 scans, about 3.4 M cycles), beyond
   the bench's time budget.
+- Sign-off's `rtl` check fails on run full-16's final netlist: 1,486 of
+  7,179 registers' next states and 604 of 2,076 macro inputs (bank5's
+  address first) differ from the RTL or are not proved, while the outputs
+  are proved equal and `equiv` proves the final netlist equal to the
+  synthesized one (`runs/full-16.rst`, section 10). The check last passed
+  on run full-9, before the register cloning of placement and the rebuild
+  changes. The cause is not yet found.
 - The hand-off views and the release run for main wait for that sign-off.
 
 Two scripts of earlier layout fixes stay in `flow/` outside the build and
