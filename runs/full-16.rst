@@ -337,6 +337,6 @@ match (``a_up[1]`` to ``[17]`` among the first), 31 undecided
 them) and 312 register copies found only in the final netlist. ``equiv``
 proved the final netlist equal to the synthesized one, so the difference
 lies between the RTL and synthesis or in how the check matches the
-registers. The last run whose ``rtl`` check passed is run full-9; the
-check was not run on the register cloning of placement or on the rebuild
-changes before this run. The cause was not found in this session.
+registers. Among the runs recorded here, run full-9's is the last whole
+sign-off run whose ``rtl`` check passed. The cause was not found in this
+session.

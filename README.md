@@ -122,9 +122,9 @@ Open:
   7,179 registers' next states and 604 of 2,076 macro inputs (bank5's
   address first) differ from the RTL or are not proved, while the outputs
   are proved equal and `equiv` proves the final netlist equal to the
-  synthesized one (`runs/full-16.rst`, section 10). The check last passed
-  on run full-9, before the register cloning of placement and the rebuild
-  changes. The cause is not yet found.
+  synthesized one (`runs/full-16.rst`, section 10). Run full-9's whole
+  sign-off run is the last on record in which it passed. The cause is not
+  yet found.
 - The hand-off views and the release run for main wait for that sign-off.
 
 Two scripts of earlier layout fixes stay in `flow/` outside the build and
