@@ -457,7 +457,8 @@ A+2    align 1              line time, ``dt`` with saturation
 A+3    align 2              flow products, low part of ``dt``
 A+4    align 3              flow products, high part, ``u'``, ``v'``
 A+5    project 1            six products, first half
-A+6    project 2            six products, second half
+A+6    project 2            six products, second half, and each row's
+                            low products and offset added
 A+7    project 3            sums, X, Y, W
 A+8    divide 1             range checks, pre-checks, steps -7 and -6
 A+9    divide 2             steps -5 and -4
@@ -559,7 +560,7 @@ The RTL is frozen at commit dfb2519. Its floorplan netlist holds 867,895 um2
 of standard cells, which at 52% and 1.6:1 gives a core of 2,132.16 x
 1,330.56 um (1.602:1, 51.98% starting utilization) in a die of 2,152.32 x
 1,353.24 um (run place-4). After the freeze an RTL change needs a reason from
-a report, a review or a failing test. Nine such changes were made.
+a report, a review or a failing test. Eleven such changes were made.
 
 In the first, the label line buffer became one packed 1,536-bit vector in
 place of an array of 128 12-bit entries, with the same function, because
@@ -667,6 +668,30 @@ acknowledge, with SLVERR if the reset shows, and every register access takes
 one fabric cycle longer. With both changes synthesis gives 48,557 cells, and
 the floorplan netlist holds 886,206 um2 of standard cells, 53.7% of the
 frozen core (run full-15).
+
+In the tenth, project 2 registers each middle product alone, and adds each
+row's two low products and its offset into a base, which project 3 adds to
+the middle and top products. The path from ``s1_vp`` through the middle
+product and the add of the low product into the partial-sum registers
+missed setup by 0.203 ns on run full-16's final database. Registering the
+middle and low products apart, with the low products and the offset added in
+project 3, left the sums of project 3 at -0.151 ns after placement, so the
+low products and the offset are added in project 2 beside the middle product.
+The offsets are selected in project 2 by six more tag copies, and project 3
+keeps the twelve copies of its coefficient select. The function and the
+latency are unchanged, since a calibration write completes only after the
+camera's pixels have left the pipeline (section 4), and the change adds 27
+flops.
+
+In the eleventh, the lane's in-flight read pointer is held in five copies,
+each its own counter with a keep attribute, and each selects two bits of the
+retiring stamp. Bit 0 of the single pointer had 100 loads, so
+placement-driven cloning gave it copies, and the sign-off comparison with the
+RTL (check ``rtl``) failed on every later database of run full-16: on its
+global placement, the copies of the pointer alone left 623 registers' next
+states reported different, and every other copy with the pointer left
+uncloned passed. Each copy now has about 20 loads. The function is unchanged,
+and the change adds 20 flops.
 
 Both width and height follow from the cell area. Height beyond the planned
 1,262.5 um is shared by the south and north bands in proportion to their

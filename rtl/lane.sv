@@ -440,10 +440,15 @@ module lane #(
     // retire), so 18 stamps cover every mark in flight.
     localparam int FLIGHT = 18;
 
+    // The read pointer selects each two bits of the retiring entry through
+    // a copy of its own, each its own process with a keep attribute, so that
+    // no copy drives more than a fifth of the 18:1 select.
+    localparam int READ_COPIES = 5;
+
     logic [9:0]  flight_entry [FLIGHT];
     logic [FLIGHT-1:0] flight_clock;
     logic [4:0]  flight_write;
-    logic [4:0]  flight_read;
+    logic [READ_COPIES-1:0] [4:0] flight_read;
     logic        mark_grant;
     logic        mark_retire;
     logic [9:0]  grant_entry;
@@ -488,18 +493,23 @@ module lane #(
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             flight_write <= '0;
-            flight_read  <= '0;
-        end else begin
-            if (mark_grant) begin
-                flight_write <= (flight_write == 5'(FLIGHT - 1)) ? '0 : flight_write + 5'd1;
-            end
-            if (mark_retire) begin
-                flight_read <= (flight_read == 5'(FLIGHT - 1)) ? '0 : flight_read + 5'd1;
-            end
+        end else if (mark_grant) begin
+            flight_write <= (flight_write == 5'(FLIGHT - 1)) ? '0 : flight_write + 5'd1;
         end
     end
 
-    assign retire_entry = flight_entry[flight_read];
+    for (genvar j = 0; j < READ_COPIES; j++) begin : g_read
+        (* keep *)
+        always_ff @(posedge clk or negedge rst_n) begin
+            if (!rst_n) begin
+                flight_read[j] <= '0;
+            end else if (mark_retire) begin
+                flight_read[j] <= (flight_read[j] == 5'(FLIGHT - 1)) ? '0 : flight_read[j] + 5'd1;
+            end
+        end
+
+        assign retire_entry[2*j +: 2] = flight_entry[flight_read[j]][2*j +: 2];
+    end
     assign retire_age   = 9'(now - retire_entry[8:0]);
 
     clock_gate u_latency_gate (

@@ -30,13 +30,15 @@ module project (
 );
 
   // u' and v' are cut into a low, a middle and a signed top part. The low
-  // and middle products are formed for each coefficient in stages 1 and 2,
-  // and the top products join the sums in stage 3.
+  // and middle products are formed for each coefficient in stages 1 and 2.
+  // Stage 2 also adds each row's two low products and its offset into a
+  // base, and stage 3 adds the base, the middle and the top products.
   localparam int LOW    = 9;
   localparam int MID    = 9;
   localparam int TOP    = 20 - LOW - MID;
   localparam int LOW_W  = 16 + LOW;
-  localparam int PART_W = 16 + LOW + MID;
+  localparam int MID_W  = 16 + MID;
+  localparam int BASE_W = LOW_W + 2;
 
   // ==========================================================================
   // Advance enable copies
@@ -87,7 +89,7 @@ module project (
   logic                     s1_keep;
   logic                     s1_mark;
   logic        [1:0]        s1_tag;
-  logic [11:0] [1:0]        s1_tag_copy;
+  logic [17:0] [1:0]        s1_tag_copy;
   logic        [3:0]        s1_cls;
   logic        [7:0]        s1_conf;
   logic        [19:LOW]     s1_up;
@@ -139,8 +141,8 @@ module project (
     end
   end
 
-  // Tag copies for the stage 2 select, one for each coefficient half, kept
-  // apart from the passed tag. They select the coefficients of the reset
+  // Tag copies for the stage 2 select, one for each coefficient half and
+  // offset half, kept apart from the passed tag. They select the coefficients of the reset
   // products, so they take the reset too.
   (* keep *)
   always_ff @(posedge clk_stage[1] or negedge rst_n) begin
@@ -151,7 +153,7 @@ module project (
     end
   end
 
-  for (genvar k = 0; k < 12; k++) begin : g_tag_1
+  for (genvar k = 0; k < 18; k++) begin : g_tag_1
     (* keep *)
     always_ff @(posedge clk_stage[1] or negedge rst_n) begin
       if (!rst_n) begin
@@ -163,37 +165,58 @@ module project (
   end
 
   // ==========================================================================
-  // Stage 2: middle products
+  // Stage 2: middle products and bases
   // ==========================================================================
 
   logic        [19:LOW]      operand_2 [6];
   logic signed [15:0]        coefficient_2 [6];
-  logic signed [PART_W-1:0]  partial [6];
+  logic signed [MID_W-1:0]   middle [6];
+  logic signed [19:0]        offset [3];
+  logic signed [BASE_W-1:0]  base [3];
 
   logic                      s2_valid;
   logic                      s2_keep;
   logic                      s2_mark;
   logic        [1:0]         s2_tag;
-  logic [17:0] [1:0]         s2_tag_copy;
+  logic [11:0] [1:0]         s2_tag_copy;
   logic        [3:0]         s2_cls;
   logic        [7:0]         s2_conf;
   logic signed [TOP-1:0]     s2_up;
   logic signed [TOP-1:0]     s2_vp;
-  logic [5:0]  [PART_W-1:0]  s2_partial;
+  logic [5:0]  [MID_W-1:0]   s2_middle;
+  logic [2:0]  [BASE_W-1:0]  s2_base;
 
-  // Middle product with its own low product, H x (u' mod 2^18)
+  // Middle product, H x (u' div 2^9 mod 2^9), registered alone, so that the
+  // carry of its add to the low product is resolved in the sums of stage 3
   for (genvar k = 0; k < 6; k++) begin : g_middle
     assign operand_2[k]     = (k % 2 == 0) ? s1_up : s1_vp;
     assign coefficient_2[k] = {h_uv[s1_tag_copy[2*k+1]*96 + k*16 + 8 +: 8],
                                h_uv[s1_tag_copy[2*k]*96 + k*16 +: 8]};
-    assign partial[k]       = ((coefficient_2[k] * $signed({1'b0, operand_2[k][LOW+MID-1:LOW]})) <<< LOW)
-                            + PART_W'($signed(s1_low[k]));
+    assign middle[k]        = coefficient_2[k] * $signed({1'b0, operand_2[k][LOW+MID-1:LOW]});
 
     always_ff @(posedge clk_stage[2] or negedge rst_n) begin
       if (!rst_n) begin
-        s2_partial[k] <= '0;
+        s2_middle[k] <= '0;
       end else begin
-        s2_partial[k] <= partial[k];
+        s2_middle[k] <= middle[k];
+      end
+    end
+  end
+
+  // Base of row r: its two low products and its offset x 2^6, which stay
+  // within 27 signed bits
+  for (genvar r = 0; r < 3; r++) begin : g_base
+    assign offset[r] = {h_c[s1_tag_copy[13+2*r]*60 + r*20 + 10 +: 10],
+                        h_c[s1_tag_copy[12+2*r]*60 + r*20 +: 10]};
+    assign base[r]   = BASE_W'($signed(s1_low[2*r]))
+                     + BASE_W'($signed(s1_low[2*r+1]))
+                     + (BASE_W'(offset[r]) <<< 6);
+
+    always_ff @(posedge clk_stage[2] or negedge rst_n) begin
+      if (!rst_n) begin
+        s2_base[r] <= '0;
+      end else begin
+        s2_base[r] <= base[r];
       end
     end
   end
@@ -235,7 +258,7 @@ module project (
     end
   end
 
-  for (genvar k = 0; k < 18; k++) begin : g_tag_2
+  for (genvar k = 0; k < 12; k++) begin : g_tag_2
     (* keep *)
     always_ff @(posedge clk_stage[2] or negedge rst_n) begin
       if (!rst_n) begin
@@ -254,7 +277,6 @@ module project (
   // stage 1, which drops a pixel whose sum does not fit in 22 signed bits,
   // so that the check is not behind the carry chain here.
   logic signed [15:0] coefficient_3 [6];
-  logic signed [19:0] offset [3];
   logic signed [36:0] total [3];
 
   logic               s3_valid;
@@ -272,12 +294,10 @@ module project (
   end
 
   for (genvar r = 0; r < 3; r++) begin : g_total
-    assign offset[r] = {h_c[s2_tag_copy[13+2*r]*60 + r*20 + 10 +: 10],
-                        h_c[s2_tag_copy[12+2*r]*60 + r*20 +: 10]};
     assign total[r]  = ((coefficient_3[2*r] * s2_up + coefficient_3[2*r+1] * s2_vp) <<< (LOW + MID))
-                     + 37'($signed(s2_partial[2*r]))
-                     + 37'($signed(s2_partial[2*r+1]))
-                     + (37'(offset[r]) <<< 6);
+                     + (37'($signed(s2_middle[2*r])) <<< LOW)
+                     + (37'($signed(s2_middle[2*r+1])) <<< LOW)
+                     + 37'($signed(s2_base[r]));
 
     always_ff @(posedge clk_stage[3] or negedge rst_n) begin
       if (!rst_n) begin
