@@ -340,3 +340,54 @@ lies between the RTL and synthesis or in how the check matches the
 registers. Among the runs recorded here, run full-9's is the last whole
 sign-off run whose ``rtl`` check passed. The cause was not found in this
 session.
+
+11 Cause of the rtl failure
+===========================
+
+The ``rtl`` check alone (``signoff run signoff/bev_fusion.toml --only rtl
+-D final=<stage> -j 2``, 6 to 10 minutes each) then ran on the run's
+earlier databases in ``build_16``:
+
+====================================  ======================================
+Database                              ``rtl``
+====================================  ======================================
+``2_floorplan.odb``                   pass, 403 of 24,098 points on random runs
+``3_place.odb``                       fail, 1,387 of 7,201 registers
+``5_2_route_before_eco.odb``          fail, 1,486 of 7,179 registers
+====================================  ======================================
+
+So the difference comes in at placement, where the register copies are
+made (``flow/clone_registers.tcl``). The cloning pass was run alone on
+the run's global placement (``3_1_place_gp_skip_io.odb``), with the lift
+register patterns of the pass cut down, and each result went to the same
+check (``-D results=<folder> -D final=out``):
+
+====================================================  ===========  ==========================
+Registers cloned                                      Copies       ``rtl``
+====================================================  ===========  ==========================
+all lift registers (the committed pass)               130          fail, 1,438 registers
+all, copies joined as before ``3e3a30c``              130          fail, 1,530 registers
+none                                                  0            pass
+``u_lane.*``                                          14           fail, 764 registers
+``u_project.*``, ``a_*``                              71           pass
+``u_align.*``, ``u_divide.*``, ``u_grid.*``, the      45           pass
+other unit outputs
+``u_lane.flight_read*``                               4            fail, 623 registers
+``u_lane.g_camera*`` (the age counters ``now``)       7            pass
+``u_lane.u_epoch.*`` (``recompute_run``)              3            pass
+all, the register's own D kept on the original        130          fail, 1,438 registers
+all but ``u_lane.flight_read*``                       126          pass, 404 of 24,566 points
+                                                                   on random runs
+====================================================  ===========  ==========================
+
+The copies of the lane's in-flight read pointer alone make the check
+fail. Bit 0 of the pointer had 100 loads through its repeaters and got
+three copies, bit 1 (44 loads) one. Every copy shares the original's D,
+clock, reset and scan enable, and ``equiv`` proves the final netlist equal
+to the synthesized one with them, but with them the check leaves 73 RTL
+registers and 63 netlist registers without a partner (``d_valid`` and
+``u_cam1.read_index`` among them), and it then reports the
+differences. The eleventh RTL change (specification section 8, run
+full-17) holds the pointer in five copies in the RTL, each its own
+counter with a keep attribute and about 20 loads, below the cloning
+limit. On run full-17's placed database the check passes.
