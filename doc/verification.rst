@@ -227,15 +227,15 @@ acknowledge shows only in the slave-alone check.
 =========
 
 The latest mutant check ran ``signoff run signoff/bev_fusion.toml --only
-lock,design,bench,coverage,mutants -j 4`` on the RTL and testbench of commit
-``0659158``, with later commits changing documents alone. Every bench run
-passed, with 99.25% line and 98.59% branch coverage. The check caught 28 of
+lock,design,bench,coverage,mutants -j 3`` on the RTL and testbench of commit
+``76d437b``, with later commits changing documents and the flow alone. Every
+bench run passed, with 99.26% line and 98.60% branch coverage. The check caught 28 of
 the 30 drawn mutants and 18 of the 20 in control logic, against bars of 26
 and 14, with survivors 10, 22, 92 and 95. Its mutant lines are given below.
 
 .. code-block:: text
 
-   PASS  mutants      2 of 2 items passed, 1681 s
+   PASS  mutants      2 of 2 items passed, 1606 s
            note: survivor 10 (all): rtl/label.sv:271: u_label.u_resolve.equiv_men stuck at 1
                  in 'scan_equiv_men | resolve_equiv_men', in the logic of u_label.equiv_men
            note: survivor 22 (all): rtl/sync2.sv:14: u_core_srst.stage1 stuck at 1
