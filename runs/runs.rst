@@ -210,6 +210,10 @@ full-16     2285a70   detours    -0.173       -0.483       +0.034        0      
                       (first)                                                      (DRT)
 full-16     2c4b1ba   detours,   -0.203       -0.525       +0.033        0         0      not read     ``full-16.rst``
                       GDS                                                          (DRT)
+full-17     4bd7927   place      -0.031 own   -0.07 own    not run       not run   not    890,843      ``full-17.rst``
+                                                                                   run    floorplan
+full-17     4bd7927   grt        -0.37 flow   -2.78 flow   +0.04 flow    0         not    5,300,733    ``full-17.rst``
+                                                                                   run    um wire
 ==========  ========  =========  ===========  ===========  ============  ========  =====  ===========  ====================
 
 The overflow of place-0 and place-1 is that of a global-route trial on the
