@@ -76,3 +76,30 @@ check of the routed design.
 The global route then took 17 minutes with no overflow. Its setup repair
 ended at -0.37 ns (TNS -2.78 ns) and hold at +0.04 ns on global-route
 parasitics (run full-16: -0.45 ns).
+
+4 Detailed route and repair rounds
+==================================
+
+Detailed routing took 24 minutes and left no violation (4,081,029 um of
+wire). On the router's database, with the kit's extraction, setup read
+-1.334 ns (TNS -91.2 ns) behind two buffer chains of the global route's
+setup repair (29 and 8 ``sg13g2_buf``), hold +0.018 ns, with 10 slew and
+6 load misses. Project 2 and 3 are no longer among the worst paths: the
+worst after round 1 were the lane's line product (``u_cam3.enable`` to
+``l_line_product[14]``, behind an ``sg13g2_a221oi_1`` that drove 62 fF
+with 1.26 ns of slew) and the clock-gate enables of camera 0's buffer
+entries (``grid_ready`` through 0.30 pF).
+
+.. code-block:: text
+
+   stage                         setup      TNS        hold
+   round 1, after routing        -0.183     -1.473     +0.029   (2 slew, 4 load misses)
+   round 2, after routing        -0.118     -0.269     +0.035
+   long nets, after routing      -0.018     -0.028     +0.026
+   round 3, before routing       +0.092      0.000     +0.033
+
+Round 1 took the two chains out (37 buffers) and moved 725 SRAM tie cells
+beside their pins; 841 cells were new, resized or moved in all (189 in
+round 2). The long-net stage found 3,700 signal nets over 200 um, 22 of
+their drivers within 0.15 ns of setup, and buffered or sized them with
+the 2 slew and 10 load misses that it reads with 10% more wire capacitance at slow.
