@@ -19,7 +19,8 @@
 # of wire, on paths within the setup margin are treated as the long-net
 # stage treats longer ones (below). Only new and resized cells move. The
 # database carries a mark (this script's checksum and the round's mark),
-# and one with nothing to repair is written unchanged under it.
+# and one that meets every limit or has nothing to repair is written
+# unchanged under it.
 
 set root    [file normalize [file join [file dirname [info script]] ..]]
 set results $::env(RESULTS)
@@ -182,6 +183,33 @@ proc summary {title} {
 
 extract 5_2_route_detours_before
 summary "Detours: before the repair"
+
+# A database that already meets setup and hold in both modes and has no
+# slew or load miss with the test inputs free is written unchanged: the
+# stage's buffers on paths within the setup margin, and routing every net
+# again, can lose more than they gain. Run full-17's round 4 met every limit
+# (setup +0.077 ns); the stage's buffers on its 0.15 ns margin read
+# -0.076 ns before routing.
+set met_setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set met_hold  [sta::time_sta_ui [sta::worst_slack_cmd min]]
+read_sdc $root/constraints/bev_fusion_shift.sdc
+set_propagated_clock [all_clocks]
+set met_shift [sta::time_sta_ui [sta::worst_slack_cmd min]]
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
+set met_slew  [sta::max_slew_violation_count]
+set met_load  [sta::max_capacitance_violation_count]
+read_sdc $root/constraints/bev_fusion_func.sdc
+set_propagated_clock [all_clocks]
+unset_case_analysis [get_ports core_rst_n]
+unset_case_analysis [get_ports fabric_rst_n]
+utl::info FLW 914 [format "setup %.3f ns, hold %.3f ns, shift hold %.3f ns; %d slew and %d load misses" \
+                       $met_setup $met_hold $met_shift $met_slew $met_load]
+if {!$dry && $met_setup >= 0 && $met_hold >= 0 && $met_shift >= 0 && $met_slew == 0 && $met_load == 0} {
+    utl::info FLW 908 "Every limit is met: the database is written unchanged"
+    write_marked
+    exit
+}
 
 # ----------------------------------------------------------------------------
 # Detoured nets over a limit
