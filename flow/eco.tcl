@@ -297,10 +297,36 @@ proc nothing_to_repair {} {
     return [expr {$setup >= 0 && $hold >= 0 && $shift_hold >= 0 &&
                   $slew == 0 && $load == 0 && $early == 0}]
 }
+# A stage with nothing to change writes its start database as it was read:
+# extract_parasitics drops the router's patches from the database in
+# memory (run full-17's round 4 wrote round 3's database after its
+# extraction, and sign-off's routing check found 9,402 Min_Area misses on
+# Metal2 to Metal4), so the file is copied and the marks are set in a
+# process of its own that reads and writes it and extracts nothing.
+proc write_start_unchanged {start output properties} {
+    if {[file normalize $start] ne [file normalize $output]} {
+        file copy -force $start $output
+    }
+    set probe $::results/unchanged_write.tcl
+    set handle [open $probe w]
+    puts $handle "read_db $output"
+    puts $handle {set block [ord::get_db_block]}
+    foreach {kind name value} $properties {
+        puts $handle "set p \[odb::db${kind}Property_find \$block $name\]"
+        puts $handle {if {$p ne "NULL"} { odb::dbProperty_destroy $p }}
+        puts $handle "odb::db${kind}Property_create \$block $name $value"
+    }
+    puts $handle "write_db $output"
+    puts $handle {puts UNCHANGED_WRITTEN}
+    close $handle
+    if {[catch {exec openroad -exit -no_init $probe 2>@1} text] || ![string match *UNCHANGED_WRITTEN* $text]} {
+        utl::error FLW 958 "Could not write $output unchanged: [string range $text end-300 end]"
+    }
+}
 set clock_budget 0.40
 if {[nothing_to_repair]} {
     utl::info FLW 963 "Round $round has nothing to repair: its start database is written unchanged"
-    write_round
+    write_start_unchanged $start $output [list String eco_script $mark Int eco_round $round]
     exit
 }
 

@@ -106,6 +106,32 @@ if {[string_property nets_script] eq $mark} {
     utl::info FLW 986 "Long nets were repaired on this database by this script already"
     exit
 }
+# A stage with nothing to change writes its start database as it was read:
+# extract_parasitics drops the router's patches from the database in
+# memory (run full-17's round 4 wrote round 3's database after its
+# extraction, and sign-off's routing check found 9,402 Min_Area misses on
+# Metal2 to Metal4), so the file is copied and the marks are set in a
+# process of its own that reads and writes it and extracts nothing.
+proc write_start_unchanged {start output properties} {
+    if {[file normalize $start] ne [file normalize $output]} {
+        file copy -force $start $output
+    }
+    set probe $::results/unchanged_write.tcl
+    set handle [open $probe w]
+    puts $handle "read_db $output"
+    puts $handle {set block [ord::get_db_block]}
+    foreach {kind name value} $properties {
+        puts $handle "set p \[odb::db${kind}Property_find \$block $name\]"
+        puts $handle {if {$p ne "NULL"} { odb::dbProperty_destroy $p }}
+        puts $handle "odb::db${kind}Property_create \$block $name $value"
+    }
+    puts $handle "write_db $output"
+    puts $handle {puts UNCHANGED_WRITTEN}
+    close $handle
+    if {[catch {exec openroad -exit -no_init $probe 2>@1} text] || ![string match *UNCHANGED_WRITTEN* $text]} {
+        utl::error FLW 958 "Could not write $output unchanged: [string range $text end-300 end]"
+    }
+}
 proc write_marked {} {
     set block [ord::get_db_block]
     set property [odb::dbStringProperty_find $block nets_script]
@@ -333,7 +359,7 @@ utl::info FLW 995 [format "%d signal nets longer than %.0f um, %d of their drive
 
 if {[llength $slew_pins] == 0 && [llength $load_pins] == 0 && [dict size $setup_drivers] == 0} {
     utl::info FLW 995 "Nothing to repair: the database is written unchanged"
-    write_marked
+    write_start_unchanged $routed $routed [list String nets_script $mark]
     exit
 }
 
