@@ -97,9 +97,104 @@ entries (``grid_ready`` through 0.30 pF).
    round 2, after routing        -0.118     -0.269     +0.035
    long nets, after routing      -0.018     -0.028     +0.026
    round 3, before routing       +0.092      0.000     +0.033
+   round 3, after routing        +0.077      0.000     +0.034   (no slew or load miss)
+   round 4                       nothing to repair, round 3's database kept
+   detour stage                  every limit met, round 4's database kept
 
 Round 1 took the two chains out (37 buffers) and moved 725 SRAM tie cells
 beside their pins; 841 cells were new, resized or moved in all (189 in
 round 2). The long-net stage found 3,700 signal nets over 200 um, 22 of
 their drivers within 0.15 ns of setup, and buffered or sized them with
 the 2 slew and 10 load misses that it reads with 10% more wire capacitance at slow.
+
+Round 4 read setup +0.077 ns, hold +0.033 ns and shift hold +0.034 ns
+with no slew or load miss, and wrote its start database unchanged. The
+detour stage of ``4bd7927`` then buffered and sized drivers of 150 um nets
+on paths within its 0.15 ns margin and read -0.076 ns before routing every
+net again. That stage was stopped, and from ``74ad6d6`` the detour stage
+writes a database that meets setup, hold and shift hold with no slew or
+load miss unchanged, as the rounds do.
+
+The first final database from there failed sign-off's ``routing`` check
+(``--only layout,logic``): 8,128, 976 and 298 Min_Area misses on Metal2,
+Metal3 and Metal4 and 2 Metal2 spacing misses, with the note that no wire
+had a patch. Round 4 and the detour stage had written round 3's database
+from memory after ``extract_parasitics``, which drops the router's patches
+(``5_2_route.odb`` was 108.6 MB against round 3's 122.4 MB). From
+``5cacdae`` a stage with nothing to change copies its start file and sets
+its mark in an OpenROAD process of its own that extracts nothing. Round 4
+ran again from round 3's kept database under that script, then the
+detour stage and the finish, with the commands of ``make final``; rounds 1
+to 3 ran under ``4bd7927``, whose ``flow/eco.tcl`` differs only in the
+write of a round with nothing to repair, a path that those rounds did not
+take. ``make final`` at ``5cacdae`` in an empty folder runs every round
+again, since the rounds' marks carry the script's checksum.
+
+5 Final database
+================
+
+``6_final.odb`` (MD5 prefix ``b7b14003``), ``5_2_route.odb``
+(``a507d08f``, round 3's database ``b556e128`` with the marks of round 4
+and the detour stage) and ``6_final.gds`` (``c9f126c0``) are in
+``build_17``.
+
+Sign-off's timing checks alone (``signoff run signoff/bev_fusion.toml
+--only timing -j 5``, 5 minutes) pass all eight checks:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed
+         setup/func/slow_1p08V_125C     0.076851 ns, u_cam2.enable_reg/Q to l_line_product[14]_reg/D
+         hold/func/fast_1p32V_m40C      0.033538 ns, u_label.u_stats.total[29]_reg/Q to
+                                        u_label.stats.u_macro/A_DIN[29]
+         recovery/func/slow_1p08V_125C  1.2391 ns
+         hold/shift/slow_1p08V_125C     0.096004 ns
+   PASS  electrical   19 of 19 items passed (worst slew at slow 0.5356 ns of 0.5952 at
+                      bank0 A_BM[47], worst load 62.18 fF of 64 at bank0 A_DOUT[19])
+   PASS  clocks       16 of 16 items passed (port skew core_clk 0.26431 ns, fabric_clk
+                      0.032287 ns at slow; clock-pin slew 49.135 ps at typical)
+   PASS  parasitics, corners, constrained, exceptions, sdc
+
+``make -k final-checks`` on the final database:
+
+====================  ===============================================================
+Check                 Result on ``6_final.odb`` and ``6_final.spef``
+====================  ===============================================================
+``check_floorplan``   19 items pass; 8 chains of 925 to 927 flops, 7,409 scan flops,
+                      2 lockup latches
+``stage_balance``     15 of 16 stages at or above 5.22 ns; grid read 4.99 ns
+                      (``u_grid.issue_row[6]`` to bank4 ``A_ADDR[6]``), held in
+                      ``signoff/pending`` as ``stage_balance_routed``; next grid issue
+                      5.79 ns, project 2 7.24 ns, project 3 7.13 ns
+``fanout``            3,104 lift registers at or below 32 loads, worst 28
+``clock_tree``        core_clk registers 2.267 to 2.655 ns (spread 0.388 ns), port
+                      registers 0.232 ns of skew (core_clk) and 0.029 ns
+                      (fabric_clk), fabric_clk +0.050 ns from core_clk's mean, SRAM
+                      leads 0.365 to 0.465 ns
+``xsim``              13 control outputs known at all 994 core edges, ID read good
+``scan_shift``        8 chains, 7,409 scan flops, a 2,110-cycle pattern intact
+====================  ===============================================================
+
+The routed layout (Metal2 to TopMetal1, from ``6_final.gds``):
+
+.. image:: full-17.png
+   :width: 100%
+
+Sign-off's layout and logic groups alone (``signoff run
+signoff/bev_fusion.toml --only layout,logic -j 8``, 14 minutes) passed
+all twelve checks that ran (``frozen`` is not applicable): ``size``,
+``placement``, ``structure``, ``crossings``, ``grid``, ``antenna``,
+``macros``, ``routing`` (0 of 67,459 signal nets open, no violation, no
+short), ``equiv``, ``power`` (71.69 mW on the workload at typical, 100%
+of pins annotated), ``ir`` (0.189% on VDD, 0.123% on VSS) and ``rtl``:
+
+.. code-block:: text
+
+   PASS  rtl          7 of 7 items passed, 812 s
+         registers  7040 of 7447 registers' next states proved equal to the RTL
+         macros     2076 of 2076 macro inputs proved equal to the RTL
+         random     0 differences from the RTL in 64 random runs of 20000 cycles
+         ports, outputs (255 of 255 proved), clocks, resets pass
+
+The whole sign-off run (``--record``), with the kit's DRC, has not been
+made on this database.

@@ -214,6 +214,17 @@ full-17     4bd7927   place      -0.031 own   -0.07 own    not run       not run
                                                                                    run    floorplan
 full-17     4bd7927   grt        -0.37 flow   -2.78 flow   +0.04 flow    0         not    5,300,733    ``full-17.rst``
                                                                                    run    um wire
+full-17     4bd7927   round 1    -0.183       -1.473       +0.029        0         0      not read     ``full-17.rst``
+                                                                                   (DRT)
+full-17     4bd7927   round 2    -0.118       -0.269       +0.035        0         0      not read     ``full-17.rst``
+                                                                                   (DRT)
+full-17     4bd7927   long nets  -0.018       -0.028       +0.026        0         0      not read     ``full-17.rst``
+                                                                                   (DRT)
+full-17     4bd7927   round 3    +0.077       0.000        +0.034        0         0      not read     ``full-17.rst``
+                                                                                   (DRT)
+full-17     5cacdae   round 4,   +0.077       0.000        +0.034        0         not    4,067,600    ``full-17.rst``
+                      detours,   sign-off     sign-off     sign-off                run    um wire
+                      GDS        timing
 ==========  ========  =========  ===========  ===========  ============  ========  =====  ===========  ====================
 
 The overflow of place-0 and place-1 is that of a global-route trial on the
