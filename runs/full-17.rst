@@ -196,5 +196,7 @@ of pins annotated), ``ir`` (0.189% on VDD, 0.123% on VSS) and ``rtl``:
          random     0 differences from the RTL in 64 random runs of 20000 cycles
          ports, outputs (255 of 255 proved), clocks, resets pass
 
-The whole sign-off run (``--record``), with the kit's DRC, has not been
-made on this database.
+``lvs`` alone (``--only lvs,gatesim -j 3``) passed 12 of 12 items in
+20 minutes, with the kit's SRAM macros as black boxes. The whole sign-off
+run (``--record``), with the kit's DRC, has not been made on this
+database.

@@ -32,8 +32,8 @@ GDS with `make final` (rounds 1 to 3 under `4bd7927`, round 4, the detour
 stage and the finish under `5cacdae`, whose flow equals main's). Sign-off's
 timing checks alone (`signoff run --only timing`) pass on its final
 database, with setup +0.077 ns at slow, and its layout and logic groups
-alone (`--only layout,logic`) pass, `rtl` and `routing` among them
-(`runs/full-17.rst`, section 5). The whole sign-off run (`--record`), with
+alone (`--only layout,logic`) pass, `rtl` and `routing` among them, and so
+does `lvs` alone (`runs/full-17.rst`, section 5). The whole sign-off run (`--record`), with
 the kit's DRC, has not been made on it, and the own routed stage-balance
 figure misses its floor (see the open items).
 
@@ -67,7 +67,7 @@ equal main's). Run full-16's figures are in `runs/full-16.rst`.
 | Scan | 8 chains of nearly equal length | 878 to 880 flops each, 7,033 scan flops, 3 lockup latches, shift simulated on the final netlist | 925 to 927 flops each, 7,409 scan flops, 2 lockup latches, shift simulated on the final netlist |
 | Clock tree | register insertion 3.0 ns, spread 0.5 ns, fabric_clk within 0.25 ns, SRAM lead 0.1 to 0.5 ns | 2.692 ns, 0.383 ns, +0.039 ns, 0.332 to 0.485 ns, all met (`clock_tree.tcl`) | 2.655 ns, 0.388 ns, +0.050 ns, 0.365 to 0.465 ns, all met (`clock_tree.tcl` on the final database) |
 | Routing | Metal2 to Metal5, no violation | 0 router violations, 0 opens, 0 shorts, 0 antenna violations, no global-route overflow, 4,029,710 um of wire | sign-off's routing and antenna checks pass (`--only layout,logic`), no global-route overflow, 4,081,029 um of wire after detailed routing |
-| Kit DRC | no violation | 0 violations (the kit's deck, 862 rules) | not yet run |
+| Kit DRC | no violation | 0 violations (the kit's deck, 862 rules) | not yet run (LVS alone passes: 12 of 12 items, `--only lvs`) |
 | Static IR drop | 3% per rail | 0.20% (2.41 mV, VSS) at most | 0.19% (2.26 mV, VDD) at most (`--only layout,logic`) |
 | Power, bench workload at typical | none given | 69.3 mW | 71.7 mW (`--only layout,logic`) |
 | Coverage, lines and branches | 90% | 99.2% and 98.3% | 99.26% and 98.60% (`76d437b`) |
