@@ -250,6 +250,12 @@ Headers of several cameras waiting    Headers are classified one every two cycle
 at the lane in one cycle              round-robin order, each against the open epoch,
                                       and the cameras' frames share the lane in
                                       round-robin order.
+A camera's first header and the       The header is classified against the open        ``test=lane``; the
+event that finishes the epoch's last  epoch if it reaches the head of its buffer no    close-first case is
+active camera                         later than the edge of that event (the retire    not run
+                                      of the frame-end mark, or the classification of
+                                      a later header). Otherwise the epoch closes
+                                      first.
 A reset during a register transfer    The transfer ends as the specification, section  ``test=crossing``,
                                       5.2, gives for that reset.                       ``test=resets``
 ====================================  ===============================================  =======================

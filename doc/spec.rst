@@ -110,9 +110,11 @@ classified against the open epoch by the signed 32-bit difference
 * late (for an epoch already closed), when ``d < -h``;
 * later, when ``d >= P - h``.
 
-A camera becomes active at the first header that reaches the head of its
-buffer while its enable bit is set, and inactive at once when the bit is
-cleared. The lane serves at most one frame of each camera in each epoch. A
+A camera becomes active when the lane classifies the first header that
+reaches the head of its buffer while its enable bit is set, and inactive at
+once when the bit is cleared. A header is classified at the second edge after
+it reaches the head of its buffer, or later while the lane classifies another
+camera's header (one every two cycles) or is held. The lane serves at most one frame of each camera in each epoch. A
 current header of a camera that has no frame in the epoch yet is taken, and
 the frame's pixels are served. A late frame, and a second current frame of a
 camera in the same epoch, are discarded up to the next header and counted in
@@ -120,9 +122,11 @@ DISCARDSn. A later header is not taken. It waits at the head of its buffer,
 and the camera counts as finished for the open epoch.
 
 An active camera is finished when its frame-end mark has retired at the grid,
-or when the head of its buffer is a later header. The epoch closes when at
-least one camera is active and every active camera is finished, or when the
-timeout expires. It does not close on the finished condition while the header
+or when the lane has classified the header at the head of its buffer as
+later. The epoch closes when at least one camera is active and every active
+camera is finished, or when the timeout expires. On the finished condition
+the epoch closes at the edge after the one at which the condition first
+holds. It does not close on the finished condition while the header
 of an enabled camera that is not yet active waits at the head of its buffer
 to be classified. The timeout close is not held by such a header. The timeout
 counter starts at the first finished event of the epoch and runs for TIMEOUT
