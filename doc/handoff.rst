@@ -44,7 +44,7 @@ Each corner is extracted in its own session with the kit's nominal OpenRCX
 rules. The cut layers take the resistances of the kit's technology LEF,
 since the platform's LEF gives them none. Every capacitance is then scaled
 by 1.12 at slow and 0.88 at fast, as in sign-off's parasitic corners. The
-SPEF of run full-9 holds 65,268 nets at each corner.
+SPEF of run full-17 holds 67,459 nets at each corner.
 
 3 Timing views
 ==============
@@ -60,14 +60,14 @@ because the plain model missed the flat timing:
 
 - ``write_timing_model`` sets the derates aside, so its setup and hold
   values lack the block's 5% OCV (0.15 to 0.37 ns at slow in run full-6,
-  between the plain model and the view; not measured again on run full-9). Each is found again from the
+  between the plain model and the view; not measured again since). Each is found again from the
   worst derated path for its input, data edge and capture clock, as the
   data delay less the capture clock delay plus the setup time, or the
   reverse for hold.
 - The model gives each output its late delay alone. The early view takes
   the early delay of the shortest path, and both views move each table to
   the flat delay at the SDC's output load and the pin's own wire. In run
-  full-9 the late tables moved by 54.6 ps at most at slow and 21.7 ps at
+  full-17 the late tables moved by 55.9 ps at most at slow and 22.1 ps at
   fast (1,024 output tables, 1,416 input checks).
 - OpenSTA moves every check of a macro by its clock tree path delay, while
   these checks count from the pin already. The clock pins therefore carry
@@ -81,7 +81,7 @@ every arc, and a top that drives the pins with its own cells then counts a
 driver twice. Each input of the model session takes instead the transition
 that sign-off's ``sg13g2_buf_2`` gives its pin in the flat session
 (``set_input_transition``, 0.109 ns rising on ``core_clk`` at slow in run
-full-9), because the checks are scalar and cannot follow a transition. Two
+full-17), because the checks are scalar and cannot follow a transition. Two
 sessions are needed because OpenSTA cannot remove a driving cell once it is
 set. The delay arcs are nominal and take the top's derates, and the setup
 and hold values carry the derate already.
@@ -114,16 +114,16 @@ load at the inputs, the output load, the 5% derates, and the port budgets
 of the specification counted from the clock insertion. The port budgets
 count from the register nearest the mean clock arrival, as sign-off's do,
 so the SDC carries the mean and that register's early and late arrival. A maximum delay counts from the late
-arrival and a minimum delay from the early one. The figures of run full-9
+arrival and a minimum delay from the early one. The figures of run full-17
 are given in the table below (ns, from the clock's edge at its pin).
 
 ==============  ======  =====  =====  =====
 Clock           Corner  Mean   Early  Late
 ==============  ======  =====  =====  =====
-``core_clk``    slow    2.428  2.306  2.549
-``core_clk``    fast    1.069  1.016  1.123
-``fabric_clk``  slow    2.457  2.337  2.583
-``fabric_clk``  fast    1.061  1.008  1.114
+``core_clk``    slow    2.395  2.275  2.514
+``core_clk``    fast    1.053  1.000  1.106
+``fabric_clk``  slow    2.445  2.322  2.566
+``fabric_clk``  fast    1.061  1.008  1.115
 ==============  ======  =====  =====  =====
 
 The SDC drives every input with an ``sg13g2_buf_2`` and loads it with
@@ -134,9 +134,9 @@ the chip the top's own cells drive the pins, and a top leaves these two
 lines out, so that no driver is counted twice.
 
 Each reset must reach all of its synchronizers within 8.70 ns of its
-source. Inside the block in run full-9, from the pin, ``core_rst_n`` takes
-1.860 ns at slow and 0.653 ns at fast, and ``fabric_rst_n`` 0.541 ns and
-0.235 ns. The rest of the bound belongs to the chip.
+source. Inside the block in run full-17, from the pin, ``core_rst_n`` takes
+1.979 ns at slow and 0.714 ns at fast, and ``fabric_rst_n`` 0.516 ns and
+0.221 ns. The rest of the bound belongs to the chip.
 
 5 Read-back
 ===========
@@ -149,30 +149,33 @@ integration SDC, whose drivers sit at the wrapper's ports outside the
 view, as in flat sign-off timing. For each port it takes the sign-off row
 of the port's worst endpoint. Where sign-off names another start point at
 that endpoint, the flat timing of the corner session stands in. The
-results on run full-9, with the views written at ``b5da756`` and compared
-with its whole sign-off run at ``a37a42b`` (``SIGNOFF_OUT`` pointed at that
-run's folder), are given in the table below. The LEF, GDS and netlist
-read-backs of the same views pass.
+results on run full-17, with the views written at ``d9127da`` and compared
+with its whole sign-off run at the same commit (``SIGNOFF_OUT`` pointed at
+that run's folder), are given in the table below. The LEF (627 signal pins
+against 627 ports, 28 VDD and 30 VSS TopMetal1 straps), GDS (all eight SRAMs
+placed, boundary equal to the LEF) and netlist (0 loaded drivers without
+parasitics at either corner) read-backs of the same views pass, and ``make
+handoff-faults`` passes.
 
 ======  ===========  ==================  ===========  ======================
 Corner  Port checks  From sign-off rows  From flat    Largest difference
 ======  ===========  ==================  ===========  ======================
-slow    1,220        1,139               81           34.3 ps (``cam1_tdata[7]`` hold)
-fast    1,220        1,139               81           17.3 ps (``cam1_tdata[1]`` hold)
+slow    1,220        1,135               85           30.8 ps (``cam1_tdata[4]`` hold)
+fast    1,220        1,138               82           14.3 ps (``cam2_tuser`` hold)
 ======  ===========  ==================  ===========  ======================
 
 The differences come from the input drivers. In the wrapper each driver
 sees the view's pin capacitance as one load, while in sign-off it drives
 the resistance of the port net as well. They are largest on camera pins
-with long nets. ``cam1_tdata[7]`` has 0.089 pF on its net in the slow SPEF,
-and its pin sees a 0.363 ns rising edge in the wrapper against 0.330 ns in
-the flat session. Views written with an ideal edge at every pin, without
+with long nets. In run full-9 ``cam1_tdata[7]`` had 0.089 pF on its net in
+the slow SPEF, and its pin saw a 0.363 ns rising edge in the wrapper against
+0.330 ns in the flat session. Views written with an ideal edge at every pin, without
 the transitions of section 3, missed the limit at 49 ports at slow, by up
 to 109.4 ps (``cam1_tdata[7]`` setup).
 
 The check covers the functional mode only. Scan shift has no view, and no
-typical view is written. Run full-9 meets setup and hold at every port at
-slow and fast, so the views carry no miss. In the flat timing of the
-corner sessions the smallest setup slack is +0.223 ns at slow, from ``cam2_tuser`` to a
-clock-gate enable, and the smallest hold slack is +0.068 ns at fast, from
-``csr_wdata[19]``.
+typical view is written. Run full-17 meets setup and hold at every port
+at slow and fast, so the views carry no miss. In the flat timing of the
+corner sessions the smallest setup slack is +0.238 ns at slow, from
+``cam1_tvalid`` to a clock-gate enable, and the smallest hold slack is
++0.071 ns at fast, from ``csr_wdata[17]``.

@@ -20,24 +20,24 @@ The measured figures come from one run, so that a later run replaces them in
 one place. They are listed in the table below. The die and core are the
 outline frozen at RTL freeze and are the same as in run full-2.
 
-=======================================  ==============================  ======  =========================
-Figure                                   Value                           Run     Source
-=======================================  ==============================  ======  =========================
-Die                                      2,144.64 x 1,349.46 um          full-9  sign-off ``placement``
-Core                                     2,124.48 x 1,326.78 um          full-9  sign-off ``placement``
-Static IR drop, VSS                      2.41 mV (0.20%)                 full-9  sign-off ``ir``
-Static IR drop, VDD                      1.92 mV (0.16%)                 full-9  sign-off ``ir``
-Power, bench workload, typical           69.3 mW (33.7 mW clock)         full-9  sign-off ``power``
-``core_clk`` insertion, port registers   2.498 ns slow, 1.600 ns         full-9  sign-off ``clocks``
-(mean)                                   typical, 1.099 ns fast
-``core_clk`` insertion, port registers   2.410 to 2.653 ns at slow       full-9  ``clock_tree.tcl``
+=======================================  ==============================  =======  =========================
+Figure                                   Value                           Run      Source
+=======================================  ==============================  =======  =========================
+Die                                      2,144.64 x 1,349.46 um          full-17  sign-off ``placement``
+Core                                     2,124.48 x 1,326.78 um          full-17  sign-off ``placement``
+Static IR drop, VSS                      1.48 mV (0.12%)                 full-17  sign-off ``ir``
+Static IR drop, VDD                      2.26 mV (0.19%)                 full-17  sign-off ``ir``
+Power, bench workload, typical           71.7 mW (36.1 mW clock)         full-17  sign-off ``power``
+``core_clk`` insertion, port registers   2.465 ns slow, 1.577 ns         full-17  sign-off ``clocks``
+(mean)                                   typical, 1.083 ns fast
+``core_clk`` insertion, port registers   2.269 to 2.583 ns at slow       full-17  ``clock_tree.tcl``
 (spread)
-``fabric_clk`` insertion, port           2.527 ns slow, 1.598 ns         full-9  sign-off ``clocks``
-registers (mean)                         typical, 1.092 ns fast
-Scan chain lengths                       880, 879, 879, 880, 878, 879,   full-9  ``scan_shift.py``
-                                         879, 879 flops (chains 0 to 7)
-Lockup latches                           3 (chains 1, 3 and 5)           full-9  final netlist
-=======================================  ==============================  ======  =========================
+``fabric_clk`` insertion, port           2.510 ns slow, 1.590 ns         full-17  sign-off ``clocks``
+registers (mean)                         typical, 1.090 ns fast
+Scan chain lengths                       925, 926, 927, 927, 926, 926,   full-17  ``scan_shift.py``
+                                         926, 926 flops (chains 0 to 7)
+Lockup latches                           2 (chains 3 and 5)              full-17  final netlist
+=======================================  ==============================  =======  =========================
 
 2 Pins and layers
 =================
@@ -47,7 +47,7 @@ along the west and east edges. Signals inside the block route on Metal2 to
 Metal5, and the supply grid uses Metal5 over the macros and TopMetal1
 everywhere. TopMetal2 is free over the whole block and belongs to the chip.
 The pin groups are listed in the table below, with die coordinates from the
-LEF view of run full-9. The ranges follow the macro rows and move with the
+LEF view of run full-17. The ranges follow the macro rows and move with the
 outline.
 
 ==========================================  =====  =====  ======  ==========================================
@@ -56,13 +56,13 @@ Pins                                        Count  Edge   Layer   Range (um)
 ``cam0_*`` to ``cam3_*``                    144    west   Metal3  y 868 to 988, the cameras interleaved
 ``pt_in[143:0]``                            144    west   Metal3  y 1,059 to 1,179, bit 0 north
 ``pt_out[143:0]``                           144    east   Metal3  y 999 to 1,119, bit 0 north
-``obj_*``                                   67     north  Metal2  x 400 to 1,072
-``csr_*``                                   106    north  Metal2  x 319 to 1,071
+``obj_*``                                   67     north  Metal2  x 429 to 1,072
+``csr_*``                                   106    north  Metal2  x 428 to 1,071
 ``core_clk``                                1      south  Metal2  x 1,289.8, between banks 0 and 1
-``fabric_clk``, ``core_rst_n``,             4      south  Metal2  x 394 to 484
+``fabric_clk``, ``core_rst_n``,             4      south  Metal2  x 481 to 484
 ``fabric_rst_n``, ``test_mode``
 ``scan_en``, ``scan_in[7:0]``               9      south  Metal2  x 10 to 18
-``scan_out[7:0]``                           8      south  Metal2  x 399 to 406
+``scan_out[7:0]``                           8      south  Metal2  x 428 to 434
 ==========================================  =====  =====  ======  ==========================================
 
 The north and south edges carry no pins over the macro rows, except for
@@ -73,7 +73,7 @@ The north and south edges carry no pins over the macro rows, except for
 
 The block's supply pins are vertical TopMetal1 straps, 2.2 um wide, placed
 in VDD and VSS pairs 35.6 um apart at a pitch of 75.6 um and centred on the
-core. The LEF view of run full-9 has 28 pairs that run the full height of
+core. The LEF view of run full-17 has 28 pairs that run the full height of
 the core, and two short VSS pieces in the gap between the grid banks. Every
 standard-cell rail joins every strap that crosses it through a via stack,
 and the macros' Metal4 supply pins are strapped in Metal5 and tied up to
@@ -91,14 +91,14 @@ rail, counted from the chip's supply to the cells. The block was analysed
 with ideal supplies at its TopMetal1 pins, so its figure is only the drop
 inside the block. The drops of the two levels add, so the chip's own grid,
 from its pads to the block's TopMetal1 pins, may drop what the table below
-leaves. The block's power under the bench workload is 69.3 mW at typical
-(run full-9, sign-off ``power``), about 57.7 mA at 1.2 V.
+leaves. The block's power under the bench workload is 71.7 mW at typical
+(run full-17, sign-off ``power``), about 59.7 mA at 1.2 V.
 
 =====  ===========  ===============  ====================
-Rail   Limit        Block (full-9)   Left for the chip
+Rail   Limit        Block (full-17)  Left for the chip
 =====  ===========  ===============  ====================
-VSS    36.0 mV, 3%  2.41 mV, 0.20%   33.6 mV, 2.80%
-VDD    36.0 mV, 3%  1.92 mV, 0.16%   34.1 mV, 2.84%
+VSS    36.0 mV, 3%  1.48 mV, 0.12%   34.5 mV, 2.88%
+VDD    36.0 mV, 3%  2.26 mV, 0.19%   33.7 mV, 2.81%
 =====  ===========  ===============  ====================
 
 4 Clocks
@@ -115,17 +115,16 @@ must be held well inside it.
 Every port budget counts from the mean clock arrival at the block's own port
 registers, not from the clock pin. A register of the chip that drives or
 samples a port of the block must therefore be balanced against that
-insertion delay (section 1, run full-9), and a ``core_clk`` port register
+insertion delay (section 1, run full-17), and a ``core_clk`` port register
 against the ``core_clk`` figure and an AXI4-Lite one against the
-``fabric_clk`` figure. In run full-9 the ``fabric_clk`` figure is the later
-by 0.029 ns at slow, and the ``core_clk`` figure the later by 0.008 ns at
-fast, so one balancing point at the top serves both clocks only to within
-those differences. These delays are properties of the clock tree of that
+``fabric_clk`` figure. In run full-17 the ``fabric_clk`` figure is the later
+by 0.045 ns at slow and by 0.007 ns at fast, so one balancing point at the
+top serves both clocks only to within those differences. These delays are properties of the clock tree of that
 run and not design constants. The Liberty views of each later run carry its
 own figures. The figures of section 1 are sign-off's and count from the
 input of the ``sg13g2_buf_2`` that sign-off puts at each port. The
-integration SDC counts from the pin itself, which gives 2.428 ns for
-``core_clk`` and 2.457 ns for ``fabric_clk`` at slow in run full-9
+integration SDC counts from the pin itself, which gives 2.395 ns for
+``core_clk`` and 2.445 ns for ``fabric_clk`` at slow in run full-17
 (Ukmerge-BEV hand-off views, section 4). A top that drives the clock pins
 with its own cells balances against the SDC's figures.
 
@@ -163,7 +162,7 @@ reset.
 ======
 
 The block has eight scan chains from ``scan_in[N]`` to ``scan_out[N]``,
-ordered by placement, with the lengths of section 1. Chains 1, 3 and 5
+ordered by placement, with the lengths of section 1. Chains 3 and 5
 pass from ``fabric_clk`` to ``core_clk`` registers through a lockup latch
 (``sg13g2_dllrq_1``), which is open while ``fabric_clk`` is low. Every
 clock gate opens while ``scan_en`` is 1.
@@ -209,53 +208,47 @@ come from the chip.
 10 Status
 =========
 
-The block passes sign-off. The figures of this note come from run full-9,
+The block passes sign-off. The figures of this note come from run full-17,
 and the hand-off views are built from its final database, the one that its
-whole sign-off run at commit ``a37a42b`` checks. That run ended SIGNOFF
-PASS, with 29 checks passed and the frozen, rebuilt, levels, faults and
-record checks not applicable. The kit's DRC deck (862 rules) found no
-violation. Release 1.0 is commit ``cfe6734`` with the database of run
-full-9, and sign-off's release run found nothing open there. The state of
-the checks that matter to the chip is listed in the table below.
+whole sign-off run at commit ``d9127da`` checks. That run ended SIGNOFF
+PASS, with 29 checks passed and the frozen, rebuilt, levels and faults
+checks not applicable. The kit's DRC deck (862 rules) found no violation.
+Release 1.1 is commit ``bd5e508`` with the database of run full-17, and
+sign-off's release run found nothing open there. The state of the checks
+that matter to the chip is listed in the table below.
 
 =============  ==============================================================
-Check          State in run full-9
+Check          State in run full-17
 =============  ==============================================================
-slack          setup met by +0.028 ns at slow and hold by +0.021 ns at
-               fast, in both modes, and recovery by +0.423 ns at slow on
+slack          setup met by +0.077 ns at slow and hold by +0.034 ns at
+               fast, in both modes, and recovery by +1.239 ns at slow on
                the registers reset by ``core_rst_n``
 electrical     no slew, capacitance or fanout limit exceeded at any corner
-               (worst slew 0.527 ns against 0.595 ns at slow, at
-               ``A_DIN[63]`` of bank0)
-clocks         port skew 0.177 ns for ``core_clk`` and 0.016 ns for
+               (worst slew 0.536 ns against 0.595 ns at slow, at
+               ``A_BM[47]`` of bank0)
+clocks         port skew 0.264 ns for ``core_clk`` and 0.032 ns for
                ``fabric_clk`` at slow, and clock-pin slew 49 ps at typical
 rtl            no difference from the RTL in 64 random runs of 20,000
                cycles, and all 255 outputs proved equal
 clock_tree     own check after routing: ``core_clk`` register insertion
-               2.692 ns (limit 3.0 ns) and spread 0.383 ns (limit 0.5 ns),
-               and the SRAM clocks lead their read registers by 0.332 to
-               0.485 ns (limit 0.1 to 0.5 ns)
-stage balance  own check after routing, open: the grid issue stage holds
-               4.25 ns (48.8% of the period) against 5.22 ns, and every
-               other lift stage holds at least 5.76 ns
+               2.655 ns (limit 3.0 ns) and spread 0.388 ns (limit 0.5 ns),
+               and the SRAM clocks lead their read registers by 0.365 to
+               0.465 ns (limit 0.1 to 0.5 ns)
+stage balance  own check after routing, open: the grid read stage holds
+               4.99 ns (57.4% of the period) against 5.22 ns, and every
+               other lift stage holds at least 5.79 ns
 =============  ==============================================================
 
 Stage balance is a target of the project that sign-off does not judge.
-On run full-9 it missed by one stage, a margin inside the lift pipeline,
+On run full-17 it misses by one stage, a margin inside the lift pipeline,
 where setup is met, which touches neither the port timing nor the views.
-Three later RTL changes (commits ``f813bde``, ``f5eec59`` and ``12733b9``)
-move the quotient's rounding between divide 6 and the grid issue stage and
-put divide's stage 5 registers on the core reset, with the same function,
-ports and latency. Runs full-10 to full-12 build them; none of them is
-signed off yet. Until one is, the figures and views of this note remain
-those of run full-9.
 
 The port skew and clock-pin slew items of sign-off's ``clocks`` check pass,
-so the port timing in the Liberty views of run full-9 rests on a clock tree
-that meets its skew limit at the port registers. Every port meets setup and
-hold at slow and fast, so the views carry no port miss (Ukmerge-BEV hand-off
-views, section 5). The LVS, DRC, equivalence, gate-level simulation, mutant,
-antenna, routing, power grid, IR drop and power checks pass. The project's
-own floorplan and scan rules, fanout, four-state simulation and scan shift
-checks pass as well, and routed stage balance is the only own check that
-misses.
+so the port timing in the Liberty views of run full-17 rests on a clock
+tree that meets its skew limit at the port registers. Every port meets
+setup and hold at slow and fast, so the views carry no port miss
+(Ukmerge-BEV hand-off views, section 5). The LVS, DRC, equivalence,
+gate-level simulation, mutant, antenna, routing, power grid, IR drop and
+power checks pass. The project's own floorplan and scan rules, fanout,
+four-state simulation and scan shift checks pass as well, and routed stage
+balance is the only own check that misses.

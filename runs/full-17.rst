@@ -198,5 +198,78 @@ of pins annotated), ``ir`` (0.189% on VDD, 0.123% on VSS) and ``rtl``:
 
 ``lvs`` alone (``--only lvs,gatesim -j 3``) passed 12 of 12 items in
 20 minutes, with the kit's SRAM macros as black boxes. The whole sign-off
-run (``--record``), with the kit's DRC, has not been made on this
-database.
+run follows in section 6.
+
+6 Whole sign-off run
+====================
+
+``signoff run signoff/bev_fusion.toml -j 10 --record`` ran at ``d9127da``
+(RTL, testbench and flow equal to those of ``76d437b`` and ``5cacdae``),
+with ``build`` linked to this run's folder, and ended in 61 minutes with
+**SIGNOFF PASS**: 29 checks passed, and ``frozen``, ``rebuilt``,
+``levels`` and ``faults`` were not applicable. ``record`` wrote 17 figures
+to ``runs/signoff.csv`` (committed as ``bd5e508``). Excerpt of its log and
+report:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed
+         setup/func/slow_1p08V_125C     0.076851 ns, u_cam2.enable_reg/Q to l_line_product[14]_reg/D
+         hold/func/fast_1p32V_m40C      0.033538 ns, u_label.u_stats.total[29]_reg/Q to
+                                        u_label.stats.u_macro/A_DIN[29]
+         recovery/func/slow_1p08V_125C  1.2391 ns
+         hold/shift/fast_1p32V_m40C     0.033542 ns
+   PASS  electrical   19 of 19 items passed (worst slew at slow 0.5356 ns of 0.5952 at
+                      bank0 A_BM[47], worst load 62.18 fF of 64 at bank0 A_DOUT[19])
+   PASS  clocks       16 of 16 items passed (port skew core_clk 0.26431 ns, fabric_clk
+                      0.032287 ns at slow; clock-pin slew 49.135 ps at typical)
+   PASS  routing      6 of 6 items passed (0 of 67459 signal nets open, 0 violations)
+   PASS  drc          3 of 3 items passed, 3705 s (862 KLayout rules, 0 violations;
+                      the SRAM macros are black boxes; density was not checked)
+   PASS  lvs          12 of 12 items passed
+   PASS  rtl          7 of 7 items passed (7040 of 7447 registers proved, 0 differences
+                      in 64 random runs of 20000 cycles)
+   PASS  gatesim      24 of 24 items passed (12 runs on the synthesized and the final
+                      netlist, each from four start states)
+   PASS  power        71.69 mW on test=workload at typical
+   PASS  ir           VDD 0.18867 %, VSS 0.12308 %
+   PASS  bench 16 of 16, coverage 99.26 % lines and 98.60 % branches, mutants 28 of
+         30 and 18 of 20 (survivors 10, 22, 92, 95)
+   SIGNOFF PASS bev_fusion: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Sign-off's wire length is 4,067,576 um (the flow's report after detailed
+routing read 4,081,029 um). The own routed checks of section 5 stand as
+they were; stage balance after routing misses on the grid read (4.99 ns
+against 5.22 ns), a project row of ``signoff/pending`` that sign-off does
+not judge.
+
+7 Hand-off views
+================
+
+``make handoff`` at ``d9127da`` built the views from the final database,
+and ``make handoff-check SIGNOFF_OUT=<the run of section 6>`` and ``make
+handoff-faults`` passed. LEF: 2,144.64 x 1,349.46 um, 627 signal pins
+against 627 ports, 28 VDD and 30 VSS TopMetal1 straps. GDS: all eight SRAMs
+placed, boundary equal to the LEF. Netlist: 67,199 instances, 0 loaded
+drivers without parasitics at slow and fast. Liberty, timed in a wrapper
+against the port budgets: 1,220 port checks a corner, largest difference
+from sign-off's rows or the flat timing 30.8 ps at slow (``cam1_tdata[4]``
+hold) and 14.3 ps at fast (``cam2_tuser`` hold), within the 50 ps bar.
+Mean insertion written into the integration SDC: ``core_clk`` 2.395 ns and
+``fabric_clk`` 2.445 ns at slow, 1.053 and 1.061 ns at fast.
+
+8 Release run
+=============
+
+With the figures of section 6 recorded, ``signoff run
+signoff/bev_fusion.toml -j 10 --release`` ran at ``bd5e508`` (the same
+database) and found nothing open in 43 minutes: **SIGNOFF PASS**, 30
+checks passed, ``record`` among them (19 of 19 figures within their
+bounds of ``runs/signoff.csv``), and ``frozen``, ``rebuilt``, ``levels``
+and ``faults`` not applicable. As for any release of over 10,000 cells,
+its DRC ran the kit's main deck only (590 rules, 0 violations); the whole
+run of section 6 ran all 862 rules with no violation. Release 1.1 is
+therefore commit ``bd5e508`` with this run's database. The project rows of
+``signoff/pending`` stay open with their figures (stage balance, placed
+and routed).
+

@@ -225,6 +225,10 @@ full-17     4bd7927   round 3    +0.077       0.000        +0.034        0      
 full-17     5cacdae   round 4,   +0.077       0.000        +0.034        0         not    4,067,600    ``full-17.rst``
                       detours,   sign-off     sign-off     sign-off                run    um wire
                       GDS        timing
+full-17     d9127da   sign-off   +0.077       0            +0.034        0         0      4,067,576    ``full-17.rst``
+                      (whole)                                                             um wire
+full-17     bd5e508   release    +0.077       0            +0.034        0         0      4,067,576    ``full-17.rst``
+                                                                                          um wire
 ==========  ========  =========  ===========  ===========  ============  ========  =====  ===========  ====================
 
 The overflow of place-0 and place-1 is that of a global-route trial on the
