@@ -273,3 +273,20 @@ therefore commit ``bd5e508`` with this run's database. The project rows of
 ``signoff/pending`` stay open with their figures (stage balance, placed
 and routed).
 
+9 Rebuild at main
+=================
+
+``make final`` at ``bd5e508`` ran in an empty build folder (worktree of its
+own, build linked to ``build_18`` in the cache) and ended in 3 h 47 min
+with exit 0. The placed and clock-tree databases and the router's
+database before the rounds came out byte for byte as in this run (MD5
+``be27a21b``, ``f3acd612``, ``7c21e9ce``). Each round's log lines and
+extracted parasitics (rounds 1 to 3 and the long-net stage, SPEF without
+its date lines) are equal, and round 4 and the detour stage again had
+nothing to change. ``6_final.def``, ``6_final.v`` and ``6_final.spef``
+(without its date lines) are equal to this run's. The final database and
+GDS differ in their bytes (they hold marks, paths or time stamps that the
+text views leave out; the cause was not traced) and were not compared
+shape by shape. Sign-off was not
+run again on the rebuild.
+

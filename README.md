@@ -32,10 +32,9 @@ Release 1.0 (commit `cfe6734`, run full-9, `runs/full-9.rst`) is superseded.
 Run full-17 was built with `make final` in its own folder: synthesis to
 round 3 under `4bd7927`, and round 4, the detour stage, fill and GDS under
 `5cacdae`, whose flow equals main's (`runs/full-17.rst`, sections 1 and
-4). The two commits differ only in the path by which a repair round with
-nothing to change writes its start database. `make final` (or `make
-signoff`) at main in an empty folder runs every stage again; that has not
-been repeated end to end at main.
+4). `make final` at `bd5e508` (main's RTL and flow) in an empty folder
+rebuilt it in 3 h 47 min with the same final DEF, netlist and SPEF, byte
+for byte (`runs/full-17.rst`, section 9).
 
 ## Targets
 
@@ -107,8 +106,6 @@ Open:
   the same grid RTL). Sign-off does not judge this project target; the
   requirements count the design done only with it met. Moving logic into
   the grid read, and a new run, is the fix in view.
-- `make final` at main in an empty folder has not been run end to end
-  (run full-17 ran under `4bd7927` and then `5cacdae`, see above).
 - The lane run rebuilds the epoch time at k = 0x11, 0x13, 0x15 and 0x1F,
   so the two lowest digits of k are checked with non-zero values. The six
   higher digit positions are exercised only with zeros, since a third
