@@ -1,5 +1,5 @@
 # ============================================================================
-# macro_diodes.tcl             Antenna diodes beside the SRAM input pins
+# macro_diodes.tcl             Antenna diodes beside the SRAM pins and their gates
 # ============================================================================
 # Usage: RESULTS=<results folder> openroad -exit -no_init -threads 12 flow/macro_diodes.tcl
 #        [DIODES_DRY=1: place the diodes, report them and stop before routing]
@@ -16,7 +16,10 @@
 # the short route from the pin (Metal2) to the diode joins it at Metal2 or
 # Metal3. An input tied off has its tie cell there already (flow/
 # tie_cells.tcl, within 20 um of the pin), whose output diffusion protects
-# it in the same way.
+# it in the same way. Each standard-cell gate that an SRAM output drives
+# gets a diode beside it as well: the macro's driver joins the net only
+# from the layer of the macro's own wire to the pin, so the routed metal
+# below that layer reaches the gate with no diffusion.
 #
 # After routing, repair_antennas puts diodes on the nets that break the
 # rule on the database's model, and then on those within 20% of it.
@@ -198,6 +201,7 @@ set width [$master getWidth]
 # Each logic-driven input pin of each SRAM, with the spot under it just
 # outside the halo of the macro edge that carries it
 set wanted {}
+set outputs {}
 set tied 0
 set macro_count 0
 foreach inst [$block getInsts] {
@@ -206,7 +210,12 @@ foreach inst [$block getInsts] {
     set box [$inst getBBox]
     foreach iterm [$inst getITerms] {
         set mterm [$iterm getMTerm]
-        if {[$mterm getIoType] ne "INPUT" || [$mterm getSigType] in {POWER GROUND}} continue
+        if {[$mterm getSigType] in {POWER GROUND}} continue
+        if {[$mterm getIoType] eq "OUTPUT"} {
+            lappend outputs $iterm
+            continue
+        }
+        if {[$mterm getIoType] ne "INPUT"} continue
         set net [$iterm getNet]
         if {$net eq "NULL"} {
             utl::error FLW 1008 "[$inst getName]/[$mterm getName] is not connected"
@@ -238,13 +247,39 @@ foreach inst [$block getInsts] {
             west  { set tx [expr {[$box xMin] - $halo - $width}]; set ty [expr {$py - $row_height / 2}] }
             east  { set tx [expr {[$box xMax] + $halo}]; set ty [expr {$py - $row_height / 2}] }
         }
-        lappend wanted [list $iterm $net $px $py $tx $ty]
+        lappend wanted [list input $iterm $net $px $py $tx $ty]
     }
 }
 if {$macro_count != 8} {
     utl::error FLW 1010 "Expected eight SRAM macros, found $macro_count"
 }
-utl::info FLW 1011 "[llength $wanted] SRAM input pins driven by logic get a diode; $tied tied-off inputs have their tie cell"
+set inputs [llength $wanted]
+utl::info FLW 1011 "$inputs SRAM input pins driven by logic get a diode; $tied tied-off inputs have their tie cell"
+
+# Each gate that an SRAM output drives: the macro's driver joins the net
+# only from the layer of the macro's own wire, so the routed metal below
+# it reaches the gate with no diffusion. The diode starts at the right
+# edge of the gate's cell, and the legaliser takes it to the nearest free
+# site.
+set unconnected 0
+foreach iterm $outputs {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        incr unconnected
+        continue
+    }
+    foreach sink [$net getITerms] {
+        if {![$sink isInputSignal]} continue
+        set inst [$sink getInst]
+        if {[[$inst getMaster] getName] in $macros} continue
+        set pin [$sink getBBox]
+        set px [expr {([$pin xMin] + [$pin xMax]) / 2}]
+        set py [expr {([$pin yMin] + [$pin yMax]) / 2}]
+        set box [$inst getBBox]
+        lappend wanted [list output $sink $net $px $py [$box xMax] [$box yMin]]
+    }
+}
+utl::info FLW 1018 "[expr {[llength $wanted] - $inputs}] gates driven by [expr {[llength $outputs] - $unconnected}] SRAM outputs get a diode ($unconnected outputs unconnected)"
 
 set before {}
 foreach inst [$block getInsts] {
@@ -257,8 +292,8 @@ set index 0
 set diodes {}
 set changed_nets {}
 foreach entry $wanted {
-    lassign $entry iterm net px py tx ty
-    set name macro_diode_$index
+    lassign $entry kind iterm net px py tx ty
+    set name [expr {$kind eq "input" ? "macro_diode_$index" : "macro_out_diode_$index"}]
     incr index
     if {[dict exists $before $name]} {
         utl::error FLW 1012 "An instance $name exists already"
@@ -267,7 +302,7 @@ foreach entry $wanted {
     $diode setLocation $tx $ty
     $diode setPlacementStatus PLACED
     [$diode findITerm A] connect $net
-    lappend diodes [list $diode $iterm $px $py]
+    lappend diodes [list $kind $diode $iterm $px $py]
     lappend changed_nets [$net getName]
 }
 
@@ -287,25 +322,31 @@ foreach inst $locked {
 check_placement -verbose
 
 # Distance from each pin to its diode's pin
-set farthest 0.0
-set far_name ""
-set total 0.0
-set over 0
-foreach entry $diodes {
-    lassign $entry diode iterm px py
-    set a [[$diode findITerm A] getBBox]
-    set d [expr {(abs(([$a xMin] + [$a xMax]) / 2 - $px) + abs(([$a yMin] + [$a yMax]) / 2 - $py)) / double($dbu)}]
-    set total [expr {$total + $d}]
-    if {$d > 25.0} {
-        incr over
+foreach group {input output} {
+    set count 0
+    set farthest 0.0
+    set far_name ""
+    set total 0.0
+    set over 0
+    foreach entry $diodes {
+        lassign $entry kind diode iterm px py
+        if {$kind ne $group} continue
+        incr count
+        set a [[$diode findITerm A] getBBox]
+        set d [expr {(abs(([$a xMin] + [$a xMax]) / 2 - $px) + abs(([$a yMin] + [$a yMax]) / 2 - $py)) / double($dbu)}]
+        set total [expr {$total + $d}]
+        if {$d > 25.0} {
+            incr over
+        }
+        if {$d > $farthest} {
+            set farthest $d
+            set far_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        }
     }
-    if {$d > $farthest} {
-        set farthest $d
-        set far_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-    }
+    utl::info FLW 1013 [format "%d diodes for SRAM %s placed: mean %.1f um from the pin, %d over 25 um, farthest %.1f um (%s)" \
+                            $count [expr {$group eq "input" ? "input pins" : "output gates"}] \
+                            [expr {$total / max(1, $count)}] $over $farthest $far_name]
 }
-utl::info FLW 1013 [format "%d diodes placed: mean %.1f um from the pin, %d over 25 um, farthest %.1f um (%s)" \
-                        [llength $diodes] [expr {$total / max(1, [llength $diodes])}] $over $farthest $far_name]
 if {$dry} {
     exit
 }
