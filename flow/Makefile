@@ -30,10 +30,11 @@ route: cts
 # writes a round with nothing to repair unchanged), with the long-net
 # repair (long_nets.tcl, marked the same way) between the second and the
 # third, then the detour repair (detours.tcl, marked the same way), the
-# diodes beside the SRAM input pins (macro_diodes.tcl, marked the same
-# way), fill, the final stage and the GDS. Each of these stages routes
-# every signal net again on the kept guides, and on new guides for the nets
-# that it changes, at 12 threads.
+# diodes beside the SRAM pins and the gates that SRAM outputs drive
+# (macro_diodes.tcl, marked the same way), the slew and load repair after
+# it (diode_loads.tcl, marked the same way), fill, the final stage and the
+# GDS. Each of these stages routes every signal net again on the kept
+# guides, and on new guides for the nets that it changes, at 12 threads.
 LOGS = $(WORK_HOME)/logs/ihp-sg13g2/bev_fusion/base
 final eco: route
 	for round in 1 2; do \
@@ -54,6 +55,9 @@ final eco: route
 	    test $${PIPESTATUS[0]} -eq 0
 	RESULTS=$(RESULTS_DIR) openroad -exit -no_init -threads 12 $(CURDIR)/macro_diodes.tcl \
 	    2>&1 | tee $(LOGS)/5_2_route_diodes.log; \
+	    test $${PIPESTATUS[0]} -eq 0
+	RESULTS=$(RESULTS_DIR) openroad -exit -no_init -threads 12 $(CURDIR)/diode_loads.tcl \
+	    2>&1 | tee $(LOGS)/5_2_route_loads.log; \
 	    test $${PIPESTATUS[0]} -eq 0
 	$(ORFS) NUM_CORES=8 do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
 
