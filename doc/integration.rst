@@ -250,13 +250,16 @@ setup and hold at slow and fast, so the views carry no port miss
 (Ukmerge-BEV hand-off views, section 5). The LVS, DRC, equivalence,
 gate-level simulation, mutant, antenna, routing, power grid, IR drop and
 power checks pass. Sign-off's antenna check judges the routed database, in
-which an SRAM input pin is a gate with no metal of its own; measured on
-the GDS with the macros' metal and gates, each layer counted only until a
-diffusion joins the gate, bank0's ``A_ADDR[0]`` holds a ratio of 236 on
-Metal4 against the kit's 200 (a measurement reported against the flow
-that builds run full-17). The layout of release 1.1 therefore breaks the
-kit's antenna rule at that input. The flow places a diode beside each SRAM
-input pin that logic drives for the next layout, which has not been
-finished yet. The project's own floorplan and scan rules, fanout,
+which an SRAM pin is a gate or driver with no metal of its own; measured
+on the GDS with the macros' metal and gates, each layer counted only until
+a diffusion joins the gate, the rebuild of release 1.1's flow holds 234.0
+on Metal4 inside bank0's macro (reported as 236 at ``A_ADDR[0]``) against
+the kit's 200, with four more gates at 200.5 to 202.7. The layout of
+release 1.1 therefore breaks the kit's antenna rule at SRAM inputs. The
+flow at main places a diode beside each SRAM input that logic drives and
+beside each gate that an SRAM output drives; its layout, run full-18, has
+no such fault at an SRAM, and two standard-cell gates at 200.4 and 200.0
+(record of run full-18, sections 4 to 7). Run full-18 has not been
+released. The project's own floorplan and scan rules, fanout,
 four-state simulation and scan shift checks pass as well, and routed stage
 balance is the only own check that misses.

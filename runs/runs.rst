@@ -229,6 +229,12 @@ full-17     d9127da   sign-off   +0.077       0            +0.034        0      
                       (whole)                                                             um wire
 full-17     bd5e508   release    +0.077       0            +0.034        0         0      4,067,576    ``full-17.rst``
                                                                                           um wire
+full-18     22f4a71   diodes     +0.123       0.000        +0.008        0         0      4,083,997    ``full-18.rst``
+                                                                                   (DRT)  um wire
+full-18     241022f   loads,     +0.079       0.000        +0.012        0         0      4,084,221    ``full-18.rst``
+                      GDS                                                          (DRT)  um wire
+full-18     241022f   sign-off   @S@       @T@            @H@        0         @D@      @W@    ``full-18.rst``
+                      (whole)                                                             um wire
 ==========  ========  =========  ===========  ===========  ============  ========  =====  ===========  ====================
 
 The overflow of place-0 and place-1 is that of a global-route trial on the

@@ -29,18 +29,23 @@ lane and register-crossing repairs, project 2 with its middle products
 registered alone, and the lane's in-flight read pointer in five copies.
 Release 1.0 (commit `cfe6734`, run full-9, `runs/full-9.rst`) is superseded.
 
-Release 1.1's layout breaks the kit's antenna rule at an SRAM input, which
+Release 1.1's layout breaks the kit's antenna rule at SRAM pins, which
 sign-off's `antenna` check does not see: that check judges the routed
-database, where an SRAM input pin is a gate of its LEF's area with no
-metal. Measured on the GDS with the macros' own metal and gates, each layer
-counted only until a diffusion joins the gate, bank0's `A_ADDR[0]` holds a
-ratio of 236 on Metal4 against the kit's 200 (a measurement reported
-against `aa2dbe9`, whose `make final` builds run full-17). The flow at main
-puts a diode beside each SRAM input pin that logic drives
-(`flow/macro_diodes.tcl`, the last stage of `make final` before fill) and
-checks the final GDS for that rule (`make final-antenna`,
-`scripts/antenna_gds.py`). No layout with the diodes has been finished and
-signed off yet (see Open).
+database, where an SRAM pin is a gate or driver of its LEF's area with no
+metal. Measured on the GDS with the macros' own metal and gates, each
+layer counted only until a diffusion joins the gate
+(`scripts/antenna_gds.py`, `make final-antenna`), the rebuild of release
+1.1's flow in run full-18 fails with 44 markers on five gates, the highest
+234.0 on Metal4 inside bank0's macro (reported as 236 at `A_ADDR[0]`;
+`runs/full-18.rst`, section 4).
+
+The flow at main puts a diode beside each SRAM input pin that logic drives
+and beside each gate that an SRAM output drives (`flow/macro_diodes.tcl`),
+then repairs the slew and load that the diodes' new routes cost
+(`flow/diode_loads.tcl`). Its layout, run full-18 (flow of `241022f`),
+has no marker at or inside an SRAM; the GDS check still fails on two
+standard-cell gates at 200.4 and 200.0 against 200, listed in
+`signoff/pending` (see Open). The whole sign-off run on run full-18 is recorded in `runs/full-18.rst`, section 8.
 
 Run full-17 was built with `make final` in its own folder: synthesis to
 round 3 under `4bd7927`, and round 4, the detour stage, fill and GDS under
@@ -48,8 +53,8 @@ round 3 under `4bd7927`, and round 4, the detour stage, fill and GDS under
 4). `make final` at `bd5e508` (main's RTL and flow) in an empty folder
 rebuilt it in 3 h 47 min with the same final DEF, netlist and SPEF, byte
 for byte (`runs/full-17.rst`, section 9). `make final` at main adds the
-diode stage after the detour stage, so it no longer ends at run full-17's
-database.
+diode stage and the slew and load stage after the detour stage, so it
+ends at run full-18's database, not run full-17's.
 
 ## Targets
 
@@ -78,7 +83,7 @@ checks). Release 1.0's figures (run full-9) are in `runs/full-9.rst`.
 | Scan | 8 chains of nearly equal length | 925 to 927 flops each, 7,409 scan flops, 2 lockup latches, shift simulated on the final netlist (own scripts) |
 | Clock tree | register insertion 3.0 ns, spread 0.5 ns, fabric_clk within 0.25 ns, SRAM lead 0.1 to 0.5 ns | 2.655 ns, 0.388 ns, +0.050 ns, 0.365 to 0.465 ns, all met (`clock_tree.tcl`) |
 | Routing | Metal2 to Metal5, no violation | 0 violations, 0 opens, 0 shorts, antenna check passes, no global-route overflow, 4,067,576 um of wire |
-| Antenna ratio on the GDS, macros' metal and gates included | the kit's 200, each layer counted until a diffusion joins the gate | **missed**: 236 on Metal4 at bank0 `A_ADDR[0]` (measurement reported against `aa2dbe9`; `scripts/antenna_gds.py` has not been run on run full-17's GDS here) |
+| Antenna ratio on the GDS, macros' metal and gates included | the kit's 200, each layer counted until a diffusion joins the gate | **missed**: 234.0 on Metal4 inside bank0's macro (reported as 236 at `A_ADDR[0]`), 44 markers on five gates, on the rebuild of this flow in run full-18 (`runs/full-18.rst`, section 4); run full-18's layout at main: 200.4 and 200.0 at two standard-cell gates, none at an SRAM (own script) |
 | Kit DRC | no violation | 0 violations (the kit's deck, 862 rules; the SRAM macros black boxes, density not checked) |
 | LVS | matches | 12 of 12 items, the SRAM macros black boxes |
 | Static IR drop | 3% per rail | 0.19% (2.26 mV, VDD) at most |
@@ -105,8 +110,10 @@ shift mode's hold repaired in a pass of its own, routing without
 extracted database (`flow/eco.tcl`) with the long-net repair between the
 second and the third (`flow/long_nets.tcl`) and the repair of detoured and
 mid-length nets after the fourth (`flow/detours.tcl`), a diode beside
-each SRAM input pin that logic drives (`flow/macro_diodes.tcl`), all run
-by `make final`, and fill without decap. `make signoff` runs that flow, the own checks of the
+each SRAM input pin that logic drives and beside each gate that an SRAM
+output drives (`flow/macro_diodes.tcl`), the slew and load repair after
+it (`flow/diode_loads.tcl`), all run by `make final`, and fill without
+decap. `make signoff` runs that flow, the own checks of the
 placed and the routed design and the whole sign-off run, and fails if any
 of them fails outside `signoff/pending`. Run full-17's final database is
 signed off (SIGNOFF PASS, `runs/full-17.rst`, section 6), and its hand-off
@@ -114,18 +121,22 @@ views read back (section 7).
 
 Open:
 
-- Antenna faults at SRAM inputs: release 1.1's layout (run full-17) breaks
-  the kit's antenna rule at bank0's `A_ADDR[0]` when the macros' own metal
-  is counted (above). The diode stage and the GDS check are in the flow,
-  but no layout with the diodes has been finished: `make final` at main
-  (run full-18, `runs/full-18.rst`) had rebuilt run full-17 up to its
-  repair rounds when this was written, and the diode stage has been tried
-  only on that run's router database (`runs/full-18.rst`, section 2).
-  Sign-off, the GDS check and the release on a finished layout with the
-  diodes are still to run, and run full-17's own GDS has not been measured
-  with `scripts/antenna_gds.py` here.
-- Stage balance after routing: the grid read holds 4.99 ns on run
-  full-17's routed database against the 5.22 ns floor; it is held in
+- Antenna ratio on the GDS: run full-18's layout, with the diodes, fails
+  the GDS check at two standard-cell gates, `hold26479` (the first gate
+  behind the input port `cam0_tdata[3]`) at 200.4 and `_58874_` (an
+  `sg13g2_a221oi_1` whose inputs standard cells drive) at 200.0, each from
+  Metal3 up, against the kit's 200 (20 markers, five `antenna_gds` rows
+  of `signoff/pending`). `check_antennas` and `repair_antennas
+  -ratio_margin 20` pass both on the database's model, and a new route
+  moves such gates (the diode stage's own database had a clock gate at
+  200.1 instead). No marker lies at or inside an SRAM. A diode beside each
+  gate behind an input port, and a check of the database's ratios with a
+  margin that matches the GDS, are the fixes in view; neither has been
+  tried. Release 1.1's own layout keeps its faults (234.0 at bank0 on the
+  rebuild of its flow).
+- Stage balance after routing: the grid read holds 5.01 ns on run
+  full-18's routed database (4.99 ns on run full-17's) against the 5.22 ns
+  floor; it is held in
   `signoff/pending` as the project row `stage_balance_routed`, beside the
   placed row `stage_balance` (grid read 4.52 ns, grid issue 5.20 ns). The
   stage is about 2.1 ns of logic and then buffered wire to the SRAM address
@@ -171,7 +182,7 @@ are the kit's.
 | `make cases` | regenerate `tests/cases/` from the reference model |
 | `make bench` | `signoff run signoff/bev_fusion.toml --only lock,design,bench` |
 | `make place` | synthesis, floorplan and placement in `build/flow` |
-| `make final` | the clock tree, routing, up to four repair rounds on the routed database (`flow/eco.tcl`; a round with nothing to repair writes its start database unchanged) with the long-net repair between rounds 2 and 3 (`flow/long_nets.tcl`) the detour repair after round 4 (`flow/detours.tcl`) and a diode beside each SRAM input pin that logic drives (`flow/macro_diodes.tcl`), fill and GDS; `make -C flow final-noeco` stops short of the rounds |
+| `make final` | the clock tree, routing, up to four repair rounds on the routed database (`flow/eco.tcl`; a round with nothing to repair writes its start database unchanged) with the long-net repair between rounds 2 and 3 (`flow/long_nets.tcl`) the detour repair after round 4 (`flow/detours.tcl`), a diode beside each SRAM input pin that logic drives and beside each gate that an SRAM output drives (`flow/macro_diodes.tcl`), the slew and load repair after it (`flow/diode_loads.tcl`), fill and GDS; `make -C flow final-noeco` stops short of the rounds |
 | `make signoff` | the whole flow, the own checks of the placed and routed design (`flow-checks`, `final-checks`) and the whole sign-off run; fails if any of them fails outside `signoff/pending` |
 | `make handoff` | GDS, LEF, Liberty and SPEF at slow and fast, netlists and the integration SDC in `build/handoff`, from the routed database (`doc/handoff.rst`) |
 | `make handoff-check` | reads every view back; the Liberty check needs a sign-off run of the same database (`SIGNOFF_OUT`, default `build/signoff/bev_fusion`) |
