@@ -222,6 +222,31 @@ database's model.
 ====================
 
 ``signoff run signoff/bev_fusion.toml -j 10 --record`` on run full-18's
-final database, started at ``241022f`` with this record and the README
-being written: @SIGNOFF8@
+final database (started at ``241022f``; the commits after it change only
+documents and the project rows of ``signoff/pending``) ended **SIGNOFF
+PASS** in 114 minutes: 29 checks passed, and ``frozen``, ``rebuilt``,
+``levels``, ``faults`` and ``record`` not applicable (the figures were
+written to ``runs/signoff.csv``). Every group passed, DRC with the kit's
+extra decks (the SRAM macros black boxes, density not checked), LVS 12 of
+12, gatesim 24 of 24, rtl 7 of 7, mutants, power and IR. Its figures:
+
+====================  ===============================================================
+Figure                Value
+====================  ===============================================================
+setup at slow         +0.0794 ns (``u_project.s1_tag_copy[32]`` to
+                      ``u_project.s2_base[80]``)
+hold at fast          +0.0119 ns in both modes (``u_label.u_stats.total[57]`` to
+                      the statistics SRAM)
+worst slew at slow    0.582 ns of 0.595 at bank3 ``A_BM[63]``
+IR drop               0.19% (2.27 mV, VDD)
+power                 71.76 mW
+cell area             1,166,990 um2 (run full-17: 1,158,840)
+wire                  4.0842e6 um
+====================  ===============================================================
+
+The DRC group alone took 114 minutes here (its extra decks ran up to 57
+minutes each), against 61 minutes for run full-17's whole run. Run
+full-18 was not released: the release run and the hand-off views of this
+layout were not run before this landing. The routed layout is in
+``runs/full-18.png``.
 

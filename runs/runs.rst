@@ -233,7 +233,7 @@ full-18     22f4a71   diodes     +0.123       0.000        +0.008        0      
                                                                                    (DRT)  um wire
 full-18     241022f   loads,     +0.079       0.000        +0.012        0         0      4,084,221    ``full-18.rst``
                       GDS                                                          (DRT)  um wire
-full-18     241022f   sign-off   @S@       @T@            @H@        0         @D@      @W@    ``full-18.rst``
+full-18     241022f   sign-off   +0.079       0            +0.012        0         0      4.0842e6     ``full-18.rst``
                       (whole)                                                             um wire
 ==========  ========  =========  ===========  ===========  ============  ========  =====  ===========  ====================
 

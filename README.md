@@ -45,7 +45,24 @@ then repairs the slew and load that the diodes' new routes cost
 (`flow/diode_loads.tcl`). Its layout, run full-18 (flow of `241022f`),
 has no marker at or inside an SRAM; the GDS check still fails on two
 standard-cell gates at 200.4 and 200.0 against 200, listed in
-`signoff/pending` (see Open). The whole sign-off run on run full-18 is recorded in `runs/full-18.rst`, section 8.
+`signoff/pending` (see Open). The whole sign-off run on run full-18's
+final database (`signoff run signoff/bev_fusion.toml --record`, started
+at `241022f`) ended **SIGNOFF PASS** with 29 checks passed
+(`runs/full-18.rst`, section 8; figures in `runs/signoff.csv`). Run
+full-18 has not been released: the release run and its hand-off views
+have not run yet, so release 1.1 stays the release.
+
+| Figure, run full-18 at main | Value (whole sign-off run unless an own check is named) |
+|---|---|
+| Setup at slow, routed | +0.079 ns (`u_project.s1_tag_copy[32]` to `u_project.s2_base[80]`), TNS 0 |
+| Hold, routed | +0.012 ns at fast, both modes (`u_label.u_stats.total[57]` to the statistics SRAM) |
+| Slew, capacitance and fanout limits | none over; worst slew at slow 0.582 ns of 0.595 at bank3 `A_BM[63]` |
+| Antenna ratio on the GDS, macros' metal and gates | **missed**: 200.4 and 200.0 at two standard-cell gates, none at an SRAM (own script, `signoff/pending`) |
+| Stage balance | **missed**: routed grid read 5.01 ns against 5.22 (own script, `signoff/pending`) |
+| Clock tree | 2.655 ns insertion, 0.390 ns spread, SRAM lead 0.357 to 0.454 ns (own script) |
+| DRC, LVS, gatesim, rtl | pass (kit deck with its extra decks, SRAMs black boxes); 12 of 12; 24 of 24; 7 of 7 |
+| IR drop, power | 0.19% (2.27 mV, VDD); 71.76 mW |
+| Wire, cell area | 4.0842e6 um; 1,166,990 um2 |
 
 Run full-17 was built with `make final` in its own folder: synthesis to
 round 3 under `4bd7927`, and round 4, the detour stage, fill and GDS under
