@@ -20,7 +20,9 @@ not applicable), and `signoff run --release` at `bd5e508` found nothing
 open (30 checks passed, `record` among them). The hand-off views were built from
 its final database and read back (`doc/handoff.rst`). The picture above
 and the figures in the table below are run full-17's. Commits after
-`bd5e508` change documents and records only.
+`bd5e508` add the GDS antenna check and the two diode stages of run
+full-18 (below) to the flow, and change documents and records; the RTL is
+release 1.1's.
 
 The RTL carries the fifth to eleventh changes after release 1.0's freeze
 (specification section 8): the quotient's rounding in the grid issue stage
@@ -134,7 +136,9 @@ decap. `make signoff` runs that flow, the own checks of the
 placed and the routed design and the whole sign-off run, and fails if any
 of them fails outside `signoff/pending`. Run full-17's final database is
 signed off (SIGNOFF PASS, `runs/full-17.rst`, section 6), and its hand-off
-views read back (section 7).
+views read back (section 7). Run full-18's final database, built by main's
+flow, is signed off too (SIGNOFF PASS, `runs/full-18.rst`, section 8), and
+not released.
 
 Open:
 
@@ -151,6 +155,12 @@ Open:
   margin that matches the GDS, are the fixes in view; neither has been
   tried. Release 1.1's own layout keeps its faults (234.0 at bank0 on the
   rebuild of its flow).
+- Run full-18 is signed off but not released: `signoff run --release`,
+  `make handoff`, `make handoff-check` and `make handoff-faults` have not
+  run on its database, and `doc/handoff.rst` gives run full-17's views.
+  The diode and load stages repair no hold, since a hold buffer could take
+  an SRAM input away from its diode: hold fell from +0.034 ns (run
+  full-17) to +0.012 ns.
 - Stage balance after routing: the grid read holds 5.01 ns on run
   full-18's routed database (4.99 ns on run full-17's) against the 5.22 ns
   floor; it is held in
